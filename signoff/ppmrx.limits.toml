@@ -1,0 +1,74 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 62000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal2"
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 8.70
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "apb_clk"
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.port]]
+name = "tt_*"
+modes = ["func"]
+input_ns = [0.3, 5.65]
+output_ns = [0.0, 5.65]
+driver = "sg13g2_buf_1"
+load_ff = 30
+
+[[timing.port]]
+name = "dec_*"
+modes = ["func"]
+input_ns = [0.3, 3.9]
+output_ns = [0.0, 3.9]
+driver = "sg13g2_buf_2"
+load_ff = 30
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["func"]
+input_ns = [0.3, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_2"
+load_ff = 50
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.3, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_2"
+load_ff = 30
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+load_ff = 30
+
+[[goal]]
+figure = "bench_frame_cycles"
+max = 13500
+
+[[goal]]
+figure = "macro_area_um2"
+min = 883000

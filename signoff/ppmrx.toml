@@ -1,0 +1,30 @@
+include = "signoff/ppmrx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/ppmrx.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis and stitched after global placement"
