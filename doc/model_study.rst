@@ -1,0 +1,226 @@
+Reference model
+===============
+
+``model/ppmrx_model.py`` is the bit-exact reference for the decoder arithmetic
+of the design plan. It is written in Python 3 with numpy and uses integers
+throughout, except for the Poisson channel that makes test counts. It contains
+the transmitter (outer code, interleaver by its recurrence, accumulator and
+PPM mapping), the channel, the tables ``LOG``, ``EXP``, ``CORR`` and ``WT``
+generated from their formulas, the branch-metric table, the inner detector,
+the windowed outer SISO, the four message banks, the estimator and the frame
+loop with its seed, dark-frame and correction rules. The class ``Decoder``
+keeps the message banks and the seed from frame to frame, as the hardware
+does, and ``run_link`` closes the timing loop through a time-tagger model.
+
+Every state metric, candidate metric and extrinsic difference of the inner
+detector and of the outer SISO is checked against the 13-bit two's-complement
+range, and every message against 6 bits, so a frame that would overflow stops
+the model with an error. No frame of the test cases or of the study below
+stopped.
+
+Commands
+--------
+
+==============================================================  ============================================
+command                                                         result
+==============================================================  ============================================
+``python3 model/ppmrx_model.py check``                          compares the generated tables with those of
+                                                                the design plan, and the inner detector with
+                                                                an exhaustive path search over 3 symbols
+``python3 model/generate_cases.py``                             writes ``tests/cases/`` and fails if a frame
+                                                                that must decode without error does not
+``python3 model/ppmrx_model.py dump --case NAME --out DIR``     writes the intermediate data of the first
+                                                                frame of a case, for unit testbenches
+``python3 model/em_study.py``                                   runs the estimator study below
+==============================================================  ============================================
+
+The table check was seen to fail on a copy of the plan with one ``CORR`` entry
+changed, and the path search on a copy of the model with the wrong next state.
+
+Test cases
+----------
+
+Every file in ``tests/cases/`` is written by ``python3 model/generate_cases.py``
+from fixed seeds, starts with a ``//`` comment that says so, and holds one
+hexadecimal word per line, so a testbench reads it with ``$readmemh``.
+
+============  =======  ======  ======  ===========================================
+case          frames   passes  S       content
+============  =======  ======  ======  ===========================================
+``nominal``   4        8       2.2     true offset 0
+``offset``    4        8       2.2     true offset 20, corrected from frame 3 on
+``dark``      4        8       2.2     frame 0 has no counts at all, so it is taken
+                                       as dark and the seed is dropped
+``short``     2        2       3.0     quick run with ``PASSES_MINUS_ONE = 1``
+============  =======  ======  ======  ===========================================
+
+The dark rate is 0.1 photons per half-slot in every case, and the registers
+keep their reset values. The signal level of 2.2 photons per pulse is the
+photon-starved operating point of the design review (1.1 signal photons in
+each half-slot). Each case has these files:
+
+==========================  ===========  =========================================
+file                        words        content
+==========================  ===========  =========================================
+``NAME_config.hex``         8            see the next table
+``NAME_counts.hex``         512 a frame  ``tt_counts`` of every symbol, in order
+``NAME_info.hex``           32 a frame   transmitted bits, in the decoded-word layout
+``NAME_decoded.hex``        32 a frame   expected ``dec_data`` words
+``NAME_estimates.hex``      3 a frame    ``SIGNAL_EST``, ``DARK_EST`` and
+                                         ``OFFSET[9:0]`` after the last pass
+``NAME_correction.hex``     one each     expected ``tt_correction`` values in the
+                                         order in which they leave
+``NAME_in_force.hex``       1 a frame    correction in force while the frame was
+                                         binned (``c_buf``)
+==========================  ===========  =========================================
+
+=====  ===============================================================
+word   content of ``NAME_config.hex``
+=====  ===============================================================
+0      number of frames
+1      ``PASSES_MINUS_ONE``
+2      correction delay in frames (3)
+3      number of corrections that leave while these frames are fed
+4      ``START_SIGNAL``
+5      ``START_DARK``
+6      ``MIN_SIGNAL``
+7      mask of the frames that decode without error (bit ``f`` for frame ``f``)
+=====  ===============================================================
+
+The counts of a frame depend on the correction in force, which depends on the
+frames decoded before it, so the generator runs the same loop as the
+testbench. A correction made by frame ``F`` leaves just after the start of
+frame ``F+2`` and is in force from frame ``F+3``. This holds when no frame is
+dropped, each frame's decoding starts as soon as its buffer is full, and it
+ends after the next frame starts and before the one after it. For a frame
+period ``T``, a fill time ``f`` from a frame's start to its last symbol and a
+decode time ``t``, these conditions are ``t < T`` and ``T < f + t < 2T``. When
+frames arrive as bursts of 512 cycles, ``T`` lies between ``t`` and
+``t + 512``. The corrections that frames near the end of a case make would
+leave only with further frame starts, so word 3 of the configuration says how
+many the testbench sees.
+
+``tests/cases/example_frame.txt`` holds one frame from the transmitter: the
+32 information words (termination bits included) followed by the pulse slot of
+each of the 512 symbols.
+
+Intermediate data
+-----------------
+
+``dump`` decodes the first frame of a case from its committed counts, with
+the banks cleared and no seed, as after a reset. Files named ``passP_*`` belong
+to pass ``P``, counted from 0. Signed fields are in two's complement at their
+width.
+
+=============================  =====  ================================================================
+file                           words  content
+=============================  =====  ================================================================
+``seed_table.hex``             16     table of the first pass, entry ``k`` per line
+``passP_table_used.hex``       16     table used in the pass
+``passP_table_word.hex``       1      the same as ``table_data[127:0]``
+``passP_llr.hex``              512    slot LLRs of symbol ``m``, slot ``w`` in ``[8w+7:8w]``
+``passP_apriori.hex``          512    a-priori input of symbol ``m``, bit ``i`` in ``[6i+5:6i]``
+``passP_alpha.hex``            512    alpha SRAM word ``m``
+``passP_beta.hex``             512    ``beta_{m+1}`` in the alpha word layout
+``passP_extrinsic.hex``        512    extrinsic write data of symbol ``m``
+``passP_posterior.hex``        512    posterior SRAM word ``m``
+``passP_bankB_inner.hex``      512    bank ``B`` after the inner backward phase
+``passP_bankB_outer.hex``      512    bank ``B`` after the outer phase
+``passP_outer_in.hex``         2048   inner-to-outer message of coded bit ``n``
+``passP_outer_extrinsic.hex``  2048   outer extrinsic ``e`` of coded bit ``n``, before the 3/4 scaling
+``passP_outer_out.hex``        2048   outer-to-inner message of coded bit ``n``
+``passP_decoded.hex``          32     decisions of the pass in the decoded-word layout
+``passP_estimator.hex``        9      ``Es``, ``Ls``, ``W``, ``Et``, ``Lt``, ``S``, ``D``, ``r``, ``o``
+``passP_table_next.hex``       16     table built from the estimate of the pass
+``correction.hex``             1      bit 10 set when a correction is made, value in ``[9:0]``
+=============================  =====  ================================================================
+
+Bank bits ``[15:12]`` are never written and appear as 0. Bits ``[11:6]`` also
+appear as 0 after the inner phase of pass 0, where the hardware still holds
+the previous frame's messages or unknown contents, so a testbench masks them
+there.
+
+Estimator study
+---------------
+
+The study decodes 20 frames with the timing loop closed, for each signal level
+``S``, true offset and posterior weighting, at a dark rate of 0.1 photons per
+half-slot. Estimates are the values after the last pass of a frame, and their
+means are taken over frames 4 to 19, after the first correction is in force.
+The tolerances are 10% on ``S``, 5% on ``D``, 1.5 on the mean offset and 4 on
+the offset of any single frame. The weighting ``max`` replaces the max-star
+normalizer by a plain maximum, so the best slot always gets ``q = 0``. The
+weighting ``WT[15] = 0`` gives the least likely slots no weight at all.
+
+Made by ``python3 model/em_study.py --frames 20``:
+
+===  ======  ====================  ======  ======  ===========  ============  ==========  ========  =========
+S    offset  weights               mean S  mean D  mean offset  worst offset  error-free  mean BER  within
+                                                                error         frames                tolerance
+===  ======  ====================  ======  ======  ===========  ============  ==========  ========  =========
+1.1  0       max-star              0.986   0.0986  0.75         3             0 of 20     0.444     no
+1.1  0       max                   0.688   0.0698  0.69         3             0 of 20     0.435     no
+1.1  0       max-star, WT[15] = 0  1.035   0.0979  1.00         4             0 of 20     0.447     yes
+1.1  20      max-star              1.010   0.0984  20.38        4             0 of 20     0.439     yes
+1.1  20      max                   0.702   0.0698  20.12        3             0 of 20     0.432     no
+1.1  20      max-star, WT[15] = 0  1.012   0.0977  20.75        3             0 of 20     0.439     yes
+2.2  0       max-star              2.038   0.0984  -0.31        1             20 of 20    0.000     yes
+2.2  0       max                   2.038   0.0984  -0.31        1             20 of 20    0.000     yes
+2.2  0       max-star, WT[15] = 0  2.101   0.0981  0.00         2             20 of 20    0.000     yes
+2.2  20      max-star              2.045   0.0984  19.75        1             20 of 20    0.000     yes
+2.2  20      max                   2.045   0.0984  19.75        1             20 of 20    0.000     yes
+2.2  20      max-star, WT[15] = 0  2.116   0.0981  20.12        2             20 of 20    0.000     yes
+===  ======  ====================  ======  ======  ===========  ============  ==========  ========  =========
+
+``S = 2.2`` is the operating point. The rows at ``S = 1.1`` (1.1 photons per
+pulse, half the operating point) show the estimator below the decoding
+threshold. There the decoder fails on every frame, with about 44% of the
+bits wrong. This is not a fault of the arithmetic: the same command computes
+the mutual information of the channel (16-slot PPM, counts saturated at 3) as
+1.38 bits per symbol at ``S = 1.1`` and 2.71 at ``S = 2.2``, against a code
+rate of 1.996 bits per symbol, so no decoder can recover frames at 1.1.
+
+Even without decoding, the max-star weights keep ``D`` within 2% and the
+offset within a mean of 1 at ``S = 1.1``, but ``S`` reads 10.4% low at offset
+0, outside its tolerance, and the command exits with an error for that row.
+Plain max-log weights read ``D`` 30% low and ``S`` 37% low at the same point.
+Once frames decode, the two weightings give the same estimates, because the
+posteriors are then nearly certain. At 2.2 the signal estimate is 7% low with
+the specified weights. ``WT[15] = 1`` lets the 15 empty slots of every symbol
+add weight to ``W``, and giving them no weight raises the estimate by about
+3%. The remaining 4% comes from the saturation of counts at 3, which the
+estimator's channel model ignores. The signal and dark estimates move in steps
+of about 4% because ``lg`` and ``pw`` resolve 1/16 of a binary logarithm.
+
+The per-frame results below the threshold (``S = 1.1``), from the same command:
+
+=====  ========  =====  ======  ======  =====  ========  =====  ======  ======  =====
+frame  in force  S      D       offset  BER    in force  S      D       offset  BER
+       (0)       (0)    (0)     (0)     (0)    (20)      (20)   (20)    (20)    (20)
+=====  ========  =====  ======  ======  =====  ========  =====  ======  ======  =====
+0      0         1.062  0.0938  0       0.477  0         0.930  0.0977  22      0.494
+1      0         1.062  0.0938  0       0.415  0         0.867  0.0977  23      0.474
+2      0         0.867  0.0977  0       0.465  0         0.992  0.0977  23      0.396
+3      0         0.922  0.1016  0       0.443  22        0.922  0.1016  22      0.474
+4      0         0.930  0.0977  1       0.482  23        0.867  0.0977  21      0.468
+5      0         1.062  0.0938  0       0.404  23        1.008  0.0898  16      0.408
+6      0         0.984  0.1016  2       0.447  22        1.055  0.0977  19      0.455
+7      1         0.922  0.1016  3       0.451  21        0.922  0.1016  23      0.418
+8      0         0.922  0.1016  1       0.475  16        0.984  0.1016  24      0.457
+9      2         1.000  0.0938  2       0.445  19        1.000  0.0938  19      0.409
+10     3         0.930  0.0977  3       0.466  23        0.992  0.0977  22      0.455
+11     1         0.992  0.0977  -2      0.432  24        0.984  0.1016  20      0.415
+12     2         1.047  0.1016  -1      0.466  19        1.047  0.1016  19      0.400
+13     3         0.930  0.0977  -1      0.439  22        1.125  0.0938  22      0.426
+14     -2        0.992  0.0977  3       0.432  20        1.047  0.1016  21      0.395
+15     -1        0.984  0.1016  0       0.446  19        0.984  0.1016  19      0.478
+16     -1        1.062  0.0938  -1      0.435  22        0.992  0.0977  22      0.449
+17     3         1.055  0.0977  3       0.442  21        1.055  0.0977  22      0.441
+18     0         1.047  0.1016  0       0.399  19        1.047  0.1016  19      0.416
+19     -1        0.922  0.1016  -1      0.425  22        1.055  0.0977  18      0.442
+=====  ========  =====  ======  ======  =====  ========  =====  ======  ======  =====
+
+The correction follows each frame's noisy offset estimate without filtering,
+so at 1.1 the offset in force wanders by up to 4 around the true value. At
+2.2 every frame decodes, and from frame 3 on the offset of every frame is
+within 1 of the true value. That table is in ``build/model/em_study.txt``.
