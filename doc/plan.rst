@@ -96,8 +96,8 @@ an early count ``e`` and a late count ``l``. It is built from ``(S, D, r)``:
 filled), ``lg(x) = 16*n + LOG[f]``, where ``LOG[f] = round(16*log2(1 + f/16))``:
 
 =====  =  =  =  =  =  =  =  =  =  ==  ==  ==  ==  ==  ==  ==
-f      0  1  2  3  4  5  6  7  8  9  10  11  12  13  14  15
-LOG    0  1  3  4  5  6  7  8  9  10 11  12  13  14  15  15
+f      0  1  2  3  4  5  6  7  8  9   10  11  12  13  14  15
+LOG    0  1  3  4  5  6  7  8  9  10  11  12  13  14  15  15
 =====  =  =  =  =  =  =  =  =  =  ==  ==  ==  ==  ==  ==  ==
 
 ``pw(y, k)`` is ``2**(y/16 + k)`` for a signed ``y`` in 1/16 units, as an
@@ -253,12 +253,401 @@ A pending correction is sent only just after a ``tt_frame_start`` has been
 received, and is recorded as in force from the following frame start. The
 time-tagger starts binning a frame before it delivers the frame's
 ``tt_frame_start``, so a correction sent in that gap would otherwise be
-recorded against a frame binned with the old value. Because the correction
-travels in the same direction as the data, the code wraps from 511 to -512
-without a step. The time-tagger carries the whole symbol at a wrap, and every
-difference of corrections is taken with ``wrap10``.
+recorded against a frame binned with the old value. The code wraps from 511
+to -512 without a step, because the time-tagger carries a whole symbol into
+its symbol count at the wrap. Every difference of corrections is taken with
+``wrap10``.
 
 Loop delay: frame ``F`` is decoded while frame ``F+1`` fills. Its correction is
 sent just after the first ``tt_frame_start`` that follows the end of its last
 pass (normally that of frame ``F+2``), and applies from the next frame start
 (normally frame ``F+3``).
+
+Architecture
+------------
+
+The block is one flat level with eight units. Each unit has its own clock
+gate on its internal registers, and every SRAM sits behind a wrapper that
+registers its read data in flip-flops beside the macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Instance
+     - Module
+     - Job
+   * - ``u_ingest``
+     - ``ingest``
+     - Time-tagger port registers, frame assembly, the two count buffers and
+       the correction register
+   * - ``u_branch_metric``
+     - ``branch_metric``
+     - Branch-metric table in registers and the 16 slot lookups of one symbol
+       a cycle
+   * - ``u_inner``
+     - ``inner_detector``
+     - Forward and backward recursions of the inner detector, extrinsic
+       messages and normalized slot posteriors
+   * - ``u_messages``
+     - ``message_memory``
+     - Four message banks and the switch between the inner and outer owners
+   * - ``u_outer``
+     - ``outer_siso``
+     - Sliding-window outer SISO, interleaver addresses and the decoded
+       stream
+   * - ``u_estimator``
+     - ``estimator``
+     - Weighted count sums, parameter solve, table builds and the correction
+   * - ``u_registers``
+     - ``apb_registers``
+     - APB3 slave, the crossing between the two clocks, configuration and
+       status registers
+   * - ``u_sequencer``
+     - ``pass_sequencer``
+     - Frame hand-over and the phases of every pass
+
+``OUTER_STEPS`` (1 or 2, default 2) sets how many trellis steps the outer SISO
+takes per cycle, and with it most of the outer SISO's area and the pass length.
+Its value is fixed after the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Instance
+     - Macro
+     - Contents
+   * - ``u_ingest.u_count0``, ``u_ingest.u_count1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - Counts of one frame, word ``m`` for symbol ``m``
+   * - ``u_inner.u_alpha``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - Forward state metrics ``alpha_m``
+   * - ``u_inner.u_posterior``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - Slot posteriors ``q(w)`` of symbol ``m``
+   * - ``u_messages.u_bank0`` to ``u_bank3``
+     - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - Messages of inner positions ``p`` with ``p mod 4`` equal to the bank
+       number, port A reading and port B writing
+
+A read request is driven from a register in cycle ``c``, and its data is
+valid from the wrapper's register in cycle ``c + 2``. No logic sits between a
+macro's read data and that register. The wrappers tie ``A_DLY`` and ``B_DLY``
+high and the BIST inputs inactive.
+
+Pass schedule
+~~~~~~~~~~~~~
+
+A frame is taken for decoding when a count buffer is full. The estimator first
+builds the frame's seed table, and the passes then follow one another. Each
+pass runs three phases in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Phase
+     - Cycles (planned)
+     - Activity
+   * - Inner forward
+     - 512 + fill
+     - Counts read in order, branch metrics, forward recursion, ``alpha_m``
+       written
+   * - Inner backward
+     - 512 + fill
+     - Counts and ``alpha_m`` read in reverse, backward recursion, extrinsic
+       messages to the banks, posteriors written
+   * - Outer and estimate
+     - the later of ``1024 / OUTER_STEPS`` + warm-up and about 584
+     - Banks read and written at interleaved positions. The estimator reads
+       counts and posteriors of all 512 symbols from the start of the phase
+       and writes the next table within 72 cycles of its last count read.
+
+The next pass starts only when the table is written and the outer SISO has
+retired its last bank write and handed over its last decoded word. Backpressure
+on the decoded stream therefore holds the next pass back. The banks belong to
+the inner detector outside the outer phase and to the outer SISO inside it,
+never to both.
+
+With ``OUTER_STEPS = 2`` the outer SISO finishes its 1,024 steps in 512 cycles
+plus its window warm-up, before the estimator. The estimator's last count read
+is in cycle 511 of the phase, so the table is written by about cycle 584 and
+sets the length of the phase. The two inner phases add about 70 cycles of
+pipeline fill and hand-over to their 1,024. A pass then takes about
+1,024 + 70 + 584 = 1,680 cycles, and eight passes about 13,440. That leaves
+about 60 cycles of the 13,500-cycle frame period for the seed table and the
+frame hand-over.
+
+With ``OUTER_STEPS = 1`` the outer phase takes 1,024 cycles plus the warm-up
+(about 20 cycles) and the estimator finishes inside it. A pass takes about
+1,024 + 70 + 1,044 = 2,140 cycles, and eight passes about 17,100. This misses
+the frame period of the specification (13,500 cycles) with eight passes. It
+meets it only with six passes or fewer (``PASSES_MINUS_ONE`` at most 5).
+
+These cycle counts are planned. The frame period measured by the sustained
+workload (``FIGURE frame_cycles``) is recorded in the run table in ``runs/``,
+with the run that measured it.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 26 46
+
+   * - Clock
+     - Source port
+     - Period
+     - Registers
+   * - ``core_clk``
+     - ``core_clk``
+     - 8.70 ns (115 MHz)
+     - Every unit, and the core side of ``u_registers``
+   * - ``apb_clk``
+     - ``apb_clk``
+     - 20 ns (50 MHz), asynchronous to ``core_clk``
+     - APB side of ``u_registers``
+   * - ``scan_clk``
+     - ``core_clk``
+     - 40 ns (25 MHz), shift mode only
+     - Every flip-flop
+
+The APB domain takes its clock through a test clock multiplexer
+(``u_apb_clock_mux``), which selects ``core_clk`` while ``scan_mode`` is high.
+In shift mode both trees are therefore driven from ``core_clk``, and
+``scan_clk`` is defined on that port.
+
+Each domain has its own active-low reset pin (``core_rst_n``, ``apb_rst_n``).
+It is asserted asynchronously and released through a two-stage reset
+synchronizer (``u_core_reset_sync``, ``u_apb_reset_sync``). While
+``scan_mode`` is high each synchronizer is bypassed, and the domain's reset
+comes straight from its pin, which is held inactive during shift. A shifted
+zero in a synchronizer stage then never resets a domain.
+
+The configuration and status registers are in the core domain. The APB side
+holds the bus state machine, a request and acknowledge pair and holding
+registers for one transfer (address, write flag, write data, read data). A
+transfer crosses in a four-phase handshake through two-stage synchronizers.
+The request and acknowledge flip-flops are reset, and the holding registers
+are not, so that a reset of one side cannot change data that the other side
+is sampling.
+
+A core-in-reset flag tells the APB side that the core domain is in reset. Its
+first flip-flop, in the APB domain, is cleared asynchronously by the
+``core_rst_n`` pin and loads a one on every ``apb_clk`` edge. A two-stage
+``apb_clk`` synchronizer follows it, and the APB logic uses only the
+synchronizer's output. The flag therefore both sets and clears in step with
+``apb_clk``. ``core_rst_n`` must stay low for at least four ``apb_clk``
+periods, so that the flag is seen and a pending request is cancelled before
+the core leaves reset.
+
+Every unit has at least one integrated clock gate (``sg13g2_slgcp_1`` behind
+the ``clock_gate`` wrapper) on its internal registers, enabled while the unit
+has work. SRAM clocks and the time-tagger port registers are never gated,
+because other units use the SRAMs while their owner is idle and the port
+registers must catch a frame start from idle. The gates pass the clock while
+``scan_en`` is high.
+
+The modes are ``func`` and ``shift``. In ``func``, ``scan_mode`` and
+``scan_en`` are low. In ``shift`` both are held high by case analysis. Full
+scan uses ``sg13g2_sdfrbpq_1`` in eight chains balanced to within one
+flip-flop. The flip-flops are swapped after the floorplan and stitched by
+location after the first global placement. A chain that passes from one clock
+tree to the other does so through a lockup latch. Capture between the two
+trees is timed in neither mode, so patterns must mask the flip-flops listed in
+:doc:`integration`.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.3 times as wide as high. The core is sized from
+the macro area and the standard-cell area:
+core area = macro area + cell area / 0.51. Utilization here is standard-cell
+area over core area less macro area, measured on the placed database before
+clock tree synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 10 26
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - 3
+     - 450,307
+   * - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - 1
+     - 79,720
+   * - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - 402.61 x 219.77
+     - 4
+     - 353,926
+   * - Total
+     -
+     - 8
+     - 883,954
+
+With the estimate of 650,000 um2 of standard cells, the core area is
+883,954 + 650,000 / 0.51 = 2,158,000 um2, about 1,675 um wide and 1,290 um
+high. The west column's four macros take 765 um of that height and leave
+about 525 um to channels A and B. The east column's four banks take 879 um and
+leave about 411 um to channels C1 and C2. The outline follows the measured
+cell area and joins the limits at RTL freeze. The die adds the same margin
+for the power ring on every side.
+
+The macros stand in two columns, and the standard cells fill the channels
+between them and the middle column. Every macro keeps its pins on a
+horizontal edge (orientation R0 or MX), so that its Metal4 supply pins stay
+vertical under the Metal5 straps, and the pins face the logic that uses them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Region
+     - Macros, south to north (pins facing)
+     - Logic
+   * - West column, flush with the west edge
+     - count0 (up), channel A, count1 (down), posterior (up) back to back
+       with count1, channel B, alpha (down) in the north-west corner
+     - Channel A: time-tagger port registers, ingest, count read registers,
+       branch metric toward its east mouth. Channel B and the strip east of
+       alpha: estimator, posterior and alpha read registers, APB slave.
+   * - East column, flush with the east edge
+     - bank0 (up), channel C1, bank1 (down), bank2 (up) back to back with
+       bank1, channel C2, bank3 (down)
+     - Bank interfaces and read registers. Decoded stream registers at the
+       east end of C1.
+   * - Middle column
+     - None
+     - Inner detector on its west side, outer SISO on its east side,
+       sequencer and the core side of the registers
+
+The column widths (784.48 um and 402.61 um) do not depend on the cell area.
+The core can shrink to about 1,450 um wide, which leaves about 260 um for the
+middle column and fits down to about 374,000 um2 of cells at 51%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Interface
+     - Edge
+     - Pin placement
+   * - Time-tagger (83 pins)
+     - West
+     - On channel A, with every port register within 100 um of its pin
+   * - APB (83 pins)
+     - North
+     - Above the strip east of alpha
+   * - Decoded stream (35 pins)
+     - East
+     - On channel C1
+   * - Clock, resets and scan (20 pins)
+     - South
+     - Middle column
+
+A channel narrower than 20 um between two macros carries a placement
+blockage. The share of logic in each region is checked against the region's
+area at the first placement, for the drift revision's size as well as the
+base's, and units move between regions before the outline is frozen.
+
+Power grid
+----------
+
+Standard-cell rails are on Metal1. Straps run vertically on TopMetal1 and
+horizontally on TopMetal2, and the block's supply pins are on TopMetal2. Each
+SRAM gets Metal5 straps across its Metal4 ``VDD!``, ``VDDARRAY!`` and
+``VSS!`` pins, joined to TopMetal1. ``VDDARRAY!`` is tied to ``VDD``. Signals
+route on Metal1 to Metal5 only.
+
+The static drop from the supply pins is at most 3% of the supply on each rail.
+This is the block's share, and the chip-level grid adds its own drop to the
+pins (see :doc:`integration`).
+
+Timing budgets
+--------------
+
+All budgets are at the slow corner (1.08 V, 125 C) with 5% OCV derate and
+0.26 ns of setup uncertainty, against the 8.70 ns period of ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Path
+     - Budget
+   * - SRAM read to its register
+     - 6.48 ns x 1.05 = 6.80 ns of clock-to-output, plus about 0.3 ns of
+       setup and 0.26 ns of uncertainty, leaves about 1.3 ns for wire and
+       clock skew. The early SRAM clock adds 0.4 ns to it.
+   * - Register to SRAM input, setup
+     - About 5 ns of slack after the 0.4 ns early SRAM clock.
+   * - Register to SRAM input, hold
+     - The macros need 0.76 to 0.99 ns of hold on address and data. A
+       register's clock-to-output of about 0.33 ns and the 0.4 ns early SRAM
+       clock cover 0.73 ns. The remaining 0.03 to 0.26 ns, plus 0.05 ns of
+       hold uncertainty, is made up by delay cells, about 700 of them,
+       counted in the cell estimate.
+   * - Time-tagger input to port register
+     - 8.70 - 5.65 - 0.26 = 2.79 ns, less the port register's clock
+       deviation from the mean (0.5 ns planned) and its setup, leaves about
+       1.95 ns for buffer and wire.
+   * - Port register to time-tagger output
+     - 2.79 ns, less the same deviation, for clock-to-output, buffer and
+       wire.
+   * - Decoded stream
+     - 8.70 - 3.9 - 0.26 = 4.54 ns inside the block, for the output
+       registers' clock-to-output and wire, and for ``dec_ready`` to its first
+       register.
+   * - APB
+     - 20 - 8.0 = 12 ns of the ``apb_clk`` period inside the block, less
+       0.26 ns of uncertainty.
+   * - Alpha and beta recursions
+     - One cycle for a two-way add-compare-select and the normalization.
+   * - Table to the 16 slot lookups
+     - One cycle, with the table registers driving a buffer tree.
+   * - Extrinsic maxima over 32 candidates
+     - Two pipeline stages.
+   * - Clock insertion and skew
+     - At most 2.7 ns of insertion and 0.6 ns of skew.
+
+The SRAM clock pins are planned to arrive about 0.4 ns ahead of the registers
+around them. The port budgets are referenced to the mean clock arrival at the
+block's registers, which the chip's clock tree balances against the
+time-tagger's (see :doc:`integration`).
+
+The clock root is on the south edge of the middle column. The farthest sink,
+alpha's clock pin in the north-west corner, is about 1,900 um of tree away.
+Buffers every 100 to 150 um would give 2.9 to 3.2 ns of insertion, so the
+tree uses a planned trunk of ``sg13g2_buf_16`` every 300 to 400 um, five or
+six stages on Metal4 and Metal5 at double width, which keeps insertion near
+2 ns. Insertion and skew are measured after clock tree synthesis by the
+project's own script, and the figures are recorded in ``runs/``.
+
+Revisions
+---------
+
+Two revisions are built, each with its own sign-off configuration and the
+same limits. The base revision estimates one
+timing offset per frame. The drift revision adds index-weighted early and
+late accumulators and a drift solve to the estimator, and four branch-metric
+tables chosen per symbol by the drifted offset. It carries the drift rate in
+``tt_correction[15:10]``, which the base revision ties to zero.
+
+The drift RTL is kept as a patch against the base RTL, which make applies to a
+copy, so that the base sources and scripts stay as they are. The drift
+revision reuses the base floorplan database (outline, pins, macro placement
+and power grid), and only its standard cells are placed and routed again.
+About 8% more logic in the same core gives 702,000 / 1,274,510, about 55%
+utilization. The floorplan regions of the branch metric and the estimator are
+sized for the drift revision from the start, and the table write still
+follows the last count read of a pass by at most 72 cycles. A comparison of
+the two routed databases checks that the outline, pins, macros and grid are
+the same.

@@ -1,0 +1,192 @@
+Design review
+=============
+
+The plan in :doc:`plan` was reviewed before design work by working concrete
+cases through it. Every fault below has a failing case, and the plan was
+corrected for each. R1 to R15 came from the review of the first plan. R16 to
+R21 came from a second review of the timing loop, the register crossing and
+scan, after those corrections.
+
+The last column names the testbench run, RTL assertion or flow check that
+covers the fault. The testbench runs are ``workload``, ``rate``, ``stalls``,
+``core_reset``, ``apb_reset``, ``first_frame``, ``buffers_full``,
+``registers``, ``dark`` and ``short``. Their results are kept in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - With the next pass started by the table write alone, a 200-cycle
+       stall of ``dec_ready`` in the last pass, or ``OUTER_STEPS = 1`` (table
+       written near cycle 586 of a 1,024-cycle outer phase), let the next
+       inner pass use the bank ports while the outer SISO still did.
+     - The next pass waits for the table and for the outer SISO's last bank
+       write. The frame period with ``OUTER_STEPS = 1`` is stated.
+     - Run ``stalls``, with stalls in every phase. Assertion on bank
+       ownership in ``message_memory``.
+   * - R2
+     - high
+     - At one frame per 13,500 cycles the last pass of frame N ends inside
+       frame N+1, so a correction applied at once split that frame between
+       two offsets. A relative correction through the one-frame lag
+       oscillated.
+     - One absolute correction per frame, applied from the time-tagger's
+       next frame start. Each buffer records its correction, the estimator
+       works in absolute offset, and the next seed takes the difference.
+     - Run ``rate`` with a constant true offset. No frame is binned with two
+       offsets, and every buffer records the correction it was binned with.
+   * - R3
+     - medium
+     - Max-log posteriors give the best slot full weight. At 1.1 signal and
+       0.1 dark photons per half-slot a single photon counted 1.0 toward
+       signal instead of 0.42, so the dark rate came out low and the table
+       overconfident.
+     - Posteriors normalized per symbol by a max-star tree before 4-bit
+       quantization, and turned into linear weights by a table.
+     - Reference model at that operating point converges to the generating
+       parameters. Run ``workload`` matches the model bit for bit.
+   * - R4
+     - medium
+     - The first pass of a frame read the previous frame's outer-to-inner
+       messages, or unknown bank contents after reset.
+     - A-priori input forced to zero in the first pass of every frame.
+     - Run ``first_frame``. Netlist simulation from random memory contents.
+   * - R5
+     - low
+     - Two bits of the 32 decoded words had no defined content.
+     - Word and bit order fixed, with the termination bits in bits 30 and 31
+       of word 31.
+     - Run ``workload`` compares all 32 words of every frame.
+   * - R6
+     - medium
+     - An APB reset in mid-handshake cleared the write data the core was
+       about to take. A write just before the APB side saw a core reset
+       completed without error and was applied after it.
+     - Holding registers not reset. A core-in-reset flag fails every access
+       and cancels a pending request.
+     - Runs ``core_reset`` and ``apb_reset``, with each reset at each phase
+       of a write and a read, and an access in the first cycle after it.
+   * - R7
+     - medium
+     - With the configuration copied into the core, reads after a core reset
+       showed values the core no longer used, and a write after an APB reset
+       sent defaults for the other fields.
+     - Configuration and status registers kept in the core domain only.
+     - Runs ``registers``, ``core_reset`` and ``apb_reset``.
+   * - R8
+     - medium
+     - Reset synchronizer stages on a scan chain drove their domain's reset,
+       so a shifted zero cleared the domain in mid-shift.
+     - Reset synchronizers bypassed in ``scan_mode``, with the reset pins
+       held inactive during shift.
+     - Scan shift simulation through all eight chains with a zero at every
+       position.
+   * - R9
+     - medium
+     - In capture the APB tree, behind the test clock multiplexer, is clocked
+       later than the core tree, so synchronizer inputs from the core side
+       could fail hold. Neither mode times those paths.
+     - Lockup latches between the trees. Patterns mask the first synchronizer
+       stages in capture (:doc:`integration`).
+     - Sign-off hold in the shift mode at the fast corner. Masking list in
+       :doc:`integration`, extended by R21.
+   * - R10
+     - high
+     - count0, a pin gap and two banks in one row measured 1,630 um, against
+       a core about 1,675 um wide that could still shrink.
+     - Macros in two columns, banks in back-to-back pairs. The core can
+       shrink to about 1,450 um wide.
+     - ``check-floorplan`` and the region densities at the first placement.
+   * - R11
+     - high
+     - Unit clock gates stopped the posterior SRAM while the estimator read
+       it, the count SRAMs between frames, and the port registers, so a
+       frame start from idle was lost.
+     - SRAM clocks and the time-tagger port registers are never gated.
+     - Run ``workload`` with the gates active. Run ``first_frame`` catches a
+       frame from idle.
+   * - R12
+     - medium
+     - The west channels would hold about 230,000 um2 of the drift
+       revision's logic, near 74% once the halos are taken off, with the
+       macros frozen for both revisions.
+     - Region densities checked at the first placement for the drift size
+       too, before the outline is frozen.
+     - Region density report for the base and the drift size.
+   * - R13
+     - medium
+     - Buffers every 100 to 150 um over 1,900 um of tree gave 2.9 to 3.2 ns
+       of insertion, over the 2.7 ns limit.
+     - Trunk of ``sg13g2_buf_16`` every 300 to 400 um on Metal4 and Metal5 at
+       double width.
+     - Clock insertion and skew script after clock tree synthesis, at every
+       layout.
+   * - R14
+     - medium
+     - SRAM address and data hold of 0.76 to 0.99 ns against 0.33 ns of
+       clock-to-output failed hold on 490 to 620 inputs at every corner.
+     - SRAM clocks about 0.4 ns early, delay cells for the rest, counted in
+       the cell estimate.
+     - Sign-off hold at every corner in ``func``.
+   * - R15
+     - low
+     - The sign-off utilization counts macros on the routed database and
+       reads about 71% for the plan's 51%.
+     - Utilization defined as cell area over core less macro area before
+       clock tree synthesis, measured by the project's script.
+     - ``check-floorplan``.
+   * - R16
+     - high
+     - One dark frame left ``S = 0`` as the next seed. A zero table carries
+       no information, the estimate stays at zero, and decoding never
+       recovers.
+     - A frame with ``S`` below ``MIN_SIGNAL`` is dark. It sends no
+       correction, and the next frame starts from ``START_SIGNAL`` and
+       ``START_DARK`` with ``r = 0``.
+     - Run ``dark``.
+   * - R17
+     - high
+     - The time-tagger bins a frame before it delivers its frame start. A
+       correction sent in that gap was recorded against a frame binned with
+       the old value.
+     - A correction is sent only just after a captured frame start, three
+       cycles later, and counts from the following frame start.
+     - Run ``rate``. Assertion on the correction timing.
+   * - R18
+     - medium
+     - The core-in-reset flag, set asynchronously by ``core_rst_n``, changed
+       inside the running APB state machine.
+     - The flag sets and clears through an ``apb_clk`` synchronizer.
+       ``core_rst_n`` low for at least four ``apb_clk`` periods.
+     - Run ``core_reset``.
+   * - R19
+     - high
+     - The transmitted code was not defined, so the decoder could not be
+       checked against the terminal's transmitter.
+     - Code, interleaver, accumulator and mapping defined in :doc:`plan`
+       (Transmitted code), with an example frame in
+       ``tests/cases/example_frame.txt``.
+     - Run ``workload`` with frames from the model's transmitter. The
+       example frame is for comparison with the terminal's transmitter.
+   * - R20
+     - medium
+     - The absolute 10-bit correction ran out of range under a steady drift,
+       with no rule for the wrap.
+     - Corrections are codes modulo 1,024, every difference is taken with
+       ``wrap10``, and the time-tagger carries a whole symbol at the wrap.
+     - Not yet covered. A run with the offset near the wrap is still to be
+       written.
+   * - R21
+     - medium
+     - Scan capture races on the APB crossing's data registers, which the
+       masking rule did not cover.
+     - Capture masks extended to every flip-flop that takes data from the
+       other clock tree (:doc:`integration`).
+     - Masking list in :doc:`integration`.

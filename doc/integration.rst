@@ -1,0 +1,179 @@
+Integration notes
+=================
+
+Dado-PPMRX is one hard block, ``ppmrx``, placed once on the terminal ASIC
+between the time-tagger and the consumer of the decoded stream. It runs on two
+asynchronous clocks, decodes one 512-symbol frame about every 13,500 cycles of
+``core_clk``, and returns a timing correction to the time-tagger once per
+frame. Its ports and registers are specified in :doc:`interface`, and its
+floorplan, clocking and budgets in :doc:`plan`.
+
+Clocks and resets
+-----------------
+
+The chip provides the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Pin
+     - Requirement
+   * - ``core_clk``
+     - 115 MHz (8.70 ns), with the time-tagger and the decoded-stream sink on
+       the same clock. In test, the scan clock at 25 MHz.
+   * - ``apb_clk``
+     - 50 MHz (20 ns), asynchronous to ``core_clk``. Not used in test.
+   * - ``core_rst_n``
+     - Active low. It may be asserted and released asynchronously, and must
+       stay low for at least four ``apb_clk`` periods (80 ns).
+   * - ``apb_rst_n``
+     - Active low. It may be asserted and released asynchronously, and a
+       low pulse of one ``apb_clk`` period is enough.
+
+Both clocks must run while either reset is low, and the two resets need no
+order between them. A reset of one domain alone is allowed at any time, and
+its effect is given in :doc:`interface` (Resets).
+
+The block's clock insertion delay is at most 2.7 ns, and the measured figure
+is recorded in ``runs/`` and carried in the Liberty views. The time-tagger
+port leaves only 2.79 ns inside the block, so the chip's clock tree must
+balance the block's mean insertion against the time-tagger's registers, and
+likewise for the decoded-stream sink. Only the port registers' deviation from
+the block's mean arrival is then charged to the block.
+
+Scan
+----
+
+The block has full scan in eight chains, ``scan_in[k]`` to ``scan_out[k]``,
+balanced to within one flip-flop. The chains are stitched after placement, so
+their order is given by the delivered netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Pin
+     - In test
+   * - ``scan_mode``
+     - High for the whole test. It selects ``core_clk`` for the APB domain and
+       takes each domain's reset straight from its pin.
+   * - ``scan_en``
+     - High during shift, low for capture. Clock gates pass the clock while
+       it is high.
+   * - ``core_clk``
+     - Scan clock. Shift at 25 MHz (40 ns) at most.
+   * - ``core_rst_n``, ``apb_rst_n``
+     - Held high (inactive) during shift and capture.
+   * - ``apb_clk``
+     - Not used.
+
+In test both clock trees are driven from ``core_clk``, the APB tree through
+the test clock multiplexer, and a chain passes from one tree to the other only
+through a lockup latch. The shift mode is the only test mode timed by the
+block's constraints, so capture pulses must also keep to 25 MHz.
+
+Capture between the two trees is not timed, and in test the APB tree is
+clocked later than the core tree by the multiplexer's delay. Patterns must
+therefore mask, in capture, every flip-flop that takes data from the other
+tree:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Flip-flops
+     - RTL names under ``u_registers``
+     - Clock
+   * - First stage of every crossing synchronizer
+     - ``u_request_sync.u_stage1``, ``u_acknowledge_sync.u_stage1``,
+       ``u_core_running_sync.u_stage1``
+     - both
+   * - APB holding registers
+     - ``hold_word[3:0]``, ``hold_write``, ``hold_data[15:0]``,
+       ``read_data[31:0]``
+     - ``apb_clk``
+   * - Core-side registers loaded from the holding registers
+     - ``passes_register[2:0]``, ``start_signal_register[15:0]``,
+       ``start_dark_register[15:0]``, ``min_signal_register[15:0]``,
+       ``core_read_data[31:0]``
+     - ``core_clk``
+
+These are 139 flip-flops. In the netlist their names can carry a suffix added
+by synthesis. The reset synchronizers (``u_core_reset_sync``,
+``u_apb_reset_sync``) need no mask, because they are bypassed in test.
+
+Correction loop
+---------------
+
+The decoder measures the residual timing offset of each frame and returns the
+absolute offset to the time-tagger as a 10-bit code, just after a frame start
+(:doc:`interface`, Timing correction). Decoding lags ingest by one frame, so
+the correction measured on a frame applies from the third frame after it
+(:doc:`plan`, Frames and the timing loop). The time-tagger must do the
+following:
+
+- Deliver each frame as a frame start and 512 valid symbols, with every
+  half-slot count saturated at 3.
+- Bin every frame with one correction, the code on ``tt_correction`` when it
+  begins to bin the frame. A code announced by ``tt_correction_valid`` is
+  therefore applied from the next frame it starts binning, never within a
+  frame.
+- Begin binning the frame that follows a delivered frame start (cycle ``t``)
+  after cycle ``t + 3``. Its delay from the start of binning a frame to the
+  delivery of that frame's start must be shorter than a frame less three
+  cycles.
+- Move its slot grid by ``wrap10(new - old)`` units of 1/64 slot at each new
+  code. A step from 511 to -512 moves the grid one unit later and carries a
+  whole symbol (1,024 units) into its symbol count, so every frame keeps 512
+  whole symbols.
+- Take the zero that ``tt_correction`` shows after a core reset like any
+  other code, from the next frame it starts binning. The first frame after a
+  core reset may be binned with the earlier code while the block records
+  zero, so the first correction after a core reset can be off by that code.
+  The loop removes the error over the following frames.
+
+In the base revision ``tt_correction[15:10]`` is zero. The drift revision
+carries the drift rate there, and the time-tagger applies it under the same
+rules.
+
+Power
+-----
+
+The block's supply pins are ``VDD`` and ``VSS`` on TopMetal2. The SRAM array
+supply is tied to ``VDD`` inside the block. The static IR drop inside the
+block, from its pins to the cells, is held to 3% of the supply on each rail,
+which is the specification's limit for this level. The chip-level grid's drop
+to the block's pins adds to it, so the chip's own share must leave room for
+the block's 3%. The block's switching activity for the power analysis comes
+from the sustained workload run.
+
+Views delivered
+---------------
+
+Both revisions, base and drift, are delivered in the same outline and with
+the same pins, macro placement and power grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Content
+   * - GDS
+     - Routed layout with the SRAMs merged
+   * - LEF
+     - Abstract with pins, obstructions and the TopMetal2 supply pins
+   * - Liberty
+     - Timing views at the slow and fast corners, including the clock
+       insertion
+   * - Netlist
+     - Verilog, scan-stitched, with the chain order
+   * - SPEF
+     - Extracted parasitics of the routed block
+   * - SDC
+     - Constraints of the ``func`` and ``shift`` modes
+   * - Reports
+     - Sign-off reports and the run records in ``runs/``
+
+The Makefile builds every view from the repository and the installed tools.

@@ -1,0 +1,568 @@
+Ports and registers
+===================
+
+Dado-PPMRX takes photon counts from the time-tagger on a valid-only stream,
+one 16-slot symbol a cycle, and returns a timing correction on the same edge.
+Decoded bits leave on a valid/ready stream, and an APB3 port reaches the
+configuration and status registers. The time-tagger port and the decoded
+stream run on ``core_clk``. The APB port runs on ``apb_clk``, which is
+asynchronous to it. The arithmetic behind the ports is specified in
+:doc:`plan`, and the chip's side of these ports in :doc:`integration`.
+
+Ports
+-----
+
+Input and output delays are taken from the port's clock pin at the block's
+boundary. The inside budget of every port is derived in :doc:`plan` (Timing
+budgets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 7 11 7 16 32
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Outside delay
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - south
+     -
+     - Core clock, 115 MHz. Also the scan clock in shift mode.
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     -
+     - Core domain reset, active low
+   * - ``tt_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - west
+     - 5.65 ns
+     - A symbol is on ``tt_counts``
+   * - ``tt_frame_start``
+     - in
+     - 1
+     - ``core_clk``
+     - west
+     - 5.65 ns
+     - The symbol is symbol 0 of a frame. Ignored without ``tt_valid``.
+   * - ``tt_counts``
+     - in
+     - 64
+     - ``core_clk``
+     - west
+     - 5.65 ns
+     - Early and late counts of the 16 slots
+   * - ``tt_correction``
+     - out
+     - 16
+     - ``core_clk``
+     - west
+     - 5.65 ns
+     - Timing-offset correction in ``[9:0]``, rate field in ``[15:10]``
+   * - ``tt_correction_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - west
+     - 5.65 ns
+     - A new correction is on ``tt_correction`` (one cycle)
+   * - ``dec_data``
+     - out
+     - 32
+     - ``core_clk``
+     - east
+     - 3.9 ns
+     - Decoded word
+   * - ``dec_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - east
+     - 3.9 ns
+     - A word is offered
+   * - ``dec_last``
+     - out
+     - 1
+     - ``core_clk``
+     - east
+     - 3.9 ns
+     - The word is the last of its frame
+   * - ``dec_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - east
+     - 3.9 ns
+     - The sink takes the word
+   * - ``apb_clk``
+     - in
+     - 1
+     -
+     - north
+     -
+     - APB clock, 50 MHz
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     -
+     - APB domain reset, active low
+   * - ``apb_psel``
+     - in
+     - 1
+     - ``apb_clk``
+     - north
+     - 8.0 ns
+     - APB select
+   * - ``apb_penable``
+     - in
+     - 1
+     - ``apb_clk``
+     - north
+     - 8.0 ns
+     - APB access phase
+   * - ``apb_pwrite``
+     - in
+     - 1
+     - ``apb_clk``
+     - north
+     - 8.0 ns
+     - Write when high, read when low
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``apb_clk``
+     - north
+     - 8.0 ns
+     - Byte address
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``apb_clk``
+     - north
+     - 8.0 ns
+     - Write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``apb_clk``
+     - north
+     - 8.0 ns
+     - Read data, valid in the cycle in which a read completes
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``apb_clk``
+     - north
+     - 8.0 ns
+     - The transfer completes in this cycle
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``apb_clk``
+     - north
+     - 8.0 ns
+     - The completing transfer failed and had no effect
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - south
+     - 16 ns (shift)
+     - Test mode. Low in functional operation.
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - south
+     - 16 ns (shift)
+     - Scan shift enable. Low in functional operation.
+   * - ``scan_in``
+     - in
+     - 8
+     - ``scan_clk``
+     - south
+     - 16 ns (shift)
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - ``scan_clk``
+     - south
+     - 16 ns (shift)
+     - Scan chain outputs
+
+The minimum input delay is 0.3 ns on every input and the minimum output delay
+0 ns on every output. In the functional mode ``scan_mode`` and ``scan_en`` are
+low, and ``scan_out`` carries no function.
+
+Time-tagger port
+----------------
+
+The time-tagger delivers one symbol in every cycle in which ``tt_valid`` is
+high. There is no backpressure, and the port takes a symbol in every cycle.
+``tt_frame_start`` marks symbol 0 of a frame, and the frame's symbols are the
+512 valid cycles from that one on. Cycles with ``tt_valid`` low may fall
+anywhere in a frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bits of ``tt_counts``
+     - Content
+   * - ``[4w+1:4w]``
+     - Early-half count of slot ``w`` (0 to 15), saturated at 3
+   * - ``[4w+3:4w+2]``
+     - Late-half count of slot ``w``, saturated at 3
+
+Slot ``w`` is numbered as in :doc:`plan` (PPM mapping).
+
+Frames and count buffers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Ingest fills one of two count buffers while the decoder reads the other. A
+buffer is free, filling, full or decoding. A frame start takes a free buffer
+and fills it from symbol 0. After 512 symbols the buffer is full and waits,
+and full buffers are decoded oldest first. Valid symbols outside a frame
+(after the 512th, or before the first frame start) are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Frame start arrives while
+     - Outcome
+   * - A buffer is free and none is filling
+     - The frame fills that buffer.
+   * - A buffer is filling (a partial frame)
+     - The partial frame is abandoned and counted as one drop. The same
+       buffer restarts with the new frame.
+   * - Both buffers are full or decoding
+     - The frame is dropped whole and counted as one drop. Its symbols and
+       every valid symbol up to the next frame start are ignored.
+   * - The decoder is releasing a buffer
+     - The buffer is released once the last word has transferred and the
+       last table is written, which can be up to about 72 cycles later. A
+       frame start captured 80 or more cycles after the transfer of the
+       releasing frame's ``dec_last`` word finds the buffer free (planned).
+       Inside that window the order is free, and the frame is either taken
+       or dropped.
+
+Drops are counted in ``DROP_COUNT``. A frame start counts at most one drop.
+
+Timing correction
+~~~~~~~~~~~~~~~~~
+
+``tt_correction[9:0]`` is the absolute timing offset that the time-tagger
+applies to its slot grid, a 10-bit two's-complement code in units of 1/64
+slot, taken modulo 1,024 (one symbol). A positive code shifts the grid later.
+``tt_correction[15:10]`` is the rate field. It is zero in the base revision.
+
+The block sends at most one correction per frame start, and only just after
+one. When ``tt_frame_start`` is high with ``tt_valid`` in cycle ``t`` at the
+pins, the following happens:
+
+1. The buffer that the frame starts (if any) records the code that is on
+   ``tt_correction`` in cycle ``t + 1``. This is the correction the frame was
+   binned with.
+2. If a correction is pending, ``tt_correction[9:0]`` takes it in cycle
+   ``t + 3``, and ``tt_correction_valid`` is high in cycle ``t + 3`` only.
+   The pending correction is then cleared.
+
+A captured frame start sends a pending correction whether or not a buffer
+takes the frame. ``tt_correction`` changes only in a cycle in which
+``tt_correction_valid`` is high, and at a core reset, which returns it to 0.
+The time-tagger applies a new code from the next frame that it starts
+binning, and the buffer started by the next captured frame start records it.
+
+A correction becomes pending at the end of a frame's last pass, unless the
+frame is taken as dark (:doc:`plan`, Frames and the timing loop).
+
+A frame that starts only a few cycles after the previous frame start (a
+partial frame shorter than the time-tagger's binning delay) can be recorded
+with a code that it was not binned with. The time-tagger sends such frames
+only after a fault of its own, and the loop recovers over the following
+frames.
+
+The code wraps from 511 to -512 and back without a step, because a move of
+the grid by a whole symbol is carried in the time-tagger's symbol count.
+Every difference between two corrections is taken with ``wrap10``.
+
+Decoded stream
+--------------
+
+Each decoded frame leaves as 32 words of 32 bits, during its last pass. Word
+``w`` carries decoded bits ``u_hat[32w]`` to ``u_hat[32w+31]``, with
+``u_hat[32w+b]`` in bit ``b``. ``dec_last`` is high with word 31 only. Bits 30
+and 31 of word 31 are the two termination bits ``u_hat[1022]`` and
+``u_hat[1023]``. They are zero in a correctly decoded frame and are passed on
+as decided.
+
+A word transfers at a rising edge of ``core_clk`` at which ``dec_valid`` and
+``dec_ready`` are both high. Once ``dec_valid`` is high, it stays high and
+``dec_data`` and ``dec_last`` hold until the word transfers. ``dec_valid``
+does not wait for ``dec_ready``. Words leave in order, and the words of two
+frames never interleave. ``dec_data`` and ``dec_last`` are meaningful only
+while ``dec_valid`` is high. ``dec_last`` is low after reset.
+
+Backpressure stalls the outer SISO without losing a word, and the next pass
+waits for the last word. A long stall lets the decoder fall behind, and ingest
+then drops input frames as above.
+
+APB port
+--------
+
+The port is an APB3 slave with 32-bit data and a 12-bit byte address. The
+registers are in the core domain, and every access to them is carried across
+by a request and acknowledge handshake. ``apb_pready`` stays low in the
+access phase until the acknowledge returns. With both clocks at their nominal
+frequencies an access has between 3 and 8 wait states, and the first access
+after an APB reset up to 10, while the synchronizers settle (planned, measured
+in the ``registers`` run). The longer waits come from the clocks' phase and
+from a transfer that starts before the previous handshake has returned to
+idle. The master must accept any number of wait states.
+
+``apb_pslverr`` is high in the completing cycle of a transfer that failed.
+A failed transfer has no effect, and a failed read returns 0. A transfer
+fails in these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Case
+     - Completion
+   * - ``apb_paddr[1:0]`` is not zero
+     - With zero or more wait states
+   * - The offset is not in the register map (``0x02C`` to ``0xFFC``)
+     - With zero or more wait states
+   * - A write to a read-only register
+     - With zero or more wait states
+   * - Any access while the core domain is in reset, as the APB side sees it
+     - At once, with no wait state
+   * - A transfer waiting for its acknowledge when the core domain enters
+       reset
+     - When the APB side sees the reset
+
+Register map
+------------
+
+Offsets are byte offsets of 32-bit registers. Bits not listed read 0 and
+ignore writes. RW registers take a write in the core domain before
+``apb_pready`` rises, so a read that follows returns the new value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 16 9 12 18 36
+
+   * - Offset
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Content
+   * - ``0x000``
+     - ``ID``
+     - RO
+     - ``[31:0]``
+     - ``0x5050_4D31``
+     - Block identifier
+   * - ``0x004``
+     - ``CONTROL``
+     - RW
+     - ``[2:0]``
+     - 7
+     - ``PASSES_MINUS_ONE``, the number of passes per frame less one
+   * - ``0x008``
+     - ``STATUS``
+     - RO
+     - ``[0]``
+     - 0
+     - ``BUSY``, high from the taking of a frame until its buffer is released
+   * - ``0x00C``
+     - ``DROP_COUNT``
+     - RO
+     - ``[15:0]``
+     - 0
+     - Dropped frames, saturating at 65,535
+   * - ``0x010``
+     - ``FRAME_COUNT``
+     - RO
+     - ``[15:0]``
+     - 0
+     - Decoded frames, wrapping at 65,536
+   * - ``0x014``
+     - ``START_SIGNAL``
+     - RW
+     - ``[15:0]``
+     - ``0x1000`` (1.0)
+     - Signal level ``S`` of a seed built from start values, Q12
+   * - ``0x018``
+     - ``START_DARK``
+     - RW
+     - ``[15:0]``
+     - ``0x019A`` (0.1)
+     - Dark rate ``D`` of a seed built from start values, Q12
+   * - ``0x01C``
+     - ``MIN_SIGNAL``
+     - RW
+     - ``[15:0]``
+     - ``0x0200`` (0.125)
+     - A frame whose final ``S`` is below this is taken as dark, Q12
+   * - ``0x020``
+     - ``SIGNAL_EST``
+     - RO
+     - ``[15:0]``
+     - 0
+     - ``S`` of the last completed pass, Q12
+   * - ``0x024``
+     - ``DARK_EST``
+     - RO
+     - ``[15:0]``
+     - 0
+     - ``D`` of the last completed pass, Q12
+   * - ``0x028``
+     - ``OFFSET``
+     - RO
+     - ``[9:0]``, ``[25:16]``
+     - 0, 0
+     - ``[9:0]``: ``wrap10(c_buf + r)`` of the last completed pass.
+       ``[25:16]``: the code on ``tt_correction[9:0]``. Both are 10-bit two's
+       complement and are not sign-extended.
+
+``MIN_SIGNAL`` must be above zero. At zero no frame is taken as dark, and a
+frame that ends with ``S = 0`` seeds the next one with ``S = 0``, from which
+the estimate does not recover.
+
+Requests that meet
+------------------
+
+Where two requests can meet on one register, buffer or port, the outcome is
+given below. Where the order is free, a testbench must accept every outcome
+listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Requests
+     - Outcome
+   * - A write to ``CONTROL`` while a frame is decoded
+     - The pass count is sampled when a frame is taken. The frame being
+       decoded keeps its count, and the next frame taken uses the new one.
+   * - A write to ``START_SIGNAL`` or ``START_DARK``
+     - Used only when a seed is built from start values, which happens when
+       the first frame after a core reset or after a dark frame is taken. A
+       frame already taken is not affected.
+   * - A write to ``MIN_SIGNAL`` near the end of a frame's last pass
+     - The value is compared once, at the end of the last pass. A write
+       that reaches the core in the same cycle may or may not apply to that
+       frame (order free).
+   * - A write reaching the core in the cycle in which the register is
+       sampled
+     - The old or the new value is used, never a mix of bits (order free).
+   * - A read of a status register in the cycle in which it is updated
+     - The old or the new value is returned, never a mix of bits (order
+       free). Two reads are not taken together, so two registers read one
+       after the other can come from different passes.
+   * - ``DROP_COUNT`` at 65,535 and a further drop
+     - The count stays at 65,535.
+   * - A new pending correction while one is pending
+     - The newer replaces the older, and only the newer is sent.
+   * - A correction becoming pending in the cycle in which a frame start is
+       captured
+     - It is sent at that frame start or at the next one (order free). The
+       buffers record the code that was on ``tt_correction`` either way.
+   * - A frame start while both buffers are full
+     - The frame is dropped whole (see Frames and count buffers).
+   * - A frame start during a partial frame
+     - The partial frame is dropped, and the buffer restarts.
+   * - A frame start in each of two consecutive valid cycles
+     - The first frame is a partial frame of one symbol and is dropped. The
+       second starts the buffer again.
+   * - An APB access while the core domain is in reset
+     - It completes at once with ``apb_pslverr`` and no effect.
+   * - The acknowledge and the core-in-reset flag reaching the APB side in
+       the same ``apb_clk`` cycle
+     - The transfer ends with ``apb_pslverr``. Any write it made is undone
+       by the core reset.
+   * - A transfer in progress when ``apb_rst_n`` falls
+     - The transfer never completes at the port. If its request had reached
+       the core, a write takes effect whole, otherwise not at all (order
+       free). A partly applied write cannot occur.
+
+Resets
+------
+
+Each domain's reset pin is asserted asynchronously and released through a
+two-stage synchronizer. Both clocks must run while either reset is low.
+``core_rst_n`` must stay low for at least four ``apb_clk`` periods (80 ns), so
+that the APB side sees the core reset and cancels a pending request before
+the core leaves reset. ``apb_rst_n`` needs a low pulse of one ``apb_clk``
+period. After it the APB side waits three ``apb_clk`` cycles for its
+synchronizers to show the core side before it takes a transfer.
+
+No port accepts a transfer while the logic behind it is in reset. While the
+core domain is in reset the time-tagger port captures nothing,
+``tt_correction`` is 0, ``tt_correction_valid``, ``dec_valid`` and
+``dec_last`` are low, and every APB access fails. While the APB domain is in
+reset ``apb_pready`` and ``apb_pslverr`` are low, and no transfer completes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - While it is low
+     - After it
+   * - ``core_rst_n`` alone
+     - Configuration registers return to their reset values, and the
+       counters and estimates to 0. Both count buffers, the frame being
+       decoded and its remaining words, the seed and any pending correction
+       are lost. A frame cut off in its output ends without ``dec_last``.
+       ``tt_correction`` is 0. APB accesses fail, and a transfer waiting
+       for its acknowledge fails, from the third ``apb_clk`` edge after
+       ``core_rst_n`` falls at the latest.
+     - The next frame start begins a frame, which is decoded from the start
+       values with ``r = 0`` and records correction 0. APB accesses fail
+       until the core-in-reset flag clears.
+   * - ``apb_rst_n`` alone
+     - Nothing changes in the core domain. Decoding, the registers, the
+       counters and the correction go on. The APB port completes no
+       transfer.
+     - Transfers reach the registers as before.
+
+The ports leave reset on a fixed edge, counted from the rising edge of the
+reset pin. The reset synchronizer can take the release one edge late, and the
+counts below allow for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Port
+     - First cycle that is taken
+   * - Time-tagger, after ``core_rst_n``
+     - The cycle that begins with the third rising ``core_clk`` edge. The
+       cycle before it may or may not be captured.
+   * - APB, after ``core_rst_n``
+     - A transfer whose setup phase begins with the fourth rising
+       ``apb_clk`` edge or later reaches the registers. One that begins with
+       the third may instead fail. Earlier ones fail.
+   * - APB, after ``apb_rst_n``
+     - A transfer whose setup phase begins with the third rising ``apb_clk``
+       edge or later completes normally.
+   * - Decoded stream
+     - ``dec_valid`` rises only for a frame received after the reset.
