@@ -28,3 +28,12 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis and stitched after global placement"
+
+# scan pins carry no function in func mode, but each keeps a bounded delay
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.3, 4.35]
+output_ns = [0.0, 4.35]
+driver = "sg13g2_buf_2"
+load_ff = 30

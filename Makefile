@@ -1,0 +1,148 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+
+# kit
+export PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
+export TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+export CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
+export MACRO_LEFS := $(foreach sram,$(SRAMS),$(SRAM_KIT)/lef/$(sram).lef)
+# cells first, since the first Liberty file sets the units
+export SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(SRAMS),$(SRAM_KIT)/lib/$(sram)_slow_1p08V_125C.lib)
+
+# design
+RTL ?= $(sort $(wildcard rtl/*.v))
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+
+# build folders
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+export BUILD_DIR := $(BUILD)/flow
+export NETLIST := $(SYNTH_DIR)/ppmrx.v
+STAMPS := $(BUILD_DIR)/stamps
+LOGS := $(BUILD_DIR)/logs
+
+include tools/tools.mk
+
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl tools/stage.tcl tools/tools.mk
+
+# A stage runs again only when the hash of its inputs and of its command differs from the hash in
+# its stamp, so a touched file with unchanged content costs nothing.
+# words: stage, input files, command, main output
+define stage
+@mkdir -p $(STAMPS) $(LOGS)
+@hash=$$( { printf '%s' '$(subst ','\'',$(3))'; cat $(2); } | sha256sum | cut -d' ' -f1 ); \
+if [ -f $@ ] && [ -f $(4) ] && [ "$$(cat $@)" = "$$hash" ]; then \
+  echo "$(1): up to date"; \
+else \
+  rm -f $@; \
+  echo "$(1): running, log in $(LOGS)/$(1).log"; \
+  start=$$(date +%s); \
+  ( $(3) ) > $(LOGS)/$(1).log 2>&1 || { tail -n 25 $(LOGS)/$(1).log; echo "$(1): failed"; exit 1; }; \
+  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+  echo "$$hash" > $@; \
+fi
+endef
+
+.PHONY: synth floorplan scan_swap pdn global_place scan_stitch detailed_place place
+.PHONY: ci-flow check-constraints equivalence early check-floorplan test-checks FORCE
+
+synth: $(STAMPS)/synth
+floorplan: $(STAMPS)/floorplan
+scan_swap: $(STAMPS)/scan_swap
+pdn: $(STAMPS)/pdn
+global_place: $(STAMPS)/global_place
+scan_stitch: $(STAMPS)/scan_stitch
+detailed_place: $(STAMPS)/detailed_place
+place: detailed_place
+
+$(STAMPS)/synth: FORCE
+	@mkdir -p $(SYNTH_DIR)
+	$(call stage,synth,$(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT),$(call synthesize,$(NETLIST),$(SYNTH_DIR)/stages,$(FUNC_SDC),$(RTL)),$(NETLIST))
+	@grep -E '^synthesis:' $(LOGS)/synth.log
+
+$(STAMPS)/floorplan: $(STAMPS)/synth FORCE
+	$(call stage,floorplan,$(NETLIST) flow/floorplan.tcl $(FUNC_SDC) $(FLOW_COMMON),$(call place_and_route,flow/floorplan.tcl,),$(BUILD_DIR)/1_floorplan.odb)
+
+$(STAMPS)/scan_swap: $(STAMPS)/floorplan FORCE
+	$(call stage,scan_swap,$(BUILD_DIR)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON),$(call place_and_route,flow/scan_swap.tcl,),$(BUILD_DIR)/2_scan_swap.odb)
+
+$(STAMPS)/pdn: $(STAMPS)/scan_swap FORCE
+	$(call stage,pdn,$(BUILD_DIR)/2_scan_swap.odb flow/pdn.tcl flow/supplies.tcl $(FLOW_COMMON),$(call place_and_route,flow/pdn.tcl,power_grid),$(BUILD_DIR)/3_pdn.odb)
+
+$(STAMPS)/global_place: $(STAMPS)/pdn FORCE
+	$(call stage,global_place,$(BUILD_DIR)/3_pdn.odb flow/global_place.tcl $(FUNC_SDC) $(FLOW_COMMON),$(call place_and_route,flow/global_place.tcl,clocked),$(BUILD_DIR)/4_global_place.odb)
+
+$(STAMPS)/scan_stitch: $(STAMPS)/global_place FORCE
+	$(call stage,scan_stitch,$(BUILD_DIR)/4_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON),$(call place_and_route,flow/scan_stitch.tcl,),$(BUILD_DIR)/5_scan_stitch.odb)
+
+$(STAMPS)/detailed_place: $(STAMPS)/scan_stitch FORCE
+	$(call stage,detailed_place,$(BUILD_DIR)/5_scan_stitch.odb flow/detailed_place.tcl flow/supplies.tcl $(FUNC_SDC) $(FLOW_COMMON),$(call place_and_route,flow/detailed_place.tcl,placement power_grid clocked),$(BUILD_DIR)/6_detailed_place.odb)
+
+# constraints of both modes on the stitched design: every name matches, every endpoint is timed
+check-constraints: $(STAMPS)/scan_stitch
+	@for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	  CHECK_DB=$(BUILD_DIR)/5_scan_stitch.odb CHECK_SDC=$$sdc CHECK_REPORT=$(BUILD_DIR)/check_setup_$$(basename $$sdc .sdc).rpt \
+	    $(call place_and_route,flow/check_constraints.tcl,) > $(LOGS)/check_constraints_$$(basename $$sdc .sdc).log 2>&1 \
+	    || { tail -n 20 $(LOGS)/check_constraints_$$(basename $$sdc .sdc).log; exit 1; }; \
+	  grep '^constraints:' $(LOGS)/check_constraints_$$(basename $$sdc .sdc).log; \
+	done
+
+# floorplan and scan targets on a placed database
+CHECK_DB ?= $(BUILD_DIR)/6_detailed_place.odb
+CHECK_LEGALIZED ?= 1
+CHECK_MUTATION ?=
+check-floorplan: $(if $(filter $(BUILD_DIR)/6_detailed_place.odb,$(CHECK_DB)),$(STAMPS)/detailed_place)
+	@CHECK_DB=$(CHECK_DB) CHECK_LEGALIZED=$(CHECK_LEGALIZED) CHECK_MUTATION=$(CHECK_MUTATION) CHECK_REPORT=$(BUILD_DIR)/check_floorplan_$(basename $(notdir $(CHECK_DB))).rpt \
+	  $(call place_and_route,flow/check_floorplan.tcl,) > $(LOGS)/check_floorplan.log 2>&1 \
+	  || { grep -E '^(FAIL|Error)' $(LOGS)/check_floorplan.log; exit 1; }
+	@cat $(BUILD_DIR)/check_floorplan_$(basename $(notdir $(CHECK_DB))).rpt
+
+ci-flow: $(STAMPS)/scan_stitch check-constraints
+	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD_DIR)/5_scan_stitch.odb CHECK_LEGALIZED=0
+
+equivalence: $(STAMPS)/scan_stitch
+	$(call equivalence,$(BUILD)/equivalence,$(BUILD_DIR)/5_scan_stitch.v,$(SYNTH_DIR)/stages,$(RTL)) > $(LOGS)/equivalence.log 2>&1 \
+	  || { tail -n 30 $(LOGS)/equivalence.log; exit 1; }
+	@tail -n 5 $(LOGS)/equivalence.log
+
+early: $(STAMPS)/detailed_place
+	signoff run signoff/ppmrx.toml --early $(BUILD_DIR)/6_detailed_place.def
+
+# The project's own checks, each on a bad input that it must refuse with its own message.
+CASES := tests/cases/layout
+# words: case, command, expected message
+define expect_failure
+@mkdir -p $(LOGS)
+@if ( $(2) ) > $(LOGS)/case_$(1).log 2>&1; then echo "$(1): a bad input passed"; exit 1; fi; \
+if grep -q -E '$(3)' $(LOGS)/case_$(1).log; then echo "$(1): refused, $$(grep -m1 -E '$(3)' $(LOGS)/case_$(1).log)"; \
+else tail -n 5 $(LOGS)/case_$(1).log; echo "$(1): failed without the expected message"; exit 1; fi
+endef
+mutated_check = CHECK_DB=$(BUILD_DIR)/6_detailed_place.odb CHECK_LEGALIZED=1 CHECK_MUTATION=$(CASES)/$(1).tcl \
+  CHECK_REPORT=$(BUILD_DIR)/cases/check_floorplan.rpt $(call place_and_route,flow/check_floorplan.tcl,)
+constraints_check = CHECK_DB=$(BUILD_DIR)/5_scan_stitch.odb CHECK_SDC=$(CASES)/$(1).sdc \
+  CHECK_REPORT=$(BUILD_DIR)/cases/check_setup.rpt $(call place_and_route,flow/check_constraints.tcl,)
+
+test-checks: $(STAMPS)/detailed_place
+	@mkdir -p $(BUILD_DIR)/cases
+	$(call expect_failure,unmatched_name,$(call constraints_check,unmatched_name),$(MESSAGE_UNMATCHED))
+	$(call expect_failure,untimed_outputs,$(call constraints_check,untimed_outputs),$(MESSAGE_UNTIMED)|leaves endpoints untimed)
+	$(call expect_failure,overlapping_macros,BUILD_DIR=$(BUILD_DIR)/cases FLOW_SETTINGS=$(CASES)/overlapping_macros.tcl $(call place_and_route,flow/floorplan.tcl,),$(MESSAGE_MACRO_OUTSIDE)|floorplan: .*(overlaps|leaves the core))
+	$(call expect_failure,square_die,$(call mutated_check,square_die),^FAIL  outline ratio)
+	$(call expect_failure,turned_macro,$(call mutated_check,turned_macro),^FAIL  count1 is R90)
+	$(call expect_failure,mirrored_macro,$(call mutated_check,mirrored_macro),^FAIL  bank1 is MX)
+	$(call expect_failure,stacked_macros,$(call mutated_check,stacked_macros),^FAIL  count.* overlaps)
+	$(call expect_failure,cell_in_keepout,$(call mutated_check,cell_in_keepout),^FAIL  .* lies in a keep-out)
+	$(call expect_failure,thinned_cells,$(call mutated_check,thinned_cells),^FAIL  utilization)
+	$(call expect_failure,moved_pin,$(call mutated_check,moved_pin),^FAIL  pin tt_valid)
+	$(call expect_failure,far_port_register,$(call mutated_check,far_port_register),^FAIL  port register .* from pin tt_valid)
+	$(call expect_failure,open_supply,$(call mutated_check,open_supply),^FAIL  .*VDDARRAY! is not on VDD)
+	$(call expect_failure,wide_layers,$(call mutated_check,wide_layers),^FAIL  signal layers)
+	$(call expect_failure,skipped_flop,$(call mutated_check,skipped_flop),^FAIL  (chains of|chains hold))
+	$(call expect_failure,synchronizer_tail,$(call mutated_check,synchronizer_tail),^FAIL  chain 0 ends on the synchronizer stage)
+	$(call expect_failure,removed_blockages,$(call mutated_check,removed_blockages),^FAIL  no blockage along the pin edge)
+	$(call expect_failure,bypassed_latch,$(call mutated_check,bypassed_latch),^FAIL  .*without a lockup latch)

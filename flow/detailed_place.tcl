@@ -1,0 +1,27 @@
+source flow/settings.tcl
+source flow/libraries.tcl
+read_db $env(BUILD_DIR)/5_scan_stitch.odb
+read_sdc constraints/func.sdc
+source $env(PLATFORM)/setRC.tcl
+set_routing_layers -signal $signal_layers
+
+# lockup latches and their ties join the supplies
+source flow/supplies.tcl
+
+# Design repair buffers the scan enable and the other wide nets before legalization.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout
+
+write_db $env(BUILD_DIR)/6_detailed_place.odb
+write_def $env(BUILD_DIR)/6_detailed_place.def
+write_verilog $env(BUILD_DIR)/6_detailed_place.v

@@ -1,0 +1,47 @@
+# floorplan
+set target_utilization 0.51
+set aspect_ratio 1.3
+# aspect ratio of the die; an empty core height sizes the core from the netlist's cell area
+set core_height {}
+# cell area that placement adds (timing repair, scan enable tree), as a share of the netlist's
+set placement_growth 0.05
+set core_margin_x 3.36
+set core_margin_y 3.78
+set west_column_width 784.48
+set east_column_width 402.61
+# share of the west column's free height given to channel A, and of the east column's to C1
+set channel_a_share 0.5
+set channel_c1_share 0.5
+# keep-outs around each SRAM: along its pin edge and along its other edges
+set macro_halo_pins 10.0
+set macro_halo_sides 2.0
+set narrow_channel 20.0
+
+# pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# power grid
+set rail_width 0.44
+set strap_width 3.0
+set strap_pitch 50.4
+set sram_strap_width 2.0
+set sram_strap_pitch 15.0
+
+# routing
+# Metal1 carries the rails and the cell pins, so signals route from Metal2
+set signal_layers Metal2-Metal5
+
+# scan
+set scan_chains 8
+set scan_flop sg13g2_sdfrbpq_1
+set lockup_latch sg13g2_dllrq_1
+
+# placement
+# width of the strip along the west edge that holds the time-tagger port registers
+set port_strip_width 60.0
+set place_density 0.60
+set timing_driven 1
+
+# a test case may replace any of these
+if {[info exists env(FLOW_SETTINGS)] && $env(FLOW_SETTINGS) ne ""} { source $env(FLOW_SETTINGS) }

@@ -1,0 +1,8 @@
+# VDDARRAY! is the SRAM array supply, tied to the core supply.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+global_connect
+
