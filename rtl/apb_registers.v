@@ -5,7 +5,6 @@ module apb_registers (
   input         apb_clk,
   input         apb_reset_n,
   input         scan_en,
-  input         scan_mode,
   input         apb_psel,
   input         apb_penable,
   input         apb_pwrite,

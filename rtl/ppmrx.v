@@ -297,7 +297,6 @@ module ppmrx #(
     .apb_clk          (apb_domain_clk),
     .apb_reset_n      (apb_reset_n),
     .scan_en          (scan_en),
-    .scan_mode        (scan_mode),
     .apb_psel         (apb_psel),
     .apb_penable      (apb_penable),
     .apb_pwrite       (apb_pwrite),

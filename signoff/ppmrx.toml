@@ -37,3 +37,8 @@ input_ns = [0.3, 4.35]
 output_ns = [0.0, 4.35]
 driver = "sg13g2_buf_2"
 load_ff = 30
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave takes a transfer when apb_psel rises and answers with apb_pready only in the access phase, which a bench assertion holds, so apb_penable carries nothing it needs"
