@@ -13,6 +13,9 @@ DELAY = 3
 # frames at 1.1 signal photons lie below the channel capacity, so the cases use more
 DECODABLE_SIGNAL = 2.2
 QUICK_SIGNAL = 3.0
+THRESHOLD_SIGNAL = 1.9
+WRAP_SIGNAL = 4.0
+WRAP_FRAMES = 64
 DARK = 0.1
 
 
@@ -26,6 +29,13 @@ CASES = {
     "dark": dict(seed=103, passes=8, frames=[spec(blank=True)] + [spec() for _ in range(3)],
                  error_free=[1, 2, 3]),
     "short": dict(seed=104, passes=2, frames=[spec(signal=QUICK_SIGNAL) for _ in range(2)], error_free=[0, 1]),
+    # near the decoding threshold and early-heavy, so that the decoded words and estimates depend
+    # on every bit of the arithmetic
+    "threshold": dict(seed=105, passes=8, frames=[spec(signal=THRESHOLD_SIGNAL, offset=-12) for _ in range(2)],
+                      error_free=[]),
+    # a true offset that drifts by 9 a frame, one pass a frame, until the correction wraps past 511
+    "wrap": dict(seed=106, passes=1, frames=[spec(signal=WRAP_SIGNAL, offset=9 * f) for f in range(WRAP_FRAMES)],
+                 error_free=[]),
 }
 EXAMPLE_SEED = 100
 
