@@ -1,0 +1,15 @@
+Runs
+====
+
+Every run that decided something is listed here, with a record beside it.
+Figures come from the slow corner (1.08 V, 125 C) with 5% derates and the
+specification's uncertainty, read from the run's own reports. Before clock
+tree synthesis the clocks are ideal. Stage logs and databases stay in the
+build folder and are not committed.
+
+===  ==========================  ==================  =========  ========  ========  ========  =====  ==========  ================================
+run  record                      stage reached       WNS (ns)   TNS (ns)  hold      overflow  DRC    cells       standard-cell area (um2)
+===  ==========================  ==================  =========  ========  ========  ========  =====  ==========  ================================
+1    :doc:`01_outer_steps`       synthesis           met (est.) 0         n/a       n/a       n/a    40,852      638,107 (35,379 / 578,777 at 1)
+2    :doc:`02_first_placement`   detailed placement  +1.272     0         -0.513    n/a       n/a    40,852      763,547 placed, 50.4%
+===  ==========================  ==================  =========  ========  ========  ========  =====  ==========  ================================
