@@ -76,7 +76,9 @@
       "+test=buffers_full",
       "+test=registers",
       "+test=dark",
-      "+test=short"
+      "+test=short",
+      "+test=threshold",
+      "+test=wrap"
     ]
   },
   "spec": "doc/plan.rst",

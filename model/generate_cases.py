@@ -16,11 +16,13 @@ QUICK_SIGNAL = 3.0
 THRESHOLD_SIGNAL = 1.9
 WRAP_SIGNAL = 4.0
 WRAP_FRAMES = 64
+FAINT_SIGNAL = 0.6
+BRIGHT_DARK = 0.35
 DARK = 0.1
 
 
-def spec(signal=DECODABLE_SIGNAL, offset=0, blank=False):
-    return model.FrameSpec(signal=signal, dark=DARK, offset=offset, blank=blank)
+def spec(signal=DECODABLE_SIGNAL, offset=0, blank=False, dark=DARK):
+    return model.FrameSpec(signal=signal, dark=dark, offset=offset, blank=blank)
 
 
 CASES = {
@@ -36,6 +38,9 @@ CASES = {
     # a true offset that drifts by 9 a frame, one pass a frame, until the correction wraps past 511
     "wrap": dict(seed=106, passes=1, frames=[spec(signal=WRAP_SIGNAL, offset=9 * f) for f in range(WRAP_FRAMES)],
                  error_free=[]),
+    # a faint frame, then one with a high dark rate, so that solved levels fall between 0.25 and 1
+    "faint": dict(seed=107, passes=2, frames=[spec(signal=FAINT_SIGNAL), spec(signal=QUICK_SIGNAL, dark=BRIGHT_DARK)],
+                  error_free=[]),
 }
 EXAMPLE_SEED = 100
 

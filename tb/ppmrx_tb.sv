@@ -22,8 +22,9 @@ module ppmrx_tb;
 
   localparam int SYMBOLS = 512;
   localparam int WORDS = 32;
-  localparam int MAX_FRAMES = 8;
+  localparam int MAX_FRAMES = 64;
   localparam int RATE_PERIOD = 13500;
+  localparam int WRAP_PERIOD = 1920;
 
   // clocks
   real core_period = 8.70;
@@ -54,6 +55,7 @@ module ppmrx_tb;
   logic        dec_valid;
   logic        dec_last;
   logic        dec_ready = 1'b1;
+  logic        scan_mode = 1'b0;
   logic        apb_psel = 1'b0;
   logic        apb_penable = 1'b0;
   logic        apb_pwrite = 1'b0;
@@ -87,7 +89,7 @@ module ppmrx_tb;
     .apb_pready          (apb_pready),
     .apb_pslverr         (apb_pslverr),
     .scan_en             (1'b0),
-    .scan_mode           (1'b0),
+    .scan_mode           (scan_mode),
     .scan_in             (8'b0),
     .scan_out            (scan_out)
   );
@@ -482,6 +484,12 @@ module ppmrx_tb;
     ended_frames.delete();
     correction_pending = 0;
     correction_checks.delete();
+    port_index = 0;
+    corrections_seen = 0;
+
+    // the time-tagger bins its next frame with the zero that tt_correction shows
+    tagger_received = 10'b0;
+    tagger_new = 1;
   end
 
   bit core_in_reset_window;
@@ -536,6 +544,7 @@ module ppmrx_tb;
 
   // frame ends seen through FRAME_COUNT, then the last pass's estimates
   int  expected_drops = -1;
+  longint observed_edge [$];
 
   task automatic observe_frame_ends();
     forever begin
@@ -573,6 +582,7 @@ module ppmrx_tb;
           correction_expected = expected_offset(frame);
         end
         frames_observed = target;
+        observed_edge.push_back(core_edge);
       end
     end
   endtask
@@ -808,6 +818,88 @@ module ppmrx_tb;
     apb_expect(FRAME_COUNT_ADDRESS, 0, what);
   endtask
 
+  // in scan mode the core reset comes straight from its pin, so a high pin leaves the core running
+  task automatic scan_mode_reset();
+    int waited;
+    int first_word;
+    logic [31:0] held_data;
+    power_on();
+    configure_case();
+    expected_drops = 0;
+    dec_ready = 1'b0;
+    send_frame(0, 1, SYMBOLS);
+    waited = 0;
+    while (!dec_valid && waited < 20000) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (!dec_valid)
+      fail("scan mode: no word offered before scan mode");
+    held_data = dec_data;
+
+    // the APB domain stays in reset while its clock moves to core_clk
+    apb_rst_n = 1'b0;
+    apb_cycles(2);
+    scan_mode = 1'b1;
+    core_cycles(20);
+    if (dec_valid !== 1'b1 || dec_data !== held_data)
+      fail("scan mode: the offered word was lost when scan_mode rose with core_rst_n high");
+
+    // the core still runs, and words 0 to 9 leave one at a time
+    first_word = words_seen;
+    for (int w = 0; w < 10; w++) begin
+      waited = 0;
+      while (!dec_valid && waited < 2000) begin
+        core_cycles(1);
+        waited++;
+      end
+      dec_ready = 1'b1;
+      core_cycles(1);
+      dec_ready = 1'b0;
+    end
+    if (words_seen - first_word != 10)
+      fail($sformatf("scan mode: %0d words left in scan mode, expected 10", words_seen - first_word));
+    core_cycles(20);
+
+    // the pin resets the core at once
+    core_rst_n = 1'b0;
+    #1;
+    if (dec_valid !== 1'b0 || tt_correction !== 16'b0)
+      fail($sformatf("scan mode: dec_valid %b, tt_correction %h with core_rst_n low", dec_valid, tt_correction));
+    core_cycles(12);
+    core_rst_n = 1'b1;
+    dec_ready = 1'b1;
+    core_cycles(40);
+    if (dec_valid !== 1'b0)
+      fail("scan mode: a word offered after the core reset");
+
+    // back to functional mode through a normal reset
+    core_rst_n = 1'b0;
+    core_cycles(2);
+    scan_mode = 1'b0;
+    apb_cycles(5);
+    #4;
+    release_core_reset();
+    apb_rst_n = 1'b1;
+    apb_cycles(4);
+  endtask
+
+  // a core reset while the first pass's forward recursion runs, then the short case again from the start values
+  task automatic forward_phase_reset();
+    configure_case();
+    send_frame(0, 1, SYMBOLS);
+    core_cycles(300);
+    assert_core_reset();
+    apb_cycles(5);
+    release_core_reset();
+    apb_write_retry(CONTROL_ADDRESS, {29'b0, case_config[1][2:0]});
+    configure_case();
+    send_frames_after_ends(0, case_frames, 1, 0);
+    wait_decoded(case_frames, "after a reset in the forward phase");
+    check_corrections_flushed(case_frames);
+    apb_expect(FRAME_COUNT_ADDRESS, case_frames, "frames decoded after a reset in the forward phase");
+  endtask
+
   task automatic run_core_reset();
     int frames;
     load_case("short");
@@ -867,6 +959,8 @@ module ppmrx_tb;
     wait_decoded(frames, "core_reset");
     check_corrections_flushed(frames);
     apb_expect(FRAME_COUNT_ADDRESS, frames, "frames decoded after the core reset");
+    scan_mode_reset();
+    forward_phase_reset();
   endtask
 
   // apb reset at one offset into an access, then an access in the first cycle after
@@ -1004,6 +1098,104 @@ module ppmrx_tb;
     check_corrections_flushed(frames);
   endtask
 
+  // near the decoding threshold, then a core reset and the faint case from the start values
+  task automatic run_threshold();
+    logic [31:0] status;
+    int polls;
+    load_case("threshold");
+    power_on();
+    configure_case();
+    expected_drops = 0;
+    fork
+      observe_frame_ends();
+    join_none
+    fork
+      send_frames_after_ends(0, case_frames, 1, 0);
+      begin
+        // a pass count written while frame 0 decodes applies only to the next frame taken
+        polls = 0;
+        do begin
+          apb_read(STATUS_ADDRESS, status);
+          polls++;
+        end while (status[0] !== 1'b1 && polls < 200);
+        if (status[0] !== 1'b1)
+          fail("BUSY never rose for frame 0");
+        apb_write(CONTROL_ADDRESS, 32'h0);
+        core_cycles(3000);
+        apb_write(CONTROL_ADDRESS, {29'b0, case_config[1][2:0]});
+      end
+    join
+    wait_decoded(case_frames, "threshold");
+    check_corrections_flushed(case_frames);
+    apb_expect(FRAME_COUNT_ADDRESS, case_frames, "threshold frames decoded");
+
+    // whole frames and a seed before the reset, so the next frame must start from the start values
+    assert_core_reset();
+    apb_cycles(5);
+    release_core_reset();
+    load_case("faint");
+    apb_write_retry(CONTROL_ADDRESS, {29'b0, case_config[1][2:0]});
+    configure_case();
+    send_frames_after_ends(0, case_frames, 1, 0);
+    wait_decoded(case_frames, "faint");
+    check_corrections_flushed(case_frames);
+    apb_expect(FRAME_COUNT_ADDRESS, case_frames, "faint frames decoded");
+  endtask
+
+  // one pass a frame at a fixed period, so a correction made by frame F leaves after the start of frame F + 2
+  task automatic run_wrap();
+    int frames;
+    longint start_edge;
+    longint fill_end [$];
+    longint decode_low;
+    longint decode_high;
+    longint span;
+    load_case("wrap");
+    frames = case_frames;
+    power_on();
+    configure_case();
+    expected_drops = 0;
+    fork
+      observe_frame_ends();
+    join_none
+    core_cycles(1);
+    start_edge = core_edge;
+    for (int k = 0; k < frames + case_lag; k++) begin
+      wait (core_edge >= start_edge + longint'(k) * WRAP_PERIOD);
+      #1;
+      if (k >= case_lag && frames_observed < k - case_lag + 1)
+        fail($sformatf("frame %0d has not ended when frame %0d starts", k - case_lag, k));
+      if (k >= 1 && k <= frames && frames_observed > k - 1)
+        fail($sformatf("frame %0d ended before frame %0d started", k - 1, k));
+      if (k < frames) begin
+        send_frame(k, 1, SYMBOLS);
+        fill_end.push_back(core_edge);
+      end else begin
+        send_frame(-1, 1, 1);
+      end
+    end
+    core_cycles(10);
+    wait_decoded(frames, "wrap");
+    check_corrections_flushed(frames);
+
+    // decode time from the last symbol, bounded below by the last word and above by FRAME_COUNT
+    decode_low = 1 << 30;
+    decode_high = 0;
+    for (int k = 0; k < frames; k++) begin
+      span = last_word_edge[k] - fill_end[k];
+      if (span < decode_low)
+        decode_low = span;
+      span = observed_edge[k] - fill_end[k];
+      if (span > decode_high)
+        decode_high = span;
+    end
+    $display("decode time %0d to %0d cycles, frame period %0d, fill %0d", decode_low, decode_high, WRAP_PERIOD,
+             SYMBOLS - 1);
+    if (decode_high >= WRAP_PERIOD || SYMBOLS - 1 + decode_low <= WRAP_PERIOD
+        || SYMBOLS - 1 + decode_high >= 2 * WRAP_PERIOD)
+      fail("frame period outside the loop-timing window");
+  endtask
+
   task automatic run_short();
     load_case("short");
     power_on();
@@ -1127,13 +1319,15 @@ module ppmrx_tb;
       "workload":     limit_us = 700;
       "rate":         limit_us = 800;
       "stalls":       limit_us = 700;
-      "core_reset":   limit_us = 300;
+      "core_reset":   limit_us = 450;
       "apb_reset":    limit_us = 400;
       "buffers_full": limit_us = 200;
       "dark":         limit_us = 800;
       "short":        limit_us = 200;
       "first_frame":  limit_us = 200;
       "registers":    limit_us = 100;
+      "threshold":    limit_us = 600;
+      "wrap":         limit_us = 1400;
       default:        limit_us = 100;
     endcase
     fork
@@ -1155,6 +1349,8 @@ module ppmrx_tb;
       "short":        run_short();
       "first_frame":  run_first_frame();
       "registers":    run_registers();
+      "threshold":    run_threshold();
+      "wrap":         run_wrap();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     core_cycles(20);
