@@ -21,3 +21,20 @@ MESSAGE_MACRO_OUTSIDE := MPL-0034
 
 # commands that must be installed
 TOOL_COMMANDS := gatesyn laypnr eqcheck poppy
+
+# Options of the tree builder beyond OpenROAD's: a bound on skew, which it would otherwise spend
+# on timing, and pin latencies built in as skew (the SRAM clock lead).
+TREE_OPTIONS := -max_skew 0.15 -latency_as_skew
+# With both corners loaded the end-of-run checks name no corner and take the slow one. The
+# flow's own reports name each corner.
+CORNER_MESSAGES := STA-1556
+# The router names the LEF rules that it does not check (preferred enclosure, metal density,
+# current density) as errors. Density belongs to the sign-off decks.
+ROUTE_MESSAGES := DRT-9890,$(CORNER_MESSAGES)
+# The timing view leaves out the exceptions that end on a clock (the bounds and hold false paths
+# of the crossings between core_clk and apb_clk), and says so as an error.
+VIEW_MESSAGES := LPN-0006,$(ROUTE_MESSAGES)
+# The builder reports the pin latencies that it has built in as an error.
+TREE_MESSAGES := CTS-9357,$(CORNER_MESSAGES)
+# words: stage script, checks, messages that may pass
+place_and_route_allowing = STAGE_SCRIPT=$(1) PNR_CHECKS='$(2)' $(PNR) --no-guess --allow $(3) -exit tools/stage.tcl
