@@ -146,3 +146,91 @@ test-checks: $(STAMPS)/detailed_place
 	$(call expect_failure,synchronizer_tail,$(call mutated_check,synchronizer_tail),^FAIL  chain 0 ends on the synchronizer stage)
 	$(call expect_failure,removed_blockages,$(call mutated_check,removed_blockages),^FAIL  no blockage along the pin edge)
 	$(call expect_failure,bypassed_latch,$(call mutated_check,bypassed_latch),^FAIL  .*without a lockup latch)
+	$(call expect_failure,late_clock_leaf,$(call clock_report,$(BUILD_DIR)/7_cts.odb,estimated,$(BUILD_DIR)/cases/clock.rpt,$(CASES)/late_clock_leaf.tcl),FAIL skew [0-9.]+ ns over 0.6)
+
+# clock tree, routing and hand-off
+export FAST_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach sram,$(SRAMS),$(SRAM_KIT)/lib/$(sram)_fast_1p32V_m55C.lib)
+ROUTE_COMMON := $(FLOW_COMMON) flow/corners.tcl flow/supplies.tcl $(FUNC_SDC)
+
+.PHONY: cts repair_timing global_route detailed_route fill eco route final gds views clock-report signoff
+
+cts: $(STAMPS)/cts
+repair_timing: $(STAMPS)/repair_timing
+global_route: $(STAMPS)/global_route
+detailed_route: $(STAMPS)/detailed_route
+fill: $(STAMPS)/fill
+eco: $(STAMPS)/eco
+route: eco
+final: $(STAMPS)/final
+gds: $(STAMPS)/gds
+views: $(STAMPS)/views
+
+$(STAMPS)/cts: $(STAMPS)/detailed_place FORCE
+	$(call stage,cts,$(BUILD_DIR)/6_detailed_place.odb flow/cts.tcl $(ROUTE_COMMON),TREE_OPTIONS='$(TREE_OPTIONS)' $(call place_and_route_allowing,flow/cts.tcl,placement power_grid clocked,$(TREE_MESSAGES)),$(BUILD_DIR)/7_cts.odb)
+
+$(STAMPS)/repair_timing: $(STAMPS)/cts FORCE
+	$(call stage,repair_timing,$(BUILD_DIR)/7_cts.odb flow/repair_timing.tcl $(ROUTE_COMMON),$(call place_and_route_allowing,flow/repair_timing.tcl,placement power_grid clocked,$(CORNER_MESSAGES)),$(BUILD_DIR)/8_repair_timing.odb)
+
+$(STAMPS)/global_route: $(STAMPS)/repair_timing FORCE
+	$(call stage,global_route,$(BUILD_DIR)/8_repair_timing.odb flow/global_route.tcl $(ROUTE_COMMON),$(call place_and_route_allowing,flow/global_route.tcl,placement power_grid clocked,$(CORNER_MESSAGES)),$(BUILD_DIR)/9_global_route.odb)
+
+$(STAMPS)/detailed_route: $(STAMPS)/global_route FORCE
+	$(call stage,detailed_route,$(BUILD_DIR)/9_global_route.odb flow/detailed_route.tcl $(ROUTE_COMMON),$(call place_and_route_allowing,flow/detailed_route.tcl,placement power_grid clocked routed,$(ROUTE_MESSAGES)),$(BUILD_DIR)/10_detailed_route.odb)
+
+$(STAMPS)/fill: $(STAMPS)/detailed_route FORCE
+	$(call stage,fill,$(BUILD_DIR)/10_detailed_route.odb flow/fill.tcl $(ROUTE_COMMON),$(call place_and_route_allowing,flow/fill.tcl,placement power_grid routed,$(ROUTE_MESSAGES)),$(BUILD_DIR)/11_fill.odb)
+
+$(STAMPS)/eco: $(STAMPS)/fill FORCE
+	$(call stage,eco,$(BUILD_DIR)/11_fill.odb flow/eco.tcl $(ROUTE_COMMON),$(call place_and_route_allowing,flow/eco.tcl,placement power_grid clocked routed route_violations antennas,$(ROUTE_MESSAGES)),$(BUILD_DIR)/12_eco.odb)
+
+$(STAMPS)/final: $(STAMPS)/eco FORCE
+	$(call stage,final,$(BUILD_DIR)/12_eco.odb flow/final.tcl $(ROUTE_COMMON),$(call place_and_route_allowing,flow/final.tcl,placement power_grid clocked routed route_violations antennas limits,$(ROUTE_MESSAGES)),$(BUILD_DIR)/final.def)
+
+# clock insertion and skew at both corners, behind the tree and on the routed design
+test-checks: $(STAMPS)/cts
+clock_report = CLOCK_DB=$(1) CLOCK_PARASITICS=$(2) CLOCK_REPORT=$(3) CLOCK_MUTATION=$(4) $(call place_and_route,flow/clock_report.tcl,)
+clock-report: $(STAMPS)/cts
+	@$(call clock_report,$(BUILD_DIR)/7_cts.odb,estimated,$(BUILD_DIR)/reports/clock_cts.rpt,) > $(LOGS)/clock_report_cts.log 2>&1 \
+	  || { grep -E '^(FAIL|Error)|clock report' $(LOGS)/clock_report_cts.log; exit 1; }
+	@cat $(BUILD_DIR)/reports/clock_cts.rpt
+	@if [ -f $(BUILD_DIR)/final.odb ]; then \
+	  $(call clock_report,$(BUILD_DIR)/final.odb,$(BUILD_DIR)/final_%s.spef,$(BUILD_DIR)/reports/clock_final.rpt,) > $(LOGS)/clock_report_final.log 2>&1 \
+	    || { grep -E '^(FAIL|Error)|clock report' $(LOGS)/clock_report_final.log; exit 1; }; \
+	  cat $(BUILD_DIR)/reports/clock_final.rpt; \
+	fi
+
+# layout stream
+PYTHON_EXE ?= python3
+CELL_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(SRAM_KIT)/gds/$(sram).gds)
+$(STAMPS)/gds: $(STAMPS)/final FORCE
+	$(call stage,gds,$(BUILD_DIR)/final.def flow/gds.py,CELL_GDS='$(CELL_GDS)' $(PYTHON_EXE) flow/gds.py $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds,$(BUILD_DIR)/final.gds)
+
+# hand-off views: abstract, timing view of each corner, constraints without input drivers
+VIEWS := $(BUILD_DIR)/views
+VIEW_SDC := $(VIEWS)/ppmrx.sdc
+$(STAMPS)/views: $(STAMPS)/final FORCE
+	@mkdir -p $(VIEWS)
+	@grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEW_SDC)
+	$(call stage,views,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final_slow.spef flow/views.tcl $(VIEW_SDC) $(FLOW_COMMON),for corner in slow fast; do VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_SDC) $(call place_and_route_allowing,flow/views.tcl,,$(VIEW_MESSAGES)) || exit 1; done,$(VIEWS)/ppmrx_fast.lib)
+	@ls $(VIEWS)
+
+# layout picture for the README
+.PHONY: picture
+picture: $(STAMPS)/final
+	@IMAGE_DEF=$(BUILD_DIR)/final.def IMAGE_WIDTH=450 IMAGE_FILE=doc/ppmrx_layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/layout_image.tcl > $(LOGS)/picture.log 2>&1 || { tail -n 10 $(LOGS)/picture.log; exit 1; }
+	@ls -l doc/ppmrx_layout.png
+
+# Everything through the GDS and the views, the sign-off command, then the project's own checks.
+# Each part runs even after an earlier one fails, and the target fails if any did.
+signoff:
+	@$(MAKE) --no-print-directory gds views
+	@failed=""; \
+	signoff run signoff/ppmrx.toml || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
+	$(MAKE) --no-print-directory check-constraints || failed="$$failed check-constraints"; \
+	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
+	$(MAKE) --no-print-directory test-checks || failed="$$failed test-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every part passed"

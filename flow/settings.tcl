@@ -45,3 +45,31 @@ set timing_driven 1
 
 # a test case may replace any of these
 if {[info exists env(FLOW_SETTINGS)] && $env(FLOW_SETTINGS) ne ""} { source $env(FLOW_SETTINGS) }
+
+# clock tree
+# The trunk rises to Metal4 and Metal5 at double width, so the far SRAM clocks arrive within the
+# insertion limit.
+set clock_layers Metal4-Metal5
+set clock_root_buffer sg13g2_buf_16
+set clock_buffer_distance 350
+set clock_cluster_size 8
+# SRAM clock pins lead the registers around them, for the read path and the input hold
+set sram_clock_lead 0.4
+
+# timing repair
+set setup_margin 0.05
+set hold_margin 0.1
+
+# global routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+
+# detailed routing
+set route_threads 8
+
+# routed repair
+# The ECO mends what misses on extracted wires; the margins were spent before routing.
+set eco_hold_margin 0.02
+
+# filler
+set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -1,0 +1,99 @@
+source flow/settings.tcl
+source flow/corners.tcl
+read_db $env(CLOCK_DB)
+if {[info exists env(CLOCK_MUTATION)] && $env(CLOCK_MUTATION) ne ""} { source $env(CLOCK_MUTATION) }
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $env(PLATFORM)/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# parasitics: estimates behind the tree, the final SPEF of each corner once routed
+if {$env(CLOCK_PARASITICS) ne "estimated"} {
+  foreach corner {slow fast} { read_spef -corner $corner [format $env(CLOCK_PARASITICS) $corner] }
+} else {
+  estimate_parasitics -placement
+}
+
+set insertion_limit 2.7
+set skew_limit 0.6
+set clock core_clk
+
+# Each sink's latency is the middle of its early and late arrival of the rising edge. Skew is
+# taken over the flip-flops. The SRAM clocks lead on purpose, and their lead on the mean is
+# reported.
+proc latency {pin corner {source ""}} {
+  global clock
+  if {$source eq ""} { set source $clock }
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  set head "($source ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return {}
+  }
+  list $early $late
+}
+
+# The APB registers behind the test clock multiplexer take apb_clk in this mode.
+set registers {}
+set srams {}
+set elsewhere 0
+foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+  if {![llength [latency $pin slow]]} {
+    if {[llength [latency $pin slow apb_clk]]} { incr elsewhere; continue }
+    error "clock report: no arrival of $clock at [get_full_name $pin]"
+  }
+  if {![get_property [$pin instance] is_macro]} { lappend registers $pin }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [string match {[AB]_CLK} [[$iterm getMTerm] getName]]} {
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {![llength [latency $pin slow]]} { error "clock report: no arrival of $clock at [get_full_name $pin]" }
+      lappend srams $pin
+    }
+  }
+}
+if {![llength $registers]} { error "clock report: no registers on $clock" }
+puts "clock report: [llength $registers] flip-flops and [llength $srams] SRAM clock pins on $clock, $elsewhere registers on apb_clk left out"
+
+set report {}
+set failures 0
+lappend report [format "%-6s %7s %9s %9s %9s %9s %13s  %s" corner sinks first latest mean skew "SRAM lead" result]
+foreach corner {slow fast} {
+  set first inf
+  set last -inf
+  set latest -inf
+  set sum 0.0
+  foreach pin $registers {
+    lassign [latency $pin $corner] early late
+    set middle [expr {($early + $late) / 2}]
+    set first [expr {min($first, $middle)}]
+    set last [expr {max($last, $middle)}]
+    set latest [expr {max($latest, $late)}]
+    set sum [expr {$sum + $middle}]
+  }
+  set mean [expr {$sum / [llength $registers]}]
+  set lead inf
+  set most_lead -inf
+  foreach pin $srams {
+    lassign [latency $pin $corner] early late
+    set lead [expr {min($lead, $mean - ($early + $late) / 2)}]
+    set most_lead [expr {max($most_lead, $mean - ($early + $late) / 2)}]
+    set latest [expr {max($latest, $late)}]
+  }
+  set skew [expr {$last - $first}]
+  set missed {}
+  if {$skew > $skew_limit} { lappend missed "FAIL skew [format %.3f $skew] ns over $skew_limit" }
+  if {$latest > $insertion_limit} { lappend missed "FAIL insertion [format %.3f $latest] ns over $insertion_limit" }
+  set result [expr {[llength $missed] ? [join $missed ", "] : "pass"}]
+  incr failures [llength $missed]
+  lappend report [format "%-6s %7d %9.3f %9.3f %9.3f %9.3f %6.3f-%6.3f  %s" $corner [expr {[llength $registers] + [llength $srams]}] $first $latest $mean $skew $lead $most_lead $result]
+}
+lappend report "insertion is the latest late arrival at any sink, at most $insertion_limit ns; skew spans the flip-flops, at most $skew_limit ns"
+
+set channel [open $env(CLOCK_REPORT) w]
+puts $channel [join $report \n]
+close $channel
+puts [join $report \n]
+if {$failures > 0} { error "clock report: $failures limits missed on $clock" }
