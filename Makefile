@@ -27,6 +27,8 @@ STAMPS := $(BUILD_DIR)/stamps
 LOGS := $(BUILD_DIR)/logs
 
 include tools/tools.mk
+include tools/gatesim.mk
+include flow/capture_masks.mk
 
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl tools/stage.tcl tools/tools.mk
 
@@ -104,6 +106,27 @@ check-floorplan: $(if $(filter $(BUILD_DIR)/6_detailed_place.odb,$(CHECK_DB)),$(
 
 ci-flow: $(STAMPS)/scan_stitch check-constraints
 	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD_DIR)/5_scan_stitch.odb CHECK_LEGALIZED=0
+	@$(MAKE) --no-print-directory capture-masks
+
+# the scan capture masks on the stitched netlist, or on the routed one by CAPTURE_MASKS_DB
+capture-masks capture-masks-update test-capture-masks: $(STAMPS)/scan_stitch
+
+# Region densities at the drift revision's size: the base floorplan placed again with the drift
+# units' growth padded in, then stitched and checked like the base.
+DRIFT_DIR := $(BUILD)/drift
+.PHONY: drift-size
+drift-size: $(STAMPS)/pdn
+	@mkdir -p $(DRIFT_DIR) $(LOGS)
+	@cp $(BUILD_DIR)/3_pdn.odb $(DRIFT_DIR)/3_pdn.odb
+	@for stage in global_place scan_stitch; do \
+	  BUILD_DIR=$(DRIFT_DIR) FLOW_SETTINGS=flow/drift_size.tcl $(call place_and_route,flow/$$stage.tcl,) > $(LOGS)/drift_$$stage.log 2>&1 \
+	    || { tail -n 20 $(LOGS)/drift_$$stage.log; exit 1; }; \
+	done
+	@grep -E '^global place: .*drift|^worst slack max' $(LOGS)/drift_global_place.log
+	@BUILD_DIR=$(DRIFT_DIR) FLOW_SETTINGS=flow/drift_size.tcl CHECK_DB=$(DRIFT_DIR)/5_scan_stitch.odb CHECK_LEGALIZED=0 CHECK_REPORT=$(DRIFT_DIR)/check_floorplan.rpt \
+	  $(call place_and_route,flow/check_floorplan.tcl,) > $(LOGS)/drift_check.log 2>&1 \
+	  || { grep -E '^(FAIL|Error)' $(LOGS)/drift_check.log; exit 1; }
+	@sed -n '/^drift-size/,$$p' $(DRIFT_DIR)/check_floorplan.rpt
 
 equivalence: $(STAMPS)/scan_stitch
 	$(call equivalence,$(BUILD)/equivalence,$(BUILD_DIR)/5_scan_stitch.v,$(SYNTH_DIR)/stages,$(RTL)) > $(LOGS)/equivalence.log 2>&1 \
@@ -111,7 +134,18 @@ equivalence: $(STAMPS)/scan_stitch
 	@tail -n 5 $(LOGS)/equivalence.log
 
 early: $(STAMPS)/detailed_place
-	signoff run signoff/ppmrx.toml --early $(BUILD_DIR)/6_detailed_place.def
+	signoff run signoff/ppmrx.toml --early $(BUILD_DIR)/6_detailed_place.def --out $(BUILD)/signoff-early
+
+# The test command: the sign-off command's source checks with coverage and mutants, the flow
+# through placement with its own checks, equivalence, and the early checks on the placed design.
+.PHONY: ci
+ci:
+	signoff run signoff/ppmrx.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+	@$(MAKE) --no-print-directory ci-flow
+	@$(MAKE) --no-print-directory equivalence
+	@$(MAKE) --no-print-directory early
+	@$(MAKE) --no-print-directory check-floorplan
+	@$(MAKE) --no-print-directory test-checks
 
 # The project's own checks, each on a bad input that it must refuse with its own message.
 CASES := tests/cases/layout
@@ -147,6 +181,7 @@ test-checks: $(STAMPS)/detailed_place
 	$(call expect_failure,removed_blockages,$(call mutated_check,removed_blockages),^FAIL  no blockage along the pin edge)
 	$(call expect_failure,bypassed_latch,$(call mutated_check,bypassed_latch),^FAIL  .*without a lockup latch)
 	$(call expect_failure,late_clock_leaf,$(call clock_report,$(BUILD_DIR)/7_cts.odb,estimated,$(BUILD_DIR)/cases/clock.rpt,$(CASES)/late_clock_leaf.tcl),FAIL skew [0-9.]+ ns over 0.6)
+	@$(MAKE) --no-print-directory test-capture-masks
 
 # clock tree, routing and hand-off
 export FAST_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -186,6 +221,9 @@ $(STAMPS)/eco: $(STAMPS)/fill FORCE
 
 $(STAMPS)/final: $(STAMPS)/eco FORCE
 	$(call stage,final,$(BUILD_DIR)/12_eco.odb flow/final.tcl $(ROUTE_COMMON),$(call place_and_route_allowing,flow/final.tcl,placement power_grid clocked routed route_violations antennas limits,$(ROUTE_MESSAGES)),$(BUILD_DIR)/final.def)
+
+# gate-level simulations of the routed netlist
+gate-scan gate-reset gate-checks: $(STAMPS)/final
 
 # clock insertion and skew at both corners, behind the tree and on the routed design
 test-checks: $(STAMPS)/cts
@@ -232,5 +270,10 @@ signoff:
 	$(MAKE) --no-print-directory check-constraints || failed="$$failed check-constraints"; \
 	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory test-checks || failed="$$failed test-checks"; \
+	$(MAKE) --no-print-directory gate-scan || failed="$$failed gate-scan"; \
+	$(MAKE) --no-print-directory gate-reset || failed="$$failed gate-reset"; \
+	$(MAKE) --no-print-directory gate-checks || failed="$$failed gate-checks"; \
+	$(MAKE) --no-print-directory capture-masks CAPTURE_MASKS_DB=$(BUILD_DIR)/final.odb || failed="$$failed capture-masks"; \
+	$(MAKE) --no-print-directory drift-size || failed="$$failed drift-size"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"

@@ -371,15 +371,28 @@ if {[llength $lengths] == 8} {
 }
 if {$scan_chains != 8} { fail "the flow's settings ask for $scan_chains chains" }
 
-# region densities, for the base and for the drift revision (8% more logic, in the branch metric
-# and the estimator, spread as their cells are now)
+# region densities, for the base and for the drift revision's 8% more logic in the drift units
+# After a drift-size placement each drift-unit cell carries its share of the growth where it was
+# placed. After the base placement the growth is spread as those units' cells are now.
+proc drift_unit {name} {
+  global drift_units
+  foreach pattern $drift_units { if {[string match $pattern $name]} { return 1 } }
+  return 0
+}
 set grown_area 0.0
+set drift_count 0
 foreach cell $cells {
-  if {[string match u_branch_metric.* [lindex $cell 3]] || [string match u_estimator.* [lindex $cell 3]]} {
+  if {[drift_unit [lindex $cell 3]]} {
     set grown_area [expr {$grown_area + [lindex $cell 2]}]
+    incr drift_count
   }
 }
-set drift_area [expr {0.08 * $cell_area}]
+set drift_size [expr {$drift_growth > 0}]
+if {!$drift_size} { set drift_growth 0.08 }
+set drift_area [expr {$drift_growth * $cell_area}]
+if {$drift_size} {
+  lappend report "" "drift-size placement: $drift_count drift-unit cells, [format %.0f $drift_area] um2 of growth placed with them"
+}
 lappend report "" [format "%-14s %10s %10s %10s %8s %8s" region "area um2" "free um2" "cells um2" base drift]
 dict for {region_name region} $regions {
   lassign $region rllx rlly rurx rury
@@ -398,10 +411,11 @@ dict for {region_name region} $regions {
     lassign $cell x y a cell_name
     if {$x >= $rllx && $x < $rurx && $y >= $rlly && $y < $rury} {
       set base [expr {$base + $a}]
-      if {[string match u_branch_metric.* $cell_name] || [string match u_estimator.* $cell_name]} { set grown [expr {$grown + $a}] }
+      if {[drift_unit $cell_name]} { set grown [expr {$grown + ($drift_size ? 1 : $a)}] }
     }
   }
-  set drift [expr {$base + ($grown_area > 0 ? $drift_area * $grown / $grown_area : 0)}]
+  set total [expr {$drift_size ? $drift_count : $grown_area}]
+  set drift [expr {$base + ($total > 0 ? $drift_area * $grown / $total : 0)}]
   lappend report [format "%-14s %10.0f %10.0f %10.0f %7.1f%% %7.1f%%" $region_name $area $free $base \
     [expr {100 * $base / $free}] [expr {100 * $drift / $free}]]
 }

@@ -47,6 +47,22 @@ set group [odb::dbGroup_create $region tagger_port]
 dict for {name entry} $port_registers { $group addInst [lindex $entry 0] }
 puts "global place: [dict size $port_registers] time-tagger port registers held beside their pins"
 
+# drift-size placement
+if {$drift_growth > 0} {
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} { set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}] }
+  }
+  set drift_cells [get_cells -hierarchical $drift_units]
+  set row [lindex [$block getRows] 0]
+  set site [[$row getSite] getWidth]
+  set height [[$row getSite] getHeight]
+  set sites [expr {int(ceil($drift_growth * $cell_area / [llength $drift_cells] / (2.0 * $site * $height)))}]
+  set_placement_padding -instances $drift_cells -left $sites -right $sites
+  puts "global place: [llength $drift_cells] drift-unit cells padded by $sites sites a side"
+}
+
 # Timing-driven placement also buffers and sizes; the swapped scan flops are plain cells to it.
 if {$timing_driven} {
   global_placement -density $place_density -timing_driven

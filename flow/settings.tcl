@@ -2,7 +2,8 @@
 set target_utilization 0.51
 set aspect_ratio 1.3
 # aspect ratio of the die; an empty core height sizes the core from the netlist's cell area
-set core_height {}
+# The outline is frozen with the RTL at the height that the 51% rule gave the frozen netlist.
+set core_height 1357.02
 # cell area that placement adds (timing repair, scan enable tree), as a share of the netlist's
 set placement_growth 0.05
 set core_margin_x 3.36
@@ -42,6 +43,10 @@ set lockup_latch sg13g2_dllrq_1
 set port_strip_width 60.0
 set place_density 0.60
 set timing_driven 1
+# The drift revision adds about 8% of the cell area to these units. A drift-size placement pads
+# their registers by that much; the base placement leaves drift_growth at 0.
+set drift_units {u_estimator.* u_branch_metric.*}
+set drift_growth 0.0
 
 # a test case may replace any of these
 if {[info exists env(FLOW_SETTINGS)] && $env(FLOW_SETTINGS) ne ""} { source $env(FLOW_SETTINGS) }
