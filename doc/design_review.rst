@@ -10,7 +10,9 @@ scan, after those corrections.
 The last column names the testbench run, RTL assertion or flow check that
 covers the fault. The testbench runs are ``workload``, ``rate``, ``stalls``,
 ``core_reset``, ``apb_reset``, ``first_frame``, ``buffers_full``,
-``registers``, ``dark`` and ``short``. Their results are kept in ``runs/``.
+``registers``, ``dark``, ``short``, ``threshold`` and ``wrap``. The sign-off
+command runs all of them on the RTL and on the synthesized netlist. The flow
+checks are make targets, and their results are kept in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +59,9 @@ covers the fault. The testbench runs are ``workload``, ``rate``, ``stalls``,
      - The first pass of a frame read the previous frame's outer-to-inner
        messages, or unknown bank contents after reset.
      - A-priori input forced to zero in the first pass of every frame.
-     - Run ``first_frame``. Netlist simulation from random memory contents.
+     - Run ``first_frame``, also on the routed netlist in sign-off's
+       gate-level runs, which start from all ones and from three random
+       states.
    * - R5
      - low
      - Two bits of the 32 decoded words had no defined content.
@@ -86,8 +90,9 @@ covers the fault. The testbench runs are ``workload``, ``rate``, ``stalls``,
        so a shifted zero cleared the domain in mid-shift.
      - Reset synchronizers bypassed in ``scan_mode``, with the reset pins
        held inactive during shift.
-     - Scan shift simulation through all eight chains with a zero at every
-       position.
+     - ``make gate-scan``, a shift simulation of the routed netlist through
+       all eight chains with a zero and a one at every position, with the
+       resets held inactive.
    * - R9
      - medium
      - In capture the APB tree, behind the test clock multiplexer, is clocked
@@ -118,14 +123,18 @@ covers the fault. The testbench runs are ``workload``, ``rate``, ``stalls``,
        revision's logic, near 74% once the halos are taken off, with the
        macros frozen for both revisions.
      - Region densities checked at the first placement for the drift size
-       too, before the outline is frozen.
-     - Region density report for the base and the drift size.
+       too, before the outline is frozen. At the drift size the placer moves
+       the estimator into the middle column, so no unit is fenced.
+     - ``make drift-size``, a placement of the base floorplan with the
+       growth padded into the drift units, and the region density report
+       (run 3).
    * - R13
      - medium
      - Buffers every 100 to 150 um over 1,900 um of tree gave 2.9 to 3.2 ns
        of insertion, over the 2.7 ns limit.
-     - Trunk of ``sg13g2_buf_16`` every 300 to 400 um on Metal4 and Metal5 at
-       double width.
+     - Tree buffers every 350 um at most from an ``sg13g2_buf_16`` root,
+       with the trunk nets on Metal4 and Metal5 at double width and spacing.
+       The hand-placed trunk of the plan was not needed (run 3).
      - Clock insertion and skew script after clock tree synthesis, at every
        layout.
    * - R14
@@ -181,12 +190,12 @@ covers the fault. The testbench runs are ``workload``, ``rate``, ``stalls``,
        with no rule for the wrap.
      - Corrections are codes modulo 1,024, every difference is taken with
        ``wrap10``, and the time-tagger carries a whole symbol at the wrap.
-     - Not yet covered. A run with the offset near the wrap is still to be
-       written.
+     - Run ``wrap``, with the true offset driven across the wrap.
    * - R21
      - medium
      - Scan capture races on the APB crossing's data registers, which the
        masking rule did not cover.
      - Capture masks extended to every flip-flop that takes data from the
        other clock tree (:doc:`integration`).
-     - Masking list in :doc:`integration`.
+     - ``make capture-masks``, which derives the 107 flip-flops from the
+       stitched and the routed netlist and holds them to the list.

@@ -85,22 +85,29 @@ tree:
    * - Flip-flops
      - RTL names under ``u_registers``
      - Clock
-   * - First stage of every crossing synchronizer
-     - ``u_request_sync.u_stage1``, ``u_acknowledge_sync.u_stage1``,
-       ``u_core_running_sync.u_stage1``
-     - both
-   * - APB holding registers
-     - ``hold_word[3:0]``, ``hold_write``, ``hold_data[15:0]``,
-       ``read_data[31:0]``
+   * - First stage of the request synchronizer
+     - ``u_request_sync.u_stage1``
+     - ``core_clk``
+   * - First stage of the acknowledge synchronizer
+     - ``u_acknowledge_sync.u_stage1``
      - ``apb_clk``
-   * - Core-side registers loaded from the holding registers
+   * - APB read-data registers
+     - ``read_data[25:0]``, ``read_identifier``
+     - ``apb_clk``
+   * - Core-side registers loaded from the APB holding registers
      - ``passes_register[2:0]``, ``start_signal_register[15:0]``,
        ``start_dark_register[15:0]``, ``min_signal_register[15:0]``,
-       ``core_read_data[31:0]``
+       ``core_read_data[25:0]``, ``core_read_identifier``
      - ``core_clk``
 
-These are 139 flip-flops. In the netlist their names can carry a suffix added
-by synthesis. The reset synchronizers (``u_core_reset_sync``,
+These are 107 flip-flops. The list is derived from the stitched netlist by
+``make capture-masks``, which times every path from one tree to the other
+with the two clocks unrelated, ``scan_mode`` high and ``scan_en`` low. Its
+result is kept with the netlist names in ``doc/capture_masks.txt``, and the
+target fails when the netlist and that file differ. The APB holding
+registers (``hold_word``, ``hold_write``, ``hold_data``) and the first stage
+of ``u_core_running_sync`` launch toward the other tree but capture nothing
+from it. The reset synchronizers (``u_core_reset_sync``,
 ``u_apb_reset_sync``) need no mask, because they are bypassed in test.
 
 Correction loop

@@ -351,7 +351,9 @@ fails in these cases:
    * - A write to a read-only register
      - With zero or more wait states
    * - Any access while the core domain is in reset, as the APB side sees it
-     - At once, with no wait state
+     - At once, with no wait state. In the first three ``apb_clk`` cycles
+       after ``apb_rst_n`` is released the APB side is still settling, and
+       an access then waits until it has settled.
    * - A transfer waiting for its acknowledge when the core domain enters
        reset
      - When the APB side sees the reset
@@ -493,7 +495,8 @@ listed.
      - The first frame is a partial frame of one symbol and is dropped. The
        second starts the buffer again.
    * - An APB access while the core domain is in reset
-     - It completes at once with ``apb_pslverr`` and no effect.
+     - It completes with ``apb_pslverr`` and no effect, with no wait state
+       once the APB side has settled after its own reset (see APB port).
    * - The acknowledge and the core-in-reset flag reaching the APB side in
        the same ``apb_clk`` cycle
      - The transfer ends with ``apb_pslverr``. Any write it made is undone

@@ -497,9 +497,18 @@ With the estimate of 650,000 um2 of standard cells, the core area is
 883,954 + 650,000 / 0.51 = 2,158,000 um2, about 1,675 um wide and 1,290 um
 high. The west column's four macros take 765 um of that height and leave
 about 525 um to channels A and B. The east column's four banks take 879 um and
-leave about 411 um to channels C1 and C2. The outline follows the measured
-cell area and joins the limits at RTL freeze. The die adds the same margin
-for the power ring on every side.
+leave about 411 um to channels C1 and C2. The die adds the same margin for
+the power ring on every side.
+
+At RTL freeze the outline follows the measured cell area. Synthesis gives
+638,107 um2 of standard cells (40,852 cells with ``OUTER_STEPS = 2``). The scan
+swap, tie cells and the repair during placement add about 5%, so the core is
+sized for 1.05 times the synthesized area and comes to 1,767.36 x 1,357.02 um,
+with a die of 1,774.08 x 1,364.58 um (1.300:1). The placed design then holds
+763,547 um2 of standard cells in 1,514,389 um2 of core less macros, a
+utilization of 50.4% (run 2). These dimensions are fixed for both revisions.
+The RTL is frozen with them, and a later RTL change needs a reason from a
+report, a review or a failing test.
 
 The macros stand in two columns, and the standard cells fill the channels
 between them and the middle column. Every macro keeps its pins on a
@@ -625,11 +634,16 @@ time-tagger's (see :doc:`integration`).
 
 The clock root is on the south edge of the middle column. The farthest sink,
 alpha's clock pin in the north-west corner, is about 1,900 um of tree away.
-Buffers every 100 to 150 um would give 2.9 to 3.2 ns of insertion, so the
-tree uses a planned trunk of ``sg13g2_buf_16`` every 300 to 400 um, five or
-six stages on Metal4 and Metal5 at double width, which keeps insertion near
-2 ns. Insertion and skew are measured after clock tree synthesis by the
-project's own script, and the figures are recorded in ``runs/``.
+Buffers every 100 to 150 um would give 2.9 to 3.2 ns of insertion. The tree
+is therefore built from an ``sg13g2_buf_16`` root with buffers at most 350 um
+apart, clusters of at most eight sinks (the cells' fanout limit) and a skew
+bound of 0.15 ns, and every net that drives only tree buffers is routed on
+Metal4 and Metal5 at double width and spacing. The plan first called for a
+hand-placed trunk of ``sg13g2_buf_16``, which was not needed: the routed tree
+has 2.46 ns of insertion and 0.51 ns of skew at the slow corner. Insertion and
+skew are measured after clock tree synthesis and after routing by the
+project's own script (``make clock-report``), and the figures are recorded in
+``runs/``.
 
 Revisions
 ---------

@@ -7,9 +7,12 @@ specification's uncertainty, read from the run's own reports. Before clock
 tree synthesis the clocks are ideal. Stage logs and databases stay in the
 build folder and are not committed.
 
-===  ==========================  ==================  =========  ========  ========  ========  =====  ==========  ================================
-run  record                      stage reached       WNS (ns)   TNS (ns)  hold      overflow  DRC    cells       standard-cell area (um2)
-===  ==========================  ==================  =========  ========  ========  ========  =====  ==========  ================================
-1    :doc:`01_outer_steps`       synthesis           met (est.) 0         n/a       n/a       n/a    40,852      638,107 (35,379 / 578,777 at 1)
-2    :doc:`02_first_placement`   detailed placement  +1.272     0         -0.513    n/a       n/a    40,852      763,547 placed, 50.4%
-===  ==========================  ==================  =========  ========  ========  ========  =====  ==========  ================================
+===  =========================  ==================  ==========  ========  =========  =========  ===  ======  ===============================
+run  record                     stage reached       WNS (ns)    TNS (ns)  hold (ns)  overflow   DRC  cells   standard-cell area (um2)
+===  =========================  ==================  ==========  ========  =========  =========  ===  ======  ===============================
+1    :doc:`01_outer_steps`      synthesis           met (est.)  0         n/a        n/a        n/a  40,852  638,107 (35,379 / 578,777 at 1)
+2    :doc:`02_first_placement`  detailed placement  +1.272      0         -0.513     n/a        n/a  40,852  763,547 placed, 50.4%
+3    :doc:`03_first_signoff`    sign-off PASS       +1.349      0         +0.072     12 edges   0    47,717  793,629 routed, 52.4%
+                                (first run failed)                        (fast)     over adj.
+4    :doc:`04_drift_size`       global placement    +0.808      0         n/a        n/a        n/a  40,852  753,130 + 60,250 padding, 53.7%
+===  =========================  ==================  ==========  ========  =========  =========  ===  ======  ===============================
