@@ -71,6 +71,32 @@ Every path between the two trees, through the lockup latches included,
 therefore has at least 0.079 ns of hold slack (R9). In ``func`` hold is met
 at every corner (R14), by 0.072 ns at the fast corner.
 
+Coverage and mutants
+--------------------
+
+Lines are 99.4% covered (945 of 951) and branches 98.0% (443 of 452). The
+mutant check caught 28 of 30 mutants over all modules and 18 of 20 in the
+control logic. The four survivors were read against the RTL, and each is
+unobservable by this argument, which is not a proof:
+
+=====================================================  ============================================
+survivor                                               why no test can see it
+=====================================================  ============================================
+``outer_siso.v:114``, ``parity_stage[4]`` inverted     it only sets the shift direction of the alpha
+                                                       window buffer, which alternates every window;
+                                                       inverted throughout, each window still leaves
+                                                       in the reverse of its arrival order
+``ppmrx.v:157``, ``count_valid_delayed`` not reset     it copies ``inner_count_read_enable``, which
+                                                       is low while the core is in reset, and the
+                                                       reset synchronizer holds reset for two clock
+                                                       edges after the pin is released
+``pass_sequencer.v:95``, ``frame_ready`` stuck at 1    ``pass_limit`` is then loaded in every idle
+for ``pass_limit``                                     cycle, with the value it takes when the frame
+                                                       is taken, and it is read only after that
+``ingest.v:36``, ``port_frame_start`` not reset        it is used only together with ``port_valid``,
+                                                       which is reset
+=====================================================  ============================================
+
 Clock tree
 ----------
 
