@@ -44,17 +44,29 @@ Every file in ``tests/cases/`` is written by ``python3 model/generate_cases.py``
 from fixed seeds, starts with a ``//`` comment that says so, and holds one
 hexadecimal word per line, so a testbench reads it with ``$readmemh``.
 
-============  =======  ======  ======  ===========================================
-case          frames   passes  S       content
-============  =======  ======  ======  ===========================================
-``nominal``   4        8       2.2     true offset 0
-``offset``    4        8       2.2     true offset 20, corrected from frame 3 on
-``dark``      4        8       2.2     frame 0 has no counts at all, so it is taken
-                                       as dark and the seed is dropped
-``short``     2        2       3.0     quick run with ``PASSES_MINUS_ONE = 1``
-============  =======  ======  ======  ===========================================
+=============  =======  ======  ======  ===========================================
+case           frames   passes  S       content
+=============  =======  ======  ======  ===========================================
+``nominal``    4        8       2.2     true offset 0
+``offset``     4        8       2.2     true offset 20, corrected from frame 3 on
+``dark``       4        8       2.2     frame 0 has no counts at all, so it is taken
+                                        as dark and the seed is dropped
+``short``      2        2       3.0     quick run with ``PASSES_MINUS_ONE = 1``
+``threshold``  2        8       1.9     near the decoding threshold with true
+                                        offset -12, so decoded words and estimates
+                                        depend on every bit of the arithmetic
+``wrap``       64       1       4.0     true offset drifting by 9 a frame until the
+                                        correction code wraps past 511
+``faint``      2        2       0.6,    a faint frame, then one with a dark rate of
+                                3.0     0.35, so solved levels fall between 0.25
+                                        and 1
+=============  =======  ======  ======  ===========================================
 
-The dark rate is 0.1 photons per half-slot in every case, and the registers
+The dark rate is 0.1 photons per half-slot except in the second frame of
+``faint``. In ``threshold``, ``wrap`` and ``faint`` no frame has to decode
+without error, and the testbench still compares every decoded word with the
+model's.
+The registers
 keep their reset values. The signal level of 2.2 photons per pulse is the
 photon-starved operating point of the design review (1.1 signal photons in
 each half-slot). Each case has these files:
