@@ -65,9 +65,9 @@ case           frames   passes  S       content
 The dark rate is 0.1 photons per half-slot except in the second frame of
 ``faint``. In ``threshold``, ``wrap`` and ``faint`` no frame has to decode
 without error, and the testbench still compares every decoded word with the
-model's. The registers keep their reset values. The signal level of 2.2 photons per pulse is the
-photon-starved operating point of the design review (1.1 signal photons in
-each half-slot). Each case has these files:
+model's. The registers keep their reset values. The signal level of 2.2
+photons per pulse is the photon-starved operating point of the design review
+(1.1 signal photons in each half-slot). Each case has these files:
 
 ==========================  ===========  =========================================
 file                        words        content
