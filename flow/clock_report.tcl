@@ -1,5 +1,13 @@
 source flow/settings.tcl
-source flow/corners.tcl
+
+# technology, cells and SRAMs at every corner
+define_corners slow typ fast
+read_lef $env(TECH_LEF)
+read_lef $env(CELL_LEF)
+foreach lef $env(MACRO_LEFS) { read_lef $lef }
+foreach corner {slow typ fast} {
+  foreach library $env([string toupper $corner]_LIBS) { read_liberty -corner $corner $library }
+}
 read_db $env(CLOCK_DB)
 if {[info exists env(CLOCK_MUTATION)] && $env(CLOCK_MUTATION) ne ""} { source $env(CLOCK_MUTATION) }
 set ::clock_tree_built 1
@@ -9,7 +17,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # parasitics: estimates behind the tree, the final SPEF of each corner once routed
 if {$env(CLOCK_PARASITICS) ne "estimated"} {
-  foreach corner {slow fast} { read_spef -corner $corner [format $env(CLOCK_PARASITICS) $corner] }
+  # The kit's RC rules are nominal only, so the flow extracts once and the typical corner
+  # reads the slow corner's file, which is the same as the fast one's.
+  foreach corner {slow typ fast} {
+    read_spef -corner $corner [format $env(CLOCK_PARASITICS) [expr {$corner eq "typ" ? "slow" : $corner}]]
+  }
 } else {
   estimate_parasitics -placement
 }
@@ -60,7 +72,7 @@ puts "clock report: [llength $registers] flip-flops and [llength $srams] SRAM cl
 set report {}
 set failures 0
 lappend report [format "%-6s %7s %9s %9s %9s %9s %13s  %s" corner sinks first latest mean skew "SRAM lead" result]
-foreach corner {slow fast} {
+foreach corner {slow typ fast} {
   set first inf
   set last -inf
   set latest -inf

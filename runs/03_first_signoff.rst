@@ -100,12 +100,15 @@ for ``pass_limit``                                     cycle, with the value it 
 Clock tree
 ----------
 
-``make clock-report`` on the routed database, with the SPEF of each corner:
+``make clock-report`` on the routed database, with the SPEF of each corner
+(the typical corner was added to the report after this run, on the same
+database):
 
 ::
 
    corner   sinks     first    latest      mean      skew     SRAM lead  result
    slow      6360     1.829     2.455     2.253     0.509  0.365- 0.424  pass
+   typ       6360     1.160     1.567     1.442     0.332  0.245- 0.282  pass
    fast      6360     0.796     1.068     0.986     0.220  0.163- 0.189  pass
 
 The tree was built by the tree builder from an ``sg13g2_buf_16`` root with
