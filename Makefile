@@ -252,7 +252,7 @@ VIEW_SDC := $(VIEWS)/ppmrx.sdc
 $(STAMPS)/views: $(STAMPS)/final FORCE
 	@mkdir -p $(VIEWS)
 	@grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEW_SDC)
-	$(call stage,views,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final_slow.spef flow/views.tcl $(VIEW_SDC) $(FLOW_COMMON),for corner in slow fast; do VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_SDC) $(call place_and_route_allowing,flow/views.tcl,,$(VIEW_MESSAGES)) || exit 1; done,$(VIEWS)/ppmrx_fast.lib)
+	$(call stage,views,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final_slow.spef flow/views.tcl $(VIEW_SDC) $(FLOW_COMMON),for corner in slow typ fast; do VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_SDC) $(call place_and_route_allowing,flow/views.tcl,,$(VIEW_MESSAGES)) || exit 1; done,$(VIEWS)/ppmrx_fast.lib)
 	@ls $(VIEWS)
 
 # layout picture for the README

@@ -10,7 +10,9 @@ read_db $env(BUILD_DIR)/final.odb
 # Constraints without the input drivers, so that no arc carries a driving cell.
 set ::clock_tree_built 1
 read_sdc $env(VIEW_SDC)
-read_spef $env(BUILD_DIR)/final_$corner.spef
+# The flow extracts once (the kit's RC rules are nominal only), so the typical view reads the
+# slow corner's file.
+read_spef $env(BUILD_DIR)/final_[expr {$corner eq "typ" ? "slow" : $corner}].spef
 
 file mkdir $env(BUILD_DIR)/views
 write_timing_model -library_name ppmrx_$corner -cell_name ppmrx $env(BUILD_DIR)/views/ppmrx_$corner.lib
