@@ -15,4 +15,5 @@ run  record                     stage reached       WNS (ns)    TNS (ns)  hold (
 3    :doc:`03_first_signoff`    sign-off PASS       +1.349      0         +0.072     12 edges   0    47,717  793,629 routed, 52.4%
                                 (first run failed)                        (fast)     over adj.
 4    :doc:`04_drift_size`       global placement    +0.808      0         n/a        n/a        n/a  40,852  753,130 + 60,250 padding, 53.7%
+5    :doc:`05_clean_signoff`    clean make signoff  +1.349      0         +0.072     as run 3   0    47,717  793,629 routed, 52.4%
 ===  =========================  ==================  ==========  ========  =========  =========  ===  ======  ===============================
