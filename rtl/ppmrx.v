@@ -1,5 +1,5 @@
 module ppmrx #(
-  parameter OUTER_STEPS = 2
+  parameter OUTER_STEPS = 1
 ) (
   input         core_clk,
   input         core_rst_n,

@@ -65,10 +65,17 @@ modes = ["func"]
 driver = "sg13g2_buf_2"
 load_ff = 30
 
+# one trellis step per cycle in the outer SISO: each pass grows by 512 outer cycles
 [[goal]]
 figure = "bench_frame_cycles"
-max = 13500
+max = 17600
 
 [[goal]]
 figure = "macro_area_um2"
 min = 883000
+
+# outline from the 51% rule on the frozen netlist, 1.3:1
+[[goal]]
+figure = "die_area_um2"
+min = 2240000
+max = 2300000
