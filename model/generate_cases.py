@@ -35,9 +35,11 @@ CASES = {
     # on every bit of the arithmetic
     "threshold": dict(seed=105, passes=8, frames=[spec(signal=THRESHOLD_SIGNAL, offset=-12) for _ in range(2)],
                       error_free=[]),
-    # a true offset that drifts by 9 a frame, one pass a frame, until the correction wraps past 511
+    # A true offset that drifts by 9 a frame, one pass a frame, until the correction wraps past 511.
+    # With one outer step a cycle a one-pass frame makes its estimate before the next frame starts,
+    # so its correction leaves at that start and the loop delay is two frames.
     "wrap": dict(seed=106, passes=1, frames=[spec(signal=WRAP_SIGNAL, offset=9 * f) for f in range(WRAP_FRAMES)],
-                 error_free=[]),
+                 error_free=[], delay=2),
     # a faint frame, then one with a high dark rate, so that solved levels fall between 0.25 and 1
     "faint": dict(seed=107, passes=2, frames=[spec(signal=FAINT_SIGNAL), spec(signal=QUICK_SIGNAL, dark=BRIGHT_DARK)],
                   error_free=[]),
@@ -52,7 +54,7 @@ def write(directory, name, values, digits):
 def generate_case(name, directory):
     case = CASES[name]
     decoder = model.Decoder(passes=case["passes"])
-    records, port = model.run_link(case["frames"], case["seed"], decoder, delay=DELAY)
+    records, port = model.run_link(case["frames"], case["seed"], decoder, delay=case.get("delay", DELAY))
     frames = len(records)
 
     counts = []
@@ -70,7 +72,7 @@ def generate_case(name, directory):
 
     seen = sum(1 for start, _ in port if start < frames)
     mask = sum(1 << f for f in case["error_free"])
-    config = [frames, case["passes"] - 1, DELAY, seen,
+    config = [frames, case["passes"] - 1, case.get("delay", DELAY), seen,
               model.START_SIGNAL, model.START_DARK, model.MIN_SIGNAL, mask]
 
     write(directory, f"{name}_config.hex", config, 4)

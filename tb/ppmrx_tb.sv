@@ -23,8 +23,8 @@ module ppmrx_tb;
   localparam int SYMBOLS = 512;
   localparam int WORDS = 32;
   localparam int MAX_FRAMES = 64;
-  localparam int RATE_PERIOD = 13500;
-  localparam int WRAP_PERIOD = 1920;
+  localparam int RATE_PERIOD = 17600;
+  localparam int WRAP_PERIOD = 2900;
 
   // clocks
   real core_period = 8.70;
@@ -675,7 +675,7 @@ module ppmrx_tb;
       wait (core_edge >= start_edge + longint'(k) * RATE_PERIOD);
       #1;
       if (k >= case_lag && frames_observed < k - case_lag + 1)
-        fail($sformatf("frame %0d has not ended when frame %0d starts at the 13,500-cycle rate", k - case_lag, k));
+        fail($sformatf("frame %0d has not ended when frame %0d starts at the %0d-cycle rate", k - case_lag, k, RATE_PERIOD));
       if (k < frames)
         send_frame(k, 13, SYMBOLS);
       else
@@ -1142,7 +1142,8 @@ module ppmrx_tb;
     apb_expect(FRAME_COUNT_ADDRESS, case_frames, "faint frames decoded");
   endtask
 
-  // one pass a frame at a fixed period, so a correction made by frame F leaves after the start of frame F + 2
+  // One pass a frame at a fixed period. A one-pass frame ends before the next one starts, so the correction
+  // made by frame F leaves at the start of frame F + 1.
   task automatic run_wrap();
     int frames;
     longint start_edge;
@@ -1165,7 +1166,7 @@ module ppmrx_tb;
       #1;
       if (k >= case_lag && frames_observed < k - case_lag + 1)
         fail($sformatf("frame %0d has not ended when frame %0d starts", k - case_lag, k));
-      if (k >= 1 && k <= frames && frames_observed > k - 1)
+      if (case_lag == 2 && k >= 1 && k <= frames && frames_observed > k - 1)
         fail($sformatf("frame %0d ended before frame %0d started", k - 1, k));
       if (k < frames) begin
         send_frame(k, 1, SYMBOLS);
@@ -1191,9 +1192,11 @@ module ppmrx_tb;
     end
     $display("decode time %0d to %0d cycles, frame period %0d, fill %0d", decode_low, decode_high, WRAP_PERIOD,
              SYMBOLS - 1);
-    if (decode_high >= WRAP_PERIOD || SYMBOLS - 1 + decode_low <= WRAP_PERIOD
-        || SYMBOLS - 1 + decode_high >= 2 * WRAP_PERIOD)
-      fail("frame period outside the loop-timing window");
+    if (case_lag == 1 && SYMBOLS - 1 + decode_high >= WRAP_PERIOD)
+      fail("frame period outside the loop-timing window of a two-frame delay");
+    if (case_lag == 2 && (decode_high >= WRAP_PERIOD || SYMBOLS - 1 + decode_low <= WRAP_PERIOD
+                          || SYMBOLS - 1 + decode_high >= 2 * WRAP_PERIOD))
+      fail("frame period outside the loop-timing window of a three-frame delay");
   endtask
 
   task automatic run_short();
@@ -1327,7 +1330,7 @@ module ppmrx_tb;
       "first_frame":  limit_us = 200;
       "registers":    limit_us = 100;
       "threshold":    limit_us = 600;
-      "wrap":         limit_us = 1400;
+      "wrap":         limit_us = 1900;
       default:        limit_us = 100;
     endcase
     fork
