@@ -22,9 +22,11 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 # rest keeps its wires.
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+# hold buffers load the nets that they split
+repair_design -cap_margin $eco_cap_margin
 detailed_placement
 source flow/supplies.tcl
 global_route -end_incremental

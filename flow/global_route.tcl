@@ -25,7 +25,7 @@ check_antennas -report_file $env(BUILD_DIR)/reports/antennas_global_route.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only
 detailed_placement
 source flow/supplies.tcl
 global_route -end_incremental

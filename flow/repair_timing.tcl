@@ -34,7 +34,7 @@ if {[llength [get_pins -of_objects [get_nets scan_mode]]] > 1} { insert_buffer -
 
 # slew and load, then setup and hold at both corners
 # Hold repair keeps a margin at every end, since the SRAM inputs need it at the slow corner.
-repair_design
+repair_design -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

@@ -3,7 +3,7 @@ set target_utilization 0.51
 set aspect_ratio 1.3
 # aspect ratio of the die; an empty core height sizes the core from the netlist's cell area
 # The outline is frozen with the RTL at the height that the 51% rule gave the frozen netlist.
-set core_height 1357.02
+set core_height 1319.22
 # cell area that placement adds (timing repair, scan enable tree), as a share of the netlist's
 set placement_growth 0.05
 set core_margin_x 3.36
@@ -64,6 +64,15 @@ set sram_clock_lead 0.4
 # timing repair
 set setup_margin 0.05
 set hold_margin 0.1
+# Hold at global route came within 0.01 ns of the extracted figure, so a smaller margin serves there.
+set route_hold_margin 0.03
+# Routed long nets came out up to 17% over their estimated load, so repair keeps 10% of each
+# capacitance limit in hand.
+set cap_margin 10
+# A cell's output may drive 0.30 pF, and routed wire between the channels measured about 0.6 fF/um,
+# so 500 um of routed wire fills the limit. Routes detour about a third around the SRAMs, so repair
+# splits wires longer than 350 um before routing.
+set max_wire_length 350
 
 # global routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -73,8 +82,12 @@ set antenna_diode sg13g2_antennanp
 set route_threads 8
 
 # routed repair
-# The ECO mends what misses on extracted wires; the margins were spent before routing.
-set eco_hold_margin 0.02
+# The ECO mends what misses on extracted wires; the margins were spent before routing. Sign-off
+# read hold 0.013 ns below the flow's extracted figure, and the ECO keeps twice that.
+set eco_hold_margin 0.03
+# The ECO repairs on global-route estimates once routing is incremental, and those read up to 13%
+# under the extracted load of long nets, so its capacitance margin is twice that of placement.
+set eco_cap_margin 20
 
 # filler
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
