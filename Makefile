@@ -255,12 +255,15 @@ $(STAMPS)/views: $(STAMPS)/final FORCE
 	$(call stage,views,$(BUILD_DIR)/final.odb $(BUILD_DIR)/final_slow.spef flow/views.tcl $(VIEW_SDC) $(FLOW_COMMON),for corner in slow typ fast; do VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_SDC) $(call place_and_route_allowing,flow/views.tcl,,$(VIEW_MESSAGES)) || exit 1; done,$(VIEWS)/ppmrx_fast.lib)
 	@ls $(VIEWS)
 
-# layout picture for the README
-.PHONY: picture
+# layout pictures for the README and the power grid
+.PHONY: picture power-picture
 picture: $(STAMPS)/final
-	@IMAGE_DEF=$(BUILD_DIR)/final.def IMAGE_WIDTH=450 IMAGE_FILE=doc/ppmrx_layout.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/layout_image.tcl > $(LOGS)/picture.log 2>&1 || { tail -n 10 $(LOGS)/picture.log; exit 1; }
-	@ls -l doc/ppmrx_layout.png
+	@$(PYTHON_EXE) flow/layout_image.py units $(BUILD_DIR)/final.def doc/ppmrx_layout.png 450 > $(LOGS)/picture.log 2>&1 || { tail -n 10 $(LOGS)/picture.log; exit 1; }
+	@tail -n 3 $(LOGS)/picture.log
+
+power-picture: $(STAMPS)/final
+	@$(PYTHON_EXE) flow/layout_image.py power $(BUILD_DIR)/final.def doc/ppmrx_power_grid.png 600 > $(LOGS)/power_picture.log 2>&1 || { tail -n 10 $(LOGS)/power_picture.log; exit 1; }
+	@tail -n 2 $(LOGS)/power_picture.log
 
 # Everything through the GDS and the views, the sign-off command, then the project's own checks.
 # Each part runs even after an earlier one fails, and the target fails if any did.
@@ -279,3 +282,6 @@ signoff:
 	$(MAKE) --no-print-directory drift-size || failed="$$failed drift-size"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
+
+# drift revision, built as an ECO on the base
+include eco/drift.mk
