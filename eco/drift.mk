@@ -1,0 +1,128 @@
+# Drift revision: the base RTL with eco/drift.patch applied, synthesized as the base is, and its
+# standard cells placed, clocked and routed again on the base's routed floorplan. Outline, pins,
+# macros and the power grid come from the base's database; the later stages are the base's own
+# scripts and settings.
+
+DRIFT_PATCH ?= eco/drift.patch
+DRIFT_REVISION := $(BUILD)/drift_revision
+DRIFT_SOURCE := $(DRIFT_REVISION)/src
+DRIFT_SYNTH := $(DRIFT_REVISION)/synth
+DRIFT_FLOW := $(DRIFT_REVISION)/flow
+DRIFT_NETLIST := $(DRIFT_SYNTH)/ppmrx.v
+DRIFT_STAMPS := $(DRIFT_FLOW)/stamps
+DRIFT_LOGS := $(DRIFT_FLOW)/logs
+# read when each recipe runs, after the patch has been applied
+DRIFT_RTL = $(sort $(shell ls $(DRIFT_SOURCE)/rtl/*.v 2>/dev/null))
+
+# the base revision's routed database and the stage that makes it
+BASE_FLOW := $(BUILD_DIR)
+DRIFT_BASE_DB ?= $(BASE_FLOW)/final.odb
+DRIFT_BASE_STAGE ?= $(STAMPS)/final
+
+# Every drift stage runs the base's command in the drift revision's folders. The stamps and logs
+# are private, so that the base stage that a drift stage waits for keeps its own. Make exports
+# no private pattern value, so the folders reach the scripts on each command line.
+$(DRIFT_STAMPS)/%: private STAMPS := $(DRIFT_STAMPS)
+$(DRIFT_STAMPS)/%: private LOGS := $(DRIFT_LOGS)
+drift_env = BUILD_DIR=$(DRIFT_FLOW) NETLIST=$(DRIFT_NETLIST)
+
+.PHONY: drift-source drift-synth drift-restart drift-place drift-cts drift-route drift-final
+.PHONY: drift-gds drift-views compare-databases test-compare
+
+drift-source: $(DRIFT_STAMPS)/source
+drift-synth: $(DRIFT_STAMPS)/synth
+drift-restart: $(DRIFT_STAMPS)/grid
+drift-place: $(DRIFT_STAMPS)/detailed_place
+drift-cts: $(DRIFT_STAMPS)/cts
+drift-route: $(DRIFT_STAMPS)/eco
+drift-final: $(DRIFT_STAMPS)/final
+drift-gds: $(DRIFT_STAMPS)/gds
+drift-views: $(DRIFT_STAMPS)/views
+
+# sources: a copy of rtl/ and tb/ with the patch applied; an empty DRIFT_PATCH copies them unchanged
+drift_apply = rm -rf $(DRIFT_SOURCE) && mkdir -p $(DRIFT_SOURCE) && cp -a rtl tb $(DRIFT_SOURCE)/ \
+  $(if $(DRIFT_PATCH),&& patch -p1 --batch --forward --no-backup-if-mismatch -d $(DRIFT_SOURCE) < $(DRIFT_PATCH),&& echo "drift source: no patch given; base RTL copied")
+$(DRIFT_STAMPS)/source: FORCE
+	@if [ -n "$(DRIFT_PATCH)" ] && [ ! -f "$(DRIFT_PATCH)" ]; then echo "drift source: $(DRIFT_PATCH) is missing"; exit 1; fi
+	$(call stage,source,$(RTL) $(wildcard tb/*) $(DRIFT_PATCH),$(drift_apply),$(DRIFT_SOURCE)/rtl/ppmrx.v)
+
+$(DRIFT_STAMPS)/synth: $(DRIFT_STAMPS)/source FORCE
+	@mkdir -p $(DRIFT_SYNTH)
+	$(call stage,synth,$(DRIFT_RTL) $(FUNC_SDC) $(SYNTH_SCRIPT),$(call synthesize,$(DRIFT_NETLIST),$(DRIFT_SYNTH)/stages,$(FUNC_SDC),$(DRIFT_RTL)),$(DRIFT_NETLIST))
+	@grep -E '^synthesis:' $(LOGS)/synth.log
+
+# floorplan and grid from the base; the scan swap runs between them, as in the base
+$(DRIFT_STAMPS)/restart: $(DRIFT_STAMPS)/synth $(DRIFT_BASE_STAGE) FORCE
+	$(call stage,restart,$(DRIFT_NETLIST) $(DRIFT_BASE_DB) flow/eco_restart.tcl flow/supplies.tcl $(FUNC_SDC) $(FLOW_COMMON),ECO_BASE_DB=$(DRIFT_BASE_DB) $(drift_env) $(call place_and_route,flow/eco_restart.tcl,power_grid),$(DRIFT_FLOW)/1_floorplan.odb)
+
+$(DRIFT_STAMPS)/scan_swap: $(DRIFT_STAMPS)/restart FORCE
+	$(call stage,scan_swap,$(DRIFT_FLOW)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON),$(drift_env) $(call place_and_route,flow/scan_swap.tcl,),$(DRIFT_FLOW)/2_scan_swap.odb)
+
+$(DRIFT_STAMPS)/grid: $(DRIFT_STAMPS)/scan_swap FORCE
+	$(call stage,grid,$(DRIFT_FLOW)/2_scan_swap.odb flow/eco_grid.tcl flow/supplies.tcl $(FLOW_COMMON),$(drift_env) $(call place_and_route,flow/eco_grid.tcl,power_grid),$(DRIFT_FLOW)/3_pdn.odb)
+
+# placement
+$(DRIFT_STAMPS)/global_place: $(DRIFT_STAMPS)/grid FORCE
+	$(call stage,global_place,$(DRIFT_FLOW)/3_pdn.odb flow/global_place.tcl $(FUNC_SDC) $(FLOW_COMMON),$(drift_env) $(call place_and_route,flow/global_place.tcl,clocked),$(DRIFT_FLOW)/4_global_place.odb)
+
+$(DRIFT_STAMPS)/scan_stitch: $(DRIFT_STAMPS)/global_place FORCE
+	$(call stage,scan_stitch,$(DRIFT_FLOW)/4_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON),$(drift_env) $(call place_and_route,flow/scan_stitch.tcl,),$(DRIFT_FLOW)/5_scan_stitch.odb)
+
+$(DRIFT_STAMPS)/detailed_place: $(DRIFT_STAMPS)/scan_stitch FORCE
+	$(call stage,detailed_place,$(DRIFT_FLOW)/5_scan_stitch.odb flow/detailed_place.tcl flow/supplies.tcl $(FUNC_SDC) $(FLOW_COMMON),$(drift_env) $(call place_and_route,flow/detailed_place.tcl,placement power_grid clocked),$(DRIFT_FLOW)/6_detailed_place.odb)
+
+# clock tree and routing
+$(DRIFT_STAMPS)/cts: $(DRIFT_STAMPS)/detailed_place FORCE
+	$(call stage,cts,$(DRIFT_FLOW)/6_detailed_place.odb flow/cts.tcl $(ROUTE_COMMON),$(drift_env) TREE_OPTIONS='$(TREE_OPTIONS)' $(call place_and_route_allowing,flow/cts.tcl,placement power_grid clocked,$(TREE_MESSAGES)),$(DRIFT_FLOW)/7_cts.odb)
+
+$(DRIFT_STAMPS)/repair_timing: $(DRIFT_STAMPS)/cts FORCE
+	$(call stage,repair_timing,$(DRIFT_FLOW)/7_cts.odb flow/repair_timing.tcl $(ROUTE_COMMON),$(drift_env) $(call place_and_route_allowing,flow/repair_timing.tcl,placement power_grid clocked,$(CORNER_MESSAGES)),$(DRIFT_FLOW)/8_repair_timing.odb)
+
+$(DRIFT_STAMPS)/global_route: $(DRIFT_STAMPS)/repair_timing FORCE
+	$(call stage,global_route,$(DRIFT_FLOW)/8_repair_timing.odb flow/global_route.tcl $(ROUTE_COMMON),$(drift_env) $(call place_and_route_allowing,flow/global_route.tcl,placement power_grid clocked,$(CORNER_MESSAGES)),$(DRIFT_FLOW)/9_global_route.odb)
+
+$(DRIFT_STAMPS)/detailed_route: $(DRIFT_STAMPS)/global_route FORCE
+	$(call stage,detailed_route,$(DRIFT_FLOW)/9_global_route.odb flow/detailed_route.tcl $(ROUTE_COMMON),$(drift_env) $(call place_and_route_allowing,flow/detailed_route.tcl,placement power_grid clocked routed,$(ROUTE_MESSAGES)),$(DRIFT_FLOW)/10_detailed_route.odb)
+
+$(DRIFT_STAMPS)/fill: $(DRIFT_STAMPS)/detailed_route FORCE
+	$(call stage,fill,$(DRIFT_FLOW)/10_detailed_route.odb flow/fill.tcl $(ROUTE_COMMON),$(drift_env) $(call place_and_route_allowing,flow/fill.tcl,placement power_grid routed,$(ROUTE_MESSAGES)),$(DRIFT_FLOW)/11_fill.odb)
+
+$(DRIFT_STAMPS)/eco: $(DRIFT_STAMPS)/fill FORCE
+	$(call stage,eco,$(DRIFT_FLOW)/11_fill.odb flow/eco.tcl $(ROUTE_COMMON),$(drift_env) $(call place_and_route_allowing,flow/eco.tcl,placement power_grid clocked routed route_violations antennas,$(ROUTE_MESSAGES)),$(DRIFT_FLOW)/12_eco.odb)
+
+$(DRIFT_STAMPS)/final: $(DRIFT_STAMPS)/eco FORCE
+	$(call stage,final,$(DRIFT_FLOW)/12_eco.odb flow/final.tcl $(ROUTE_COMMON),$(drift_env) $(call place_and_route_allowing,flow/final.tcl,placement power_grid clocked routed route_violations antennas limits,$(ROUTE_MESSAGES)),$(DRIFT_FLOW)/final.def)
+
+# layout stream and hand-off views
+$(DRIFT_STAMPS)/gds: $(DRIFT_STAMPS)/final FORCE
+	$(call stage,gds,$(DRIFT_FLOW)/final.def flow/gds.py,CELL_GDS='$(CELL_GDS)' $(PYTHON_EXE) flow/gds.py $(DRIFT_FLOW)/final.def $(DRIFT_FLOW)/final.gds,$(DRIFT_FLOW)/final.gds)
+
+DRIFT_VIEWS := $(DRIFT_FLOW)/views
+DRIFT_VIEW_SDC := $(DRIFT_VIEWS)/ppmrx.sdc
+$(DRIFT_STAMPS)/views: $(DRIFT_STAMPS)/final FORCE
+	@mkdir -p $(DRIFT_VIEWS)
+	@grep -v '^set_driving_cell' $(FUNC_SDC) > $(DRIFT_VIEW_SDC)
+	$(call stage,views,$(DRIFT_FLOW)/final.odb $(DRIFT_FLOW)/final_slow.spef flow/views.tcl $(DRIFT_VIEW_SDC) $(FLOW_COMMON),for corner in slow typ fast; do $(drift_env) VIEW_CORNER=$$corner VIEW_SDC=$(DRIFT_VIEW_SDC) $(call place_and_route_allowing,flow/views.tcl,,$(VIEW_MESSAGES)) || exit 1; done,$(DRIFT_VIEWS)/ppmrx_fast.lib)
+	@ls $(DRIFT_VIEWS)
+
+# Outline, core and rows, tracks, pins, macros and the grid's special wiring of the two routed
+# revisions, which must be equal.
+COMPARE_BASE ?= $(BASE_FLOW)/final.def
+COMPARE_OTHER ?= $(DRIFT_FLOW)/final.def
+compare_databases = COMPARE_BASE=$(1) COMPARE_OTHER=$(2) COMPARE_MUTATION=$(3) COMPARE_REPORT=$(4) \
+  $(call place_and_route,flow/compare_databases.tcl,)
+compare-databases: $(DRIFT_STAMPS)/final $(DRIFT_BASE_STAGE)
+	@mkdir -p $(DRIFT_LOGS)
+	@$(call compare_databases,$(COMPARE_BASE),$(COMPARE_OTHER),,$(DRIFT_FLOW)/reports/compare_databases.rpt) \
+	  > $(DRIFT_LOGS)/compare_databases.log 2>&1 || { grep -E '^(FAIL|compare|Error)' $(DRIFT_LOGS)/compare_databases.log; exit 1; }
+	@cat $(DRIFT_FLOW)/reports/compare_databases.rpt
+
+# The comparison of the base with itself passes, and with a copy changed in memory it fails.
+compared_copy = $(call compare_databases,$(BASE_FLOW)/final.def,$(BASE_FLOW)/final.def,$(if $(1),$(CASES)/$(1).tcl),$(BASE_FLOW)/cases/compare_$(or $(1),unchanged).rpt)
+test-compare: $(DRIFT_BASE_STAGE)
+	@mkdir -p $(BASE_FLOW)/cases $(LOGS)
+	@$(call compared_copy,) > $(LOGS)/case_compare_unchanged.log 2>&1 \
+	  || { grep -E '^(FAIL|Error)' $(LOGS)/case_compare_unchanged.log; echo "compare_unchanged: the base differs from itself"; exit 1; }
+	@echo "compare_unchanged: $$(tail -n 1 $(BASE_FLOW)/cases/compare_unchanged.rpt)"
+	$(call expect_failure,moved_pin_copy,$(call compared_copy,moved_pin_copy),^FAIL  pins tt_valid)
+	$(call expect_failure,shifted_strap,$(call compared_copy,shifted_strap),^FAIL  special VDD TopMetal1)
