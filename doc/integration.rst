@@ -3,9 +3,9 @@ Integration notes
 
 Dado-PPMRX is one hard block, ``ppmrx``, placed once on the terminal ASIC
 between the time-tagger and the consumer of the decoded stream. It runs on two
-asynchronous clocks, decodes one 512-symbol frame about every 13,500 cycles of
-``core_clk``, and returns a timing correction to the time-tagger once per
-frame. Its ports and registers are specified in :doc:`interface`, and its
+asynchronous clocks, decodes one 512-symbol frame at most every 17,600 cycles
+of ``core_clk`` with eight passes, and returns a timing correction to the
+time-tagger once per frame. Its ports and registers are specified in :doc:`interface`, and its
 floorplan, clocking and budgets in :doc:`plan`.
 
 Clocks and resets
@@ -110,6 +110,20 @@ of ``u_core_running_sync`` launch toward the other tree but capture nothing
 from it. The reset synchronizers (``u_core_reset_sync``,
 ``u_apb_reset_sync``) need no mask, because they are bypassed in test.
 
+Frame rate
+----------
+
+With eight passes a frame is decoded every 17,172 cycles of ``core_clk``
+(149.4 us at 115 MHz), measured by the sustained workload of the testbench at
+commit ``24d7da9``. The limit is 17,600 cycles (153.1 us). The time-tagger
+must deliver frames no faster than this on average. Ingest writes the idle
+count buffer while the other is decoded, so a frame that starts while both
+buffers are full is dropped whole and counted in ``DROP_COUNT``
+(:doc:`interface`). Fewer passes shorten the period by about 2,150 cycles a
+pass. The decoded-stream sink must take the 32 words of a frame within the
+same period. A sink that holds ``dec_ready`` low stalls the outer SISO and
+with it the next pass, so the decoder falls behind and drops input frames.
+
 Correction loop
 ---------------
 
@@ -155,6 +169,26 @@ to the block's pins adds to it, so the chip's own share must leave room for
 the block's 3%. The block's switching activity for the power analysis comes
 from the sustained workload run.
 
+Fill, density and seal ring
+---------------------------
+
+The block contains no metal fill, no density check and no seal ring. The
+block's own DRC at sign-off was run without the kit deck's density rules. The
+chip must do the following over the block's area:
+
+- Fill every layer from Metal1 to TopMetal2, Activ and GatPoly over the block
+  as over the rest of the die, with the kit's fill script, and meet the
+  density rules of the kit's DRC deck in every window that overlaps the
+  block.
+- Keep fill out of the SRAM macros, which carry their own fill and
+  obstructions. The block's abstract marks them as obstructions on every
+  routing layer.
+- Leave the block's signal routing on Metal1 to Metal5 and its power straps
+  on TopMetal1 and TopMetal2 untouched. Fill must keep the deck's spacing to
+  them, and none of it may connect to a net.
+
+No keep-out beyond the macros is needed for the block's function.
+
 Views delivered
 ---------------
 
@@ -172,8 +206,8 @@ the same pins, macro placement and power grid.
    * - LEF
      - Abstract with pins, obstructions and the TopMetal2 supply pins
    * - Liberty
-     - Timing views at the slow and fast corners, including the clock
-       insertion
+     - Timing views at the slow, typical and fast corners, each written in
+       a session of its own, including the clock insertion
    * - Netlist
      - Verilog, scan-stitched, with the chain order
    * - SPEF
