@@ -5,14 +5,18 @@ The plan in :doc:`plan` was reviewed before design work by working concrete
 cases through it. Every fault below has a failing case, and the plan was
 corrected for each. R1 to R15 came from the review of the first plan. R16 to
 R21 came from a second review of the timing loop, the register crossing and
-scan, after those corrections.
+scan, after those corrections. R22 to R31 came from a later review of the drift
+revision's specification, by a reviewer given only the requirements and that
+specification.
 
 The last column names the testbench run, RTL assertion or flow check that
 covers the fault. The testbench runs are ``workload``, ``rate``, ``stalls``,
 ``core_reset``, ``apb_reset``, ``first_frame``, ``buffers_full``,
 ``registers``, ``dark``, ``short``, ``threshold`` and ``wrap``. The sign-off
 command runs all of them on the RTL and on the synthesized netlist. The flow
-checks are make targets, and their results are kept in ``runs/``.
+checks are make targets, and their results are kept in ``runs/``. The drift
+runs named in R22 to R31 are planned with the drift revision's testbench and
+have not been run.
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +203,103 @@ checks are make targets, and their results are kept in ``runs/``.
        other clock tree (:doc:`integration`).
      - ``make capture-masks``, which derives the 107 flip-flops from the
        stitched and the routed netlist and holds them to the list.
+   * - R22
+     - high
+     - The loop sent the measured centre offset without moving it forward.
+       With frames back to back and the code applied from frame F+3, a drift
+       of R per frame left a residual of 3R, past the range of 32 at R = 11
+       and growing from there (R = 31 slipped whole slots). Every dark frame
+       added R.
+     - The code sent is the record's offset moved forward by L times its
+       rate, with L counted in captured frame starts by 6-bit ages of the
+       buffers and the record, saturating at 63. The next frame's seed is
+       moved forward by its own distance. While the rate is nonzero the
+       record is sent at every frame start, which carries the code through
+       drops and dark frames.
+     - Run ``drift_rate`` at rates of 11, 20 and 31 with frames back to back
+       and with drops: the residual returns to 0. Run ``drift_dark`` with
+       dark frames during a drift.
+   * - R23
+     - medium
+     - With the weight spread unevenly over the frame, ``r0`` leaked into
+       ``rho`` by ``3*r0*(b - a)/(a + b)``. ``r0 = 30`` with the halves
+       weighted 0.8 and 1.2 read as a rate of 18 with no drift.
+     - The weight centroid ``Xw`` is accumulated (``PW``), and the offset's
+       share ``(Ls - Es)*Xw/W`` is taken off ``Dx`` before the rate solve, on
+       a second exponent accumulator inside the base's steps.
+     - Run ``drift_uneven`` at ``r0 = 30`` with unevenly weighted halves,
+       RTL against the model bit for bit.
+   * - R24
+     - medium
+     - A pass with ``S`` below ``MIN_RATE_SIGNAL`` reported ``rho_buf``, the
+       rate of a code made three frames earlier, which could undo a newer
+       measured rate.
+     - Such a pass uses the frame's seed rate, relative to its own grid, for
+       its tables and reports ``sat(rho_buf + rho_seed, -31, 31)``.
+     - Run ``drift_faint``, with ``S`` between ``MIN_SIGNAL`` and
+       ``MIN_RATE_SIGNAL`` during a drift.
+   * - R25
+     - medium
+     - The drift revision was said to equal the base bit for bit with
+       ``DRIFT_ENABLE`` clear, but its estimate (table at ``t0 + 37``
+       against ``t0 + 42``) and its seed build (19 cycles against 24) were
+       shorter, which moves frame times, drops and the timing of corrections.
+     - Both revisions write the table in step 37 (``t0 + 42``) and the seed
+       table 24 cycles after ``seed_start``, with either value of the bit.
+       The pass result stays in step 15 with the bit clear and is in step 19
+       with it set.
+     - Run ``drift_off``, the base testbench on the drift revision with the
+       bit clear, compared cycle for cycle with the base. The estimator's
+       72-cycle assertion.
+   * - R26
+     - medium
+     - The drift area section used an outline that the Floorplan section did
+       not show.
+     - The area section takes the outline, free area and base cell area from
+       Floorplan and the drift-size placement's 54.1%, and refers to
+       Floorplan for the regions. The estimate is redone for R22 to R29
+       (about 55.6%).
+     - ``make drift-size`` and its region report, to be repeated with the
+       new estimate.
+   * - R27
+     - low
+     - Clearing ``DRIFT_ENABLE`` for one frame stored a rate of 0 in the
+       seed, so the next frame with the bit set was seeded with the negative
+       of the rate in force.
+     - A frame taken with the bit clear seeds the rate it was binned with and
+       still sends rate 0.
+     - Run ``drift_toggle``, with the bit cleared for one frame during a
+       drift.
+   * - R28
+     - low
+     - The expansion's 11-bit adders wrap. ``S = 4096``, ``D = 1``, ``r = 0``
+       and ``e = l = 3`` give 1,034, read as -1,014.
+     - 12-bit adders, for sums from -366 to 1,168. Area corrected.
+     - Run ``drift_extremes``, with tables at the extremes of ``S``, ``D``
+       and ``r`` checked against the model.
+   * - R29
+     - low
+     - The terms ``511*(Ls - Es)`` and ``2*(PL - PE)`` reach 3,202,375,680
+       when every count is late, past ``2**31 - 1``, while ``Dx`` is 0.
+     - ``Dx`` and ``Xw`` are formed modulo ``2**32``, which is exact because
+       both results are below ``2**31``.
+     - Run ``drift_extremes``, with a frame of late counts only.
+   * - R30
+     - medium
+     - Steps 0 to 14, 17 and 19 of the base solve were not written down, so
+       the drift steps could not be checked for conflicts. Step 14 used
+       ``lg(W)`` with no operand scheduled for it, and the multiplier's use
+       for ``C`` in the seed build was unclear.
+     - The whole estimate is given as one step table, with the multiplier
+       and log operands, exponent and power use, and registers of every
+       step, base and drift.
+     - Runs ``drift_rate`` and ``drift_off``, RTL against the model, and the
+       estimator's 72-cycle assertion.
+   * - R31
+     - low
+     - What an APB reset alone does to ``DRIFT`` and ``MIN_RATE_SIGNAL`` was
+       not stated.
+     - Both are core-domain registers. A core reset returns them to their
+       reset values, and an APB reset alone changes nothing in them.
+     - Run ``apb_reset`` on the drift revision, with the two registers
+       programmed.

@@ -268,27 +268,48 @@ Timing correction
 ``tt_correction[9:0]`` is the absolute timing offset that the time-tagger
 applies to its slot grid, a 10-bit two's-complement code in units of 1/64
 slot, taken modulo 1,024 (one symbol). A positive code shifts the grid later.
-``tt_correction[15:10]`` is the rate field. It is zero in the base revision.
+
+``tt_correction[15:10]`` is the rate field, a 6-bit two's-complement code in
+units of 1/64 slot per frame. With offset code ``c`` and rate code ``rho`` in
+force, the time-tagger bins symbol ``m`` (0 to 511) of a frame with the
+offset ``c + rho*(2*m - 511)/1024`` in 1/64 slot. The grid therefore sits at
+``c`` at the centre of the frame and moves later through the frame for a
+positive rate. The ramp restarts at every frame start and is not carried from
+one frame to the next, and the time-tagger may round it to its own
+interpolator step. The block drives rates from -31 to 31 only, because the
+estimate saturates there, and -32 never occurs. The rate never wraps. The
+base revision drives zero, and so does the drift revision in every correction
+made from a frame taken with ``DRIFT_ENABLE`` clear.
 
 The block sends at most one correction per frame start, and only just after
 one. When ``tt_frame_start`` is high with ``tt_valid`` in cycle ``t`` at the
 pins, the following happens:
 
 1. The buffer that the frame starts (if any) records the code that is on
-   ``tt_correction`` in cycle ``t + 1``. This is the correction the frame was
-   binned with.
-2. If a correction is pending, ``tt_correction[9:0]`` takes it in cycle
-   ``t + 3``, and ``tt_correction_valid`` is high in cycle ``t + 3`` only.
-   The pending correction is then cleared.
+   ``tt_correction`` in cycle ``t + 1``, both fields. This is the correction
+   the frame was binned with.
+2. If a correction is pending, ``tt_correction`` takes it, both fields, in
+   cycle ``t + 3``, and ``tt_correction_valid`` is high in cycle ``t + 3``
+   only. The pending correction is then cleared.
 
 A captured frame start sends a pending correction whether or not a buffer
 takes the frame. ``tt_correction`` changes only in a cycle in which
 ``tt_correction_valid`` is high, and at a core reset, which returns it to 0.
-The time-tagger applies a new code from the next frame that it starts
-binning, and the buffer started by the next captured frame start records it.
+The time-tagger applies a new code, offset and rate together, from the next
+frame that it starts binning, and the buffer started by the next captured
+frame start records it.
 
 A correction becomes pending at the end of a frame's last pass, unless the
 frame is taken as dark (:doc:`plan`, Frames and the timing loop).
+
+In the drift revision the offset sent is the correction record's offset moved
+forward to the frame that the code will first apply to, ``wrap10(o + L*rate)``,
+where ``L`` counts the captured frame starts from the measured frame's own to
+that frame (:doc:`plan`, Revisions, Timing loop). While the record holds a
+nonzero rate, step 2 above sends the record so moved at every captured frame
+start, whether or not it is pending, so that a rate in force keeps moving the
+code through dropped and dark frames. With a rate of 0 the drift revision
+sends only a pending correction, with the pending offset, as the base does.
 
 A frame that starts only a few cycles after the previous frame start (a
 partial frame shorter than the time-tagger's binning delay) can be recorded
@@ -447,6 +468,71 @@ ignore writes. RW registers take a write in the core domain before
 ``MIN_SIGNAL`` must be above zero. At zero no frame is taken as dark, and a
 frame that ends with ``S = 0`` seeds the next one with ``S = 0``, from which
 the estimate does not recover.
+
+Drift revision registers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drift revision adds two registers and the rate fields of ``OFFSET``.
+Every other register is as above, and the last column gives what the base
+revision does at the same address and bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 14 7 10 13 28 19
+
+   * - Offset
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Content
+     - Base revision
+   * - ``0x028``
+     - ``OFFSET``
+     - RO
+     - ``[15:10]``, ``[31:26]``
+     - 0, 0
+     - ``[15:10]``: the absolute rate ``rho_abs`` of the last completed pass.
+       ``[31:26]``: the code on ``tt_correction[15:10]``. Both are 6-bit two's
+       complement and are not sign-extended. ``[9:0]`` and ``[25:16]`` are as
+       above.
+     - The bits read 0.
+   * - ``0x034``
+     - ``DRIFT``
+     - RW
+     - ``[0]``
+     - 0
+     - ``DRIFT_ENABLE``. A frame taken while it is set is decoded with drift
+       estimation, and its correction carries its rate.
+     - Unmapped. The access fails with ``apb_pslverr``, has no effect and
+       reads 0.
+   * - ``0x038``
+     - ``MIN_RATE_SIGNAL``
+     - RW
+     - ``[15:0]``
+     - ``0x0600`` (0.375)
+     - A pass whose ``S`` is below this does not measure the rate and uses
+       the frame's seed rate, Q12
+     - Unmapped, as for ``0x034``.
+
+In the drift revision the offsets ``0x02C``, ``0x030`` and ``0x03C`` to
+``0xFFC`` are unmapped, and an access to them fails as in the base. The
+arithmetic behind ``rho_abs`` and the two registers is in :doc:`plan`
+(Revisions). Software can tell the revisions apart by reading ``DRIFT``,
+which fails in the base revision. ``ID`` is the same in both.
+
+``DRIFT`` and ``MIN_RATE_SIGNAL`` are core-domain registers like the other
+configuration registers. A core reset alone returns them to their reset
+values and clears the rate fields of ``OFFSET``, the correction record and
+the seed. An APB reset alone changes neither them nor any drift state, and
+decoding goes on with the values programmed (see Resets).
+
+``DRIFT_ENABLE`` is sampled when a frame is taken, like the pass count, so
+the frame being decoded keeps its value. ``MIN_RATE_SIGNAL`` is compared once
+in every pass, after that pass's ``S`` is solved. A write that reaches the
+core in the cycle of the comparison may or may not apply to that pass (order
+free). Set ``DRIFT_ENABLE`` only with a time-tagger that applies the rate
+field as specified in Timing correction.
 
 Requests that meet
 ------------------

@@ -307,9 +307,14 @@ registers its read data in flip-flops beside the macro.
      - ``pass_sequencer``
      - Frame hand-over and the phases of every pass
 
-``OUTER_STEPS`` (1 or 2, default 2) sets how many trellis steps the outer SISO
-takes per cycle, and with it most of the outer SISO's area and the pass length.
-Its value is fixed after the first synthesis.
+``OUTER_STEPS`` (1 or 2) sets how many trellis steps the outer SISO takes per
+cycle, and with it most of the outer SISO's area and the pass length. The
+first synthesis gave 40,844 cells with ``OUTER_STEPS = 2`` and 35,379 with
+``OUTER_STEPS = 1`` (run 1). The design uses ``OUTER_STEPS = 1``, the value
+nearest the requirements' estimate of about 31,000 cells, and the planned size
+is corrected to about 35,400 cells synthesized. The estimate was low because
+the kit's small cells carry the arithmetic in many more cells than planned,
+and every flip-flop without a reset takes a tie cell on its reset pin.
 
 .. list-table::
    :header-rows: 1
@@ -371,20 +376,22 @@ on the decoded stream therefore holds the next pass back. The banks belong to
 the inner detector outside the outer phase and to the outer SISO inside it,
 never to both.
 
-With ``OUTER_STEPS = 2`` the outer SISO finishes its 1,024 steps in 512 cycles
-plus its window warm-up, before the estimator. The estimator's last count read
-is in cycle 511 of the phase, so the table is written by about cycle 584 and
-sets the length of the phase. The two inner phases add about 70 cycles of
-pipeline fill and hand-over to their 1,024. A pass then takes about
-1,024 + 70 + 584 = 1,680 cycles, and eight passes about 13,440. That leaves
-about 60 cycles of the 13,500-cycle frame period for the seed table and the
-frame hand-over.
-
 With ``OUTER_STEPS = 1`` the outer phase takes 1,024 cycles plus the warm-up
-(about 20 cycles) and the estimator finishes inside it. A pass takes about
-1,024 + 70 + 1,044 = 2,140 cycles, and eight passes about 17,100. This misses
-the frame period of the specification (13,500 cycles) with eight passes. It
-meets it only with six passes or fewer (``PASSES_MINUS_ONE`` at most 5).
+(about 20 cycles). The estimator's last count read is in cycle 511 of the
+phase, so the table is written by about cycle 584, inside the outer phase. The
+two inner phases add about 70 cycles of pipeline fill and hand-over to their
+1,024. A pass then takes about 1,024 + 70 + 1,044 = 2,140 cycles, and eight
+passes about 17,100, against the limit of 17,600 cycles a frame. The sustained
+workload measures 17,172 cycles (commit ``24d7da9``).
+
+Because the estimate ends about 460 cycles before the outer phase, a
+correction can be pending before the frame's last decoded word. A one-pass
+frame that ends within a frame period of its last symbol therefore sends its
+correction at the next frame start, a loop delay of two frames.
+
+With ``OUTER_STEPS = 2`` the outer SISO finishes in 512 cycles plus its
+warm-up, the estimate sets the length of the outer phase, and a pass takes
+about 1,680 cycles (12,828 cycles a frame measured at commit ``9011e12``).
 
 These cycle counts are planned. The frame period measured by the sustained
 workload (``FIGURE frame_cycles``) is recorded in the run table in ``runs/``,
@@ -501,14 +508,63 @@ leave about 411 um to channels C1 and C2. The die adds the same margin for
 the power ring on every side.
 
 At RTL freeze the outline follows the measured cell area. Synthesis gives
-638,107 um2 of standard cells (40,852 cells with ``OUTER_STEPS = 2``). The scan
-swap, tie cells and the repair during placement add about 5%, so the core is
-sized for 1.05 times the synthesized area and comes to 1,767.36 x 1,357.02 um,
-with a die of 1,774.08 x 1,364.58 um (1.300:1). The placed design then holds
-763,547 um2 of standard cells in 1,514,389 um2 of core less macros, a
-utilization of 50.4% (run 2). These dimensions are fixed for both revisions.
+578,777 um2 of standard cells in 35,379 cells with ``OUTER_STEPS = 1``, and
+670,189 um2 once every flip-flop is counted as its scan twin. The tie cells
+and the repair during placement add about 5% more, so the core is sized for
+1.05 times that area. The rule gives a core of 1,717.92 x 1,319.22 um, with a
+die of 1,724.64 x 1,326.78 um (1.300:1, 2.288 mm2). The placed design then
+holds 702,331 um2 of standard cells in 1,382,361 um2 of core less macros, a
+utilization of 50.8% (run 6). These dimensions are fixed for both revisions.
 The RTL is frozen with them, and a later RTL change needs a reason from a
 report, a review or a failing test.
+
+The drift-size placement pads the estimator and the branch metric by the
+drift revision's 8% of the cell area (55,356 um2) and places the base again
+in the same floorplan (run 6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Region
+     - Free area (um2)
+     - Base, placed
+     - Drift size, padded
+   * - Channel A
+     - 185,106
+     - 55.2%
+     - 59.1%
+   * - Channel B
+     - 193,972
+     - 57.2%
+     - 59.8%
+   * - Strip beside alpha
+     - 70,002
+     - 49.2%
+     - 57.8%
+   * - Middle column
+     - 696,950
+     - 54.9%
+     - 56.6%
+   * - Channel C1
+     - 72,192
+     - 58.8%
+     - 62.3%
+   * - Channel C2
+     - 72,860
+     - 41.0%
+     - 56.9%
+   * - Whole core
+     - 1,382,361
+     - 50.8%
+     - 54.1%
+
+The bank channel C1 reaches 62.3% at the drift size, because the placer packs
+the outer SISO's bank interface toward the banks up to its target density of
+0.60 and past it by the overflow at which it stops. A target of 0.58 left C1
+at 62.3% and raised C2 to 60.6%, so the target stays at 0.60. C1 and C2 hold
+no drift-unit logic, and the drift revision's own placement reports them
+again.
 
 The macros stand in two columns, and the standard cells fill the channels
 between them and the middle column. Every macro keeps its pins on a
@@ -649,19 +705,617 @@ Revisions
 ---------
 
 Two revisions are built, each with its own sign-off configuration and the
-same limits. The base revision estimates one
-timing offset per frame. The drift revision adds index-weighted early and
-late accumulators and a drift solve to the estimator, and four branch-metric
-tables chosen per symbol by the drifted offset. It carries the drift rate in
-``tt_correction[15:10]``, which the base revision ties to zero.
+same limits. The base revision estimates one timing offset per frame and ties
+the rate field ``tt_correction[15:10]`` to zero. The drift revision also
+estimates a timing drift that is linear over the frame. It adds index-weighted
+early and late sums and a drift solve to the estimator, and four branch-metric
+tables chosen per symbol by the drifted offset, and it sends the drift rate in
+the rate field.
 
 The drift RTL is kept as a patch against the base RTL, which make applies to a
 copy, so that the base sources and scripts stay as they are. The drift
 revision reuses the base floorplan database (outline, pins, macro placement
-and power grid), and only its standard cells are placed and routed again.
-About 8% more logic in the same core gives 702,000 / 1,274,510, about 55%
-utilization. The floorplan regions of the branch metric and the estimator are
-sized for the drift revision from the start, and the table write still
-follows the last count read of a pass by at most 72 cycles. A comparison of
-the two routed databases checks that the outline, pins, macros and grid are
-the same.
+and power grid), and only its standard cells are placed and routed again. A
+comparison of the two routed databases checks that the outline, pins, macros
+and grid are the same.
+
+Drift revision
+~~~~~~~~~~~~~~
+
+The drift revision is the base revision with the changes below. Drift
+estimation is switched on by ``DRIFT_ENABLE``, which is clear after reset.
+From a core reset with ``DRIFT_ENABLE`` held clear, every table, estimate,
+correction, decoded word and register value equals the base revision's in the
+same cycle, and every access to an address other than ``0x034`` and ``0x038``
+has the base outcome. The estimate writes its table 42 cycles after the last
+count read request and the seed build 24 cycles after ``seed_start``, as in
+the base, whatever the value of ``DRIFT_ENABLE`` (see Estimate schedule).
+
+Drift model
+^^^^^^^^^^^
+
+Within a frame the residual offset of symbol ``m`` is taken as linear in a
+centred symbol index:
+
+::
+
+   x(m) = 2*m - 511                    odd, -511 .. 511
+   r(m) = r0 + rho * x(m) / 1024       1/64 slot
+
+``r0`` is the residual offset at the centre of the frame, between symbols 255
+and 256, in the base's range ``-32 .. 32``. ``rho`` is the residual rate in
+units of 1/64 slot per frame. The offset grows by ``rho/512`` from one symbol
+to the next, and by ``rho*511/512`` from symbol 0 to symbol 511. A positive
+``rho`` means that the pulses arrive later toward the end of the frame. Both
+are relative to the grid that the frame's count buffer was binned with.
+
+Because ``x(m)`` sums to zero over the frame, the constant part of the
+early-late difference gives ``r0`` through the base solve for ``r``,
+unchanged, and the part proportional to ``x(m)`` gives ``rho``. The mean of
+``x(m)**2`` over a frame is exactly ``(512**2 - 1)/3 = 87,381``. When the
+posterior weight is spread unevenly over the frame, a share of ``r0``
+proportional to the weight centroid ``sum wt*x(m)`` appears in the
+index-weighted difference. With ``r0 = 30`` and the two halves of the frame
+weighted 0.8 and 1.2, it would read as a rate of 18. The drift solve removes
+that share before it solves for ``rho``.
+
+Index-weighted sums
+^^^^^^^^^^^^^^^^^^^
+
+Beside the base sums, the estimator forms over all 8,192 slots of the frame,
+with the same ``wt``:
+
+::
+
+   Ex = sum wt*e*x(m)      Lx = sum wt*l*x(m)      Dx = Lx - Ex
+   Xw = sum wt*x(m)
+
+No multiplier is needed. With ``E(m)``, ``L(m)`` and ``W(m)`` the weighted
+early count, weighted late count and weight of symbol ``m``, the accumulators
+
+::
+
+   PE = sum (511 - m)*E(m)     PL = sum (511 - m)*L(m)     PW = sum (511 - m)*W(m)
+
+are formed by adding the base's running sums ``Es``, ``Ls`` and ``W`` over the
+symbols before ``m``, in exactly the 512 cycles in which a symbol is added to
+the base sums. They are complete with the base sums in step 0 of the estimate.
+Then:
+
+::
+
+   Dx = 511*(Ls - Es) - 2*(PL - PE)      modulo 2**32
+   Xw = 511*W - 2*PW                     modulo 2**32
+
+Both are formed in 32-bit arithmetic and read as two's complement. The terms
+``511*(Ls - Es)`` and ``2*(PL - PE)`` reach 3,202,375,680 when every count is
+late, beyond ``2**31``, but the results are exact because ``|Dx|`` and
+``|Xw|`` are below ``2**31``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Quantity
+     - Range
+     - Format
+   * - ``PE``, ``PL``
+     - ``0 .. 1,601,187,840``
+     - 31-bit unsigned
+   * - ``PW``
+     - ``0 .. 533,729,280``
+     - 29-bit unsigned
+   * - ``Dx``
+     - ``-1,604,321,280 .. 1,604,321,280``
+     - 32-bit two's complement
+   * - ``Xw``
+     - ``-266,338,304 .. 266,338,304``
+     - 30-bit two's complement
+   * - ``T``
+     - ``0 .. 2**31 - 1`` (below ``2**30`` for any real frame)
+     - 31-bit unsigned
+   * - ``Dx'``
+     - ``-(2**32 - 1) .. 2**32 - 1``
+     - 33-bit two's complement
+   * - ``|Dx'|``
+     - ``0 .. 2**32 - 1``
+     - 32-bit unsigned, the log operand, widened from 24 to 32 bits
+
+A symbol weighs 16 to 4,080, so ``|Xw|`` is largest with every slot of one
+half at weight 255 and every slot of the other at weight 1. Because
+``|Ls - Es|`` is at most ``3*W``, the true value of ``T`` below is at most
+``3*|Xw|``, and the rounding of ``lg`` and ``pw`` keeps the computed value
+below ``2**30``.
+
+Drift solve
+^^^^^^^^^^^
+
+After the base solve of a pass, and with that pass's ``W``, ``Ls - Es`` and
+new ``S``:
+
+::
+
+   T   = pw(lg(|Ls - Es|) + lg(|Xw|) - lg(W), 0)         0 if Ls = Es or Xw = 0
+   Dx' = Dx - sign(Ls - Es) * sign(Xw) * T               33-bit two's complement
+   rho = sign(Dx') * min(31, pw(lg(|Dx'|) + 169 - lg(W) - lg(S), 0))
+                                                         0 if Dx' = 0 or S = 0
+
+``T`` is the share of the offset in ``Dx``, ``(Ls - Es)*Xw/W``. ``W`` is never
+0, because every slot weighs at least 1. The power unit is widened from 18 to
+31 bits for ``T`` and saturates at ``2**31 - 1``. Its base results do not
+change, because every base use clamps below ``2**18``. The exponent of ``T``
+lies between -335 and 599, and that of ``rho`` between -421 and 472, inside
+the base's 11-bit exponent. ``lg(|Dx'|)`` is at most 511.
+
+The rate used by the pass, and reported by it, is chosen in this order:
+
+1. 0 in every pass of a frame taken with ``DRIFT_ENABLE`` clear.
+2. The frame's seed rate ``rho_seed`` (see Timing loop) when ``S`` is below
+   ``MIN_RATE_SIGNAL``.
+3. Otherwise ``rho`` as solved above.
+
+The constant follows from the model. A pulse of ``S/4096`` photons at offset
+``r`` gives an expected late-minus-early count of ``S*r/(32*4096)``. With the
+weight spread as ``W/512`` per symbol, the expected ``Dx'`` is
+``S*rho*W*87,381/2**27``, so ``rho = 2**27*Dx'/(87,381*W*S)``, and
+``16*log2(2**27/87,381) = 169.36`` is rounded to 169. Removing ``T`` leaves
+the rate scaled by ``1 - Xw**2/(W*sum wt*x(m)**2)``, 3% low for halves
+weighted 0.8 and 1.2. This gain error is relative, so the timing loop removes
+it over a few frames.
+
+Four tables
+^^^^^^^^^^^
+
+Table ``j`` (0 to 3) is built for the drifted offset at the centre of quarter
+``j`` of the frame (symbols ``128*j`` to ``128*j + 127``), where the mean of
+``x(m)`` is ``256*j - 384``:
+
+::
+
+   k(j) = 2*j - 3                                          -3, -1, 1, 3
+   d(j) = sign(k(j)*rho) * ((|k(j)|*|rho| + 4) >> 3)       rho*k(j)/8, half away from zero
+   r(j) = sat(r0 + d(j), -32, 32)
+   T(j) = the table built from (S, D, r(j))
+
+``rho`` here is the rate chosen for the pass. ``|d(j)|`` is at most 12. The
+slot LLRs of symbol ``m`` are looked up in table ``j = m >> 7``. The quarter
+boundaries lie halfway between the quarter centres, so every symbol uses the
+table built for the offset nearest its own ``r(m)``. With ``rho = 0`` the four
+tables equal the base table built from ``(S, D, r0)``.
+
+Each table is held in a factored form. ``C`` is common to the four tables,
+and ``A(j)`` and ``B(j)`` are ``A`` and ``B`` of Branch-metric table with
+``r = r(j)``:
+
+::
+
+   T(j)[4*l + e] = sat(((e*A(j) + l*B(j) + 2) >> 2) - C, -127, 127)
+
+``C`` lies in ``0 .. 92`` (7 bits unsigned), and ``A(j)`` and ``B(j)`` lie in
+``0 .. 271`` (9 bits unsigned). The estimator computes the eight gains one a
+cycle on the base's multiplier and log unit. It writes them with ``table_write``
+into the branch metric as one 79-bit parameter word, with ``C`` in bits
+``[6:0]``, ``A(j)`` in bits ``[18*j+15:18*j+7]`` and ``B(j)`` in bits
+``[18*j+24:18*j+16]``. The estimator's 128-bit table shift register and its
+serial entry generator are removed. Four builds of the base kind in series
+would spend 64 cycles on the entries alone and write the last table about 90
+cycles after the last count read, and four stored 128-bit tables would add
+384 flip-flops.
+
+Table path
+^^^^^^^^^^
+
+The branch metric keeps the base's 128-bit table register (the lookup
+register), and it alone feeds the 16 slot lookups. The lookup cycle is
+therefore the base's: the lookup register and the count read register drive a
+16-to-1 selection per slot into the LLR register, with no table selection in
+that cycle. The table is chosen one cycle earlier:
+
+1. In cycle ``c`` the inner detector drives the count read address of symbol
+   ``m``.
+2. In cycle ``c + 1`` a 2-bit quarter register holds ``m >> 7`` (address bits
+   ``[8:7]``, registered beside the delay that makes ``count_valid``). The
+   expansion logic selects ``A(j)`` and ``B(j)`` of that quarter, forms the 16
+   entries of ``T(j)`` and presents them to the lookup register, which loads
+   them at the end of the cycle.
+3. In cycle ``c + 2`` the counts of symbol ``m`` are in the count read
+   register and ``T(m >> 7)`` is in the lookup register, and the lookups
+   proceed as in the base.
+
+The expansion forms ``v = e*A(j) + l*B(j) + 2 - 4*C`` for each entry and
+saturates ``v >> 2`` (arithmetic) to ``-127 .. 127``, which equals the formula
+above. ``v`` lies between -366 and 1,168, so its adders are 12-bit two's
+complement. At 11 bits ``S = 4096``, ``D = 1``, ``r = 0`` and ``e = l = 3``
+would give 1,034, which wraps to -1,014.
+
+The lookup register loads in every cycle that follows a count read of the
+inner detector, so it holds ``T(m >> 7)`` in every cycle in which
+``count_valid`` is high for symbol ``m``. A load that would not change its
+value may be skipped, except the first load after a ``table_write``. Count
+reads of the estimator do not load it. The expansion path (a 4-to-1
+selection, three levels of 12-bit adders and the saturation) runs from
+register to register inside channel A and is planned at about 4.5 ns of the
+8.70 ns period, an estimate.
+
+Estimate schedule
+^^^^^^^^^^^^^^^^^
+
+Cycles are counted from cycle ``t0``, in which the estimator drives the read
+request of symbol 511. The read data is registered in ``t0 + 2``, the input,
+beat and sum registers take three more cycles, and step 0 is cycle
+``t0 + 5``, in which the frame sums are complete. The estimator has one log
+unit, one exponent accumulator, one power unit and one two-stage multiplier,
+as in the base, and the drift revision adds a second exponent accumulator
+(the rate exponent) that shares the log and power units.
+
+The units have fixed latencies. A log operand loaded in step ``s`` gives its
+``lg`` (and a zero flag) in step ``s + 2``. The power unit works on the
+exponent held in step ``s`` and its result is held in step ``s + 1``. A
+multiplier operand loaded in step ``s`` gives ``S`` times it in step
+``s + 3``, and ``level = (product >> 6) + D`` in the same step. A register
+written in step ``s`` holds the new value from step ``s + 1``. The log
+operand is ``W`` in every step not listed, and its result is then unused.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 17 17 27 32
+
+   * - Step
+     - Multiplier operand
+     - Log operand
+     - Exponent and power unit
+     - Registers written
+   * - 0
+     -
+     -
+     -
+     - ``Es + Ls``, ``Et + Lt``, ``N``, ``Ls - Es``. Drift: ``Dx``, ``Xw``
+   * - 1
+     -
+     -
+     -
+     - ``Dn``, ``|Ls - Es|``. Drift: ``|Xw|``
+   * - 2
+     -
+     - ``Dn``
+     -
+     -
+   * - 3
+     -
+     - ``N``
+     -
+     -
+   * - 4
+     -
+     - ``Es + Ls``
+     - exponent = ``lg(Dn) - 16``
+     -
+   * - 5
+     -
+     - ``W``
+     - exponent -= ``lg(N)``
+     -
+   * - 6
+     -
+     - ``|Ls - Es|``
+     - power of exponent, ``k = 12``. Exponent = ``lg(Es + Ls)``
+     -
+   * - 7
+     -
+     - ``W``
+     - exponent -= ``lg(W)``
+     - ``D``
+   * - 8
+     -
+     - Drift: ``|Xw|``
+     - power of exponent, ``k = 12``. Exponent = ``lg(|Ls - Es|) + 272``.
+       Drift: rate exponent = ``lg(|Ls - Es|)``
+     -
+   * - 9
+     -
+     -
+     - exponent -= ``lg(W)``. Drift: rate exponent -= ``lg(W)``
+     - ``S``
+   * - 10
+     -
+     - ``S``
+     - Drift: rate exponent += ``lg(|Xw|)``
+     -
+   * - 11
+     -
+     - ``W``
+     - Drift: power of rate exponent, ``k = 0`` (``T``)
+     -
+   * - 12
+     -
+     -
+     - exponent -= ``lg(S)``. Drift: rate exponent = ``169 - lg(S)``
+     - Drift: ``Dx'``
+   * - 13
+     -
+     -
+     - power of exponent, ``k = 0``. Drift: rate exponent -= ``lg(W)``
+     - Drift: ``|Dx'|``
+   * - 14
+     - 369
+     - Drift: ``|Dx'|``
+     -
+     - ``r0`` (from the seed in a seed build)
+   * - 15
+     - base ``32 - r0``
+     -
+     -
+     - Pass result when ``E`` is clear
+   * - 16
+     - base ``32 + r0``
+     -
+     - Drift: rate exponent += ``lg(|Dx'|)``
+     -
+   * - 17
+     -
+     - ``D``
+     - Drift: power of rate exponent, ``k = 0`` (``|rho|``)
+     - ``C``
+   * - 18
+     -
+     - base ``Se + D``
+     -
+     - Drift: the pass's rate (from the seed in a seed build)
+   * - 19
+     -
+     - base ``Sl + D``
+     - exponent = ``lg(D)``
+     - Drift: ``r(0)`` to ``r(3)``, and the pass result when ``E`` is set
+   * - 20 to 23
+     - Drift: ``32 - r(0)`` to ``32 - r(3)``
+     -
+     -
+     - base ``A``, ``B`` in steps 20 and 21
+   * - 24 to 27
+     - Drift: ``32 + r(0)`` to ``32 + r(3)``
+     -
+     -
+     -
+   * - 23 to 30
+     -
+     - Drift: ``Se(0) + D`` to ``Se(3) + D``, then ``Sl(0) + D`` to
+       ``Sl(3) + D``
+     -
+     -
+   * - 25 to 32
+     -
+     -
+     -
+     - Drift: ``A(0)`` to ``A(3)``, then ``B(0)`` to ``B(3)``, each
+       ``lg(level) - exponent``
+   * - 21 to 36
+     -
+     -
+     -
+     - base: one table entry a step into the shift register
+   * - 37
+     -
+     -
+     -
+     - ``table_write`` high. The branch metric loads the table (base) or the
+       parameter word (drift) at the end of the step.
+
+Entries marked base are the base revision's and are not used by the drift
+revision, which may leave those operands unloaded. ``Dx'`` and ``|Dx'|`` are
+loaded only in steps 12 and 13, and ``Dx'`` holds its sign until step 18. A
+zero log operand or a zero power result forces the fixed result of its chain
+(``D = 1``, ``G = 0``, ``r = 0``, ``T = 0``, ``rho = 0``). In a zero chain
+the rate exponent carries a zero flag, set from the log zero flags of
+``|Ls - Es|`` and ``|Xw|`` for ``T``, and of ``S`` and ``|Dx'|`` for
+``rho``.
+
+The table is written in step 37, cycle ``t0 + 42``, 30 cycles inside the
+72-cycle bound, in both revisions and with either value of ``E``. The drift
+revision's gains are complete in step 33, and the steps up to 37 are kept so
+that the two revisions stay cycle for cycle the same. The pass result
+(estimates, correction record and seed) is written in step 15 for a frame
+taken with ``E`` clear, as in the base, and in step 19 for a frame taken with
+``E`` set, when the rate is known. ``MIN_RATE_SIGNAL`` is compared in step 18.
+
+The seed build enters at step 14 in the cycle after ``seed_start``. It takes
+``r0`` from the seed in step 14 and the rate from the seed in step 18, skips
+steps 0 to 13, makes no pass result, and writes the table in step 37,
+24 cycles after ``seed_start``, as in the base. With ``OUTER_STEPS = 1`` the
+outer phase outlasts the estimate by far, so the pass length and the frame
+period are the base's.
+
+Timing loop
+^^^^^^^^^^^
+
+Each count buffer records the whole code in force while it filled, the offset
+``c_buf`` and the rate ``rho_buf``, and the frame's age. The age of a buffer
+is cleared by the frame start that begins a frame in it. It is incremented by
+every later captured frame start (``tt_frame_start`` with ``tt_valid``),
+whether its frame is kept, dropped or cut short, and saturates at 63 (6 bits).
+Every frame start counts, because the time-tagger's grid moves with time
+whether or not the block keeps the frame.
+
+With ``E`` the value of ``DRIFT_ENABLE`` sampled when the frame was taken and
+``rho`` the rate chosen for the pass, every pass reports:
+
+::
+
+   o       = wrap10(c_buf + r0)                  as in the base
+   rho_abs = sat(rho_buf + rho, -31, 31)         0 if E is clear
+
+At the end of the last pass, if ``S >= MIN_SIGNAL``, the estimator writes the
+correction record and the seed, and the record becomes pending:
+
+::
+
+   record  = (o, rate, age)      rate = rho_abs, or 0 if E is clear
+   seed    = (S, D, o, rho_s, age)
+             rho_s = rho_abs, or rho_buf if E is clear
+
+``o`` and ``age`` are shared by the two, and the age is the frame's buffer age,
+which goes on counting captured frame starts in the record in the same way. A
+frame start captured in the cycle of the copy is counted. A frame with ``E``
+clear sends rate 0, as in the base, but seeds the rate that its grid was
+binned with, so that a later frame with ``E`` set starts from the rate in
+force. A frame whose final ``S`` is below ``MIN_SIGNAL`` is taken as dark, as
+in the base. It loses the seed and makes nothing pending, but the record and
+its age are kept.
+
+A correction is sent just after a captured frame start when the record is
+pending, and also at every captured frame start while the record holds a
+nonzero rate. The code sent carries the record's rate and the record's offset
+moved forward to the frame it will first apply to:
+
+::
+
+   L    = age + 1                              1 .. 64, age counting this frame start
+   code = wrap10(o + L*rate)
+
+Normally the frame measured is ``F``, its record is made during frame
+``F + 1``, it is sent at the frame start of ``F + 2`` with an age of 2, and it
+applies from ``F + 3``, so ``L = 3``. A frame delayed by backpressure or by a
+drop gets a larger ``L``. With the rate 0 the code is ``o``, as in the base.
+Because every frame start sends the record moved forward while a rate is in
+force, the code keeps pace with a constant drift through dropped frames and
+through up to 63 frame starts without a new record, such as dark frames. After
+that the age saturates and the code stops moving.
+
+The first tables of a frame ``G`` taken with a seed are built from:
+
+::
+
+   d        = age - age_G                        frame starts from the seed's frame to G's
+   r0       = sat(wrap10(o + d*rho_s - c_buf), -32, 32)   d*rho_s taken as 0 if E is clear
+   rho_seed = sat(rho_s - rho_buf, -31, 31)      0 if E is clear
+
+with the seed's ``o``, ``rho_s`` and ``age``, and ``c_buf``, ``rho_buf`` and
+``age_G`` of G's buffer, all read when G is taken. ``E`` here is G's own.
+Normally ``d = 1``. After a core reset or a dark frame the first tables are
+built from ``START_SIGNAL`` and ``START_DARK`` with ``r0 = 0`` and
+``rho_seed = 0``. ``rho_seed`` is kept for the whole frame, for the faint-pass
+rule of Drift solve.
+
+The term ``L*rate`` is what keeps the loop stable under a constant drift.
+Without it, a drift of ``R`` per frame with frames back to back leaves a
+centre residual of ``3*R`` once the loop has settled, which passes the base's
+range of 32 at ``R = 11`` and then grows. With it, the code that applies from
+frame ``F + 3`` is the offset measured in ``F`` moved forward by ``3*R``, and
+the residual returns to 0 once the rate has been measured.
+
+The time-tagger applies the offset and the rate of a code together, from its
+next frame start, as a ramp centred on the offset that restarts at every
+frame (:doc:`interface`, Timing correction). The code recorded with a buffer
+therefore describes the whole grid of its frame. The block does not depend on
+the time-tagger's rounding of the ramp, which appears in the counts as a
+residual offset of at most half an interpolator step. Because every pass forms
+the absolute rate from the rate in force and its own residual, an error in one
+frame's rate is measured as residual by the first frame binned with it and is
+not accumulated.
+
+The centre offset wraps as in the base. Within a frame the ramp can take a
+symbol's offset past 511 or -512 (with ``c = 500`` and a rate of 31, symbol
+511 is binned at 515.5), and the time-tagger carries the symbol as it does
+for a wrapped code, so the frame shows no step. The rate saturates and never
+wraps.
+
+Resets, dark and faint frames
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A core reset returns the rate field, the recorded rates and ages, the
+configuration and the estimates to their reset values, and loses the seed,
+the record and any pending correction. The first frame after it is decoded
+from the start values with ``r0 = 0`` and ``rho_seed = 0``, so its first four
+tables are equal. An APB reset alone changes nothing in the core domain,
+``DRIFT`` and ``MIN_RATE_SIGNAL`` included.
+
+A dark frame loses the seed, so the frame that follows it starts from the
+start values with ``r0 = 0`` and ``rho_seed = 0``. It keeps the record, so a
+rate in force goes on moving the code at every frame start.
+
+A pass whose ``S`` is below ``MIN_RATE_SIGNAL`` uses ``rho_seed`` for its
+tables and reports ``rho_abs = sat(rho_buf + rho_seed, -31, 31)``, the best
+rate known before the frame. A frame that ends so with ``S >= MIN_SIGNAL``
+corrects the offset and keeps the rate. The rule applies pass by pass, so a
+faint frame can use its measured rate in some passes only. With the weight
+spread evenly, the standard deviation of ``rho`` is ``sqrt(1024**2/87,381)``,
+about 3.5 times that of ``r0``. The offset error it leaves at the ends of a
+frame (half of ``rho``) is then about 1.7 times that of ``r0``, and the same
+precision needs about three times the signal. The reset value of
+``MIN_RATE_SIGNAL`` is therefore three times that of ``MIN_SIGNAL``, an
+estimate that the model study can refine.
+
+Configuration and status
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The drift revision adds the registers ``DRIFT`` and ``MIN_RATE_SIGNAL`` and
+the rate fields of ``OFFSET`` (:doc:`interface`, Register map). They are in
+the core domain with the other configuration registers, so a core reset
+returns them to their reset values and an APB reset alone leaves them as they
+are. ``DRIFT_ENABLE`` resets to 0. A time-tagger that does not apply the rate
+must never receive one, so only software that knows its time-tagger sets the
+bit. The drift mode also waits for the Doppler-rate requirement to be
+approved, and with the bit clear the base testbench runs on the drift
+revision unchanged. The new registers sit at ``0x034`` and ``0x038``, and
+``0x02C`` and ``0x030`` stay unmapped in both revisions, so that the
+addresses next to the base register map keep their base outcome.
+
+Area and utilization
+^^^^^^^^^^^^^^^^^^^^
+
+The drift revision keeps the base outline, macros and regions (see
+Floorplan). The core of 1,717.92 x 1,319.22 um holds 883,954 um2 of macros
+and leaves 1,382,361 um2 for standard cells. The base's placed database holds
+702,331 um2 of cells, a utilization of 50.8%. The estimate of the drift
+revision's additions per unit is below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 12 18
+
+   * - Unit
+     - Added (removed)
+     - Flip-flops
+     - Cells (um2, estimate)
+   * - ``estimator``
+     - ``PE``, ``PL``, ``PW``, ``Dx`` and ``Dx'``, ``Xw``, ``|Xw|`` and
+       ``|Dx'|``, the 32-bit log operand, the rate exponent, the 31-bit power
+       result, the rate, ``rho_seed`` and ``r(0..3)``, eight gains, the
+       record's rate and age, the seed's rate, the rate of the buffer code,
+       correction and estimate, the sampled ``E``, and the two small
+       multipliers of the prediction (the 128-bit table shift register and
+       the entry generator)
+     - +368 (-150)
+     - 37,000
+   * - ``branch_metric``
+     - Parameter word, quarter register, expansion logic (4-to-1 selection,
+       18 adders of 12 bits, 16 saturations)
+     - +81
+     - 17,200
+   * - ``ingest``
+     - Rate and age of the two buffer records, the rate of the pending code
+       and of the port register
+     - +42
+     - 3,600
+   * - ``apb_registers``
+     - ``DRIFT``, ``MIN_RATE_SIGNAL``, read path widened from 26 to 32 bits
+     - +29
+     - 2,800
+   * - Total
+     -
+     - +370 net
+     - 60,600
+
+The figures count 68 um2 per scan flip-flop with its tie cell and 40 um2 per
+adder bit (the kit has no full-adder cell), from the kit's slow library. With
+about 10% for buffering and repair at placement, the drift revision places
+about 66,700 um2 more than the base, 9.5%, for a utilization of about 55.6%.
+These are estimates, not results of a synthesis of the drift RTL.
+
+The regions were checked by the drift-size placement (``make drift-size``),
+which places the base netlist in the base floorplan with 55,356 um2 of
+padding on the estimator and branch-metric cells. At its global placement the
+base cells take 691,945 um2 (50.1%) and the padded design 54.1%. Its region
+densities are given in Floorplan, and no region that holds drift logic is
+above 60%. The padding is about 11,000 um2 below the estimate above, which
+adds about 0.8 points on average, so the drift-size placement should be
+repeated with the estimated growth before the drift RTL is placed.
