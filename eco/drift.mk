@@ -24,10 +24,11 @@ DRIFT_BASE_STAGE ?= $(STAMPS)/final
 # no private pattern value, so the folders reach the scripts on each command line.
 $(DRIFT_STAMPS)/%: private STAMPS := $(DRIFT_STAMPS)
 $(DRIFT_STAMPS)/%: private LOGS := $(DRIFT_LOGS)
-drift_env = BUILD_DIR=$(DRIFT_FLOW) NETLIST=$(DRIFT_NETLIST)
+DRIFT_SETTINGS := eco/drift_settings.tcl
+drift_env = BUILD_DIR=$(DRIFT_FLOW) NETLIST=$(DRIFT_NETLIST) FLOW_SETTINGS=$(DRIFT_SETTINGS)
 
 .PHONY: drift-source drift-synth drift-restart drift-place drift-cts drift-route drift-final
-.PHONY: drift-gds drift-views compare-databases test-compare
+.PHONY: drift-gds drift-views compare-databases test-compare drift-check-floorplan
 
 drift-source: $(DRIFT_STAMPS)/source
 drift-synth: $(DRIFT_STAMPS)/synth
@@ -41,7 +42,7 @@ drift-views: $(DRIFT_STAMPS)/views
 
 # sources: a copy of rtl/ and tb/ with the patch applied; an empty DRIFT_PATCH copies them unchanged
 drift_apply = rm -rf $(DRIFT_SOURCE) && mkdir -p $(DRIFT_SOURCE) && cp -a rtl tb $(DRIFT_SOURCE)/ \
-  $(if $(DRIFT_PATCH),&& patch -p1 --batch --forward --no-backup-if-mismatch -d $(DRIFT_SOURCE) < $(DRIFT_PATCH),&& echo "drift source: no patch given; base RTL copied")
+  $(if $(DRIFT_PATCH),&& patch -p1 --batch --forward --remove-empty-files --no-backup-if-mismatch -d $(DRIFT_SOURCE) < $(DRIFT_PATCH),&& echo "drift source: no patch given; base RTL copied")
 $(DRIFT_STAMPS)/source: FORCE
 	@if [ -n "$(DRIFT_PATCH)" ] && [ ! -f "$(DRIFT_PATCH)" ]; then echo "drift source: $(DRIFT_PATCH) is missing"; exit 1; fi
 	$(call stage,source,$(RTL) $(wildcard tb/*) $(DRIFT_PATCH),$(drift_apply),$(DRIFT_SOURCE)/rtl/ppmrx.v)
@@ -53,45 +54,45 @@ $(DRIFT_STAMPS)/synth: $(DRIFT_STAMPS)/source FORCE
 
 # floorplan and grid from the base; the scan swap runs between them, as in the base
 $(DRIFT_STAMPS)/restart: $(DRIFT_STAMPS)/synth $(DRIFT_BASE_STAGE) FORCE
-	$(call stage,restart,$(DRIFT_NETLIST) $(DRIFT_BASE_DB) flow/eco_restart.tcl flow/supplies.tcl $(FUNC_SDC) $(FLOW_COMMON),ECO_BASE_DB=$(DRIFT_BASE_DB) $(drift_env) $(call place_and_route,flow/eco_restart.tcl,power_grid),$(DRIFT_FLOW)/1_floorplan.odb)
+	$(call stage,restart,$(DRIFT_NETLIST) $(DRIFT_BASE_DB) flow/eco_restart.tcl flow/supplies.tcl $(FUNC_SDC) $(FLOW_COMMON) $(DRIFT_SETTINGS),ECO_BASE_DB=$(DRIFT_BASE_DB) $(drift_env) $(call place_and_route,flow/eco_restart.tcl,power_grid),$(DRIFT_FLOW)/1_floorplan.odb)
 
 $(DRIFT_STAMPS)/scan_swap: $(DRIFT_STAMPS)/restart FORCE
-	$(call stage,scan_swap,$(DRIFT_FLOW)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON),$(drift_env) $(call place_and_route,flow/scan_swap.tcl,),$(DRIFT_FLOW)/2_scan_swap.odb)
+	$(call stage,scan_swap,$(DRIFT_FLOW)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route,flow/scan_swap.tcl,),$(DRIFT_FLOW)/2_scan_swap.odb)
 
 $(DRIFT_STAMPS)/grid: $(DRIFT_STAMPS)/scan_swap FORCE
-	$(call stage,grid,$(DRIFT_FLOW)/2_scan_swap.odb flow/eco_grid.tcl flow/supplies.tcl $(FLOW_COMMON),$(drift_env) $(call place_and_route,flow/eco_grid.tcl,power_grid),$(DRIFT_FLOW)/3_pdn.odb)
+	$(call stage,grid,$(DRIFT_FLOW)/2_scan_swap.odb flow/eco_grid.tcl flow/supplies.tcl $(FLOW_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route,flow/eco_grid.tcl,power_grid),$(DRIFT_FLOW)/3_pdn.odb)
 
 # placement
 $(DRIFT_STAMPS)/global_place: $(DRIFT_STAMPS)/grid FORCE
-	$(call stage,global_place,$(DRIFT_FLOW)/3_pdn.odb flow/global_place.tcl $(FUNC_SDC) $(FLOW_COMMON),$(drift_env) $(call place_and_route,flow/global_place.tcl,clocked),$(DRIFT_FLOW)/4_global_place.odb)
+	$(call stage,global_place,$(DRIFT_FLOW)/3_pdn.odb flow/global_place.tcl $(FUNC_SDC) $(FLOW_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route,flow/global_place.tcl,clocked),$(DRIFT_FLOW)/4_global_place.odb)
 
 $(DRIFT_STAMPS)/scan_stitch: $(DRIFT_STAMPS)/global_place FORCE
-	$(call stage,scan_stitch,$(DRIFT_FLOW)/4_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON),$(drift_env) $(call place_and_route,flow/scan_stitch.tcl,),$(DRIFT_FLOW)/5_scan_stitch.odb)
+	$(call stage,scan_stitch,$(DRIFT_FLOW)/4_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route,flow/scan_stitch.tcl,),$(DRIFT_FLOW)/5_scan_stitch.odb)
 
 $(DRIFT_STAMPS)/detailed_place: $(DRIFT_STAMPS)/scan_stitch FORCE
-	$(call stage,detailed_place,$(DRIFT_FLOW)/5_scan_stitch.odb flow/detailed_place.tcl flow/supplies.tcl $(FUNC_SDC) $(FLOW_COMMON),$(drift_env) $(call place_and_route,flow/detailed_place.tcl,placement power_grid clocked),$(DRIFT_FLOW)/6_detailed_place.odb)
+	$(call stage,detailed_place,$(DRIFT_FLOW)/5_scan_stitch.odb flow/detailed_place.tcl flow/supplies.tcl $(FUNC_SDC) $(FLOW_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route,flow/detailed_place.tcl,placement power_grid clocked),$(DRIFT_FLOW)/6_detailed_place.odb)
 
 # clock tree and routing
 $(DRIFT_STAMPS)/cts: $(DRIFT_STAMPS)/detailed_place FORCE
-	$(call stage,cts,$(DRIFT_FLOW)/6_detailed_place.odb flow/cts.tcl $(ROUTE_COMMON),$(drift_env) TREE_OPTIONS='$(TREE_OPTIONS)' $(call place_and_route_allowing,flow/cts.tcl,placement power_grid clocked,$(TREE_MESSAGES)),$(DRIFT_FLOW)/7_cts.odb)
+	$(call stage,cts,$(DRIFT_FLOW)/6_detailed_place.odb flow/cts.tcl $(ROUTE_COMMON) $(DRIFT_SETTINGS),$(drift_env) TREE_OPTIONS='$(TREE_OPTIONS)' $(call place_and_route_allowing,flow/cts.tcl,placement power_grid clocked,$(TREE_MESSAGES)),$(DRIFT_FLOW)/7_cts.odb)
 
 $(DRIFT_STAMPS)/repair_timing: $(DRIFT_STAMPS)/cts FORCE
-	$(call stage,repair_timing,$(DRIFT_FLOW)/7_cts.odb flow/repair_timing.tcl $(ROUTE_COMMON),$(drift_env) $(call place_and_route_allowing,flow/repair_timing.tcl,placement power_grid clocked,$(CORNER_MESSAGES)),$(DRIFT_FLOW)/8_repair_timing.odb)
+	$(call stage,repair_timing,$(DRIFT_FLOW)/7_cts.odb flow/repair_timing.tcl $(ROUTE_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route_allowing,flow/repair_timing.tcl,placement power_grid clocked,$(CORNER_MESSAGES)),$(DRIFT_FLOW)/8_repair_timing.odb)
 
 $(DRIFT_STAMPS)/global_route: $(DRIFT_STAMPS)/repair_timing FORCE
-	$(call stage,global_route,$(DRIFT_FLOW)/8_repair_timing.odb flow/global_route.tcl $(ROUTE_COMMON),$(drift_env) $(call place_and_route_allowing,flow/global_route.tcl,placement power_grid clocked,$(CORNER_MESSAGES)),$(DRIFT_FLOW)/9_global_route.odb)
+	$(call stage,global_route,$(DRIFT_FLOW)/8_repair_timing.odb flow/global_route.tcl $(ROUTE_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route_allowing,flow/global_route.tcl,placement power_grid clocked,$(CORNER_MESSAGES)),$(DRIFT_FLOW)/9_global_route.odb)
 
 $(DRIFT_STAMPS)/detailed_route: $(DRIFT_STAMPS)/global_route FORCE
-	$(call stage,detailed_route,$(DRIFT_FLOW)/9_global_route.odb flow/detailed_route.tcl $(ROUTE_COMMON),$(drift_env) $(call place_and_route_allowing,flow/detailed_route.tcl,placement power_grid clocked routed,$(ROUTE_MESSAGES)),$(DRIFT_FLOW)/10_detailed_route.odb)
+	$(call stage,detailed_route,$(DRIFT_FLOW)/9_global_route.odb flow/detailed_route.tcl $(ROUTE_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route_allowing,flow/detailed_route.tcl,placement power_grid clocked routed,$(ROUTE_MESSAGES)),$(DRIFT_FLOW)/10_detailed_route.odb)
 
 $(DRIFT_STAMPS)/fill: $(DRIFT_STAMPS)/detailed_route FORCE
-	$(call stage,fill,$(DRIFT_FLOW)/10_detailed_route.odb flow/fill.tcl $(ROUTE_COMMON),$(drift_env) $(call place_and_route_allowing,flow/fill.tcl,placement power_grid routed,$(ROUTE_MESSAGES)),$(DRIFT_FLOW)/11_fill.odb)
+	$(call stage,fill,$(DRIFT_FLOW)/10_detailed_route.odb flow/fill.tcl $(ROUTE_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route_allowing,flow/fill.tcl,placement power_grid routed,$(ROUTE_MESSAGES)),$(DRIFT_FLOW)/11_fill.odb)
 
 $(DRIFT_STAMPS)/eco: $(DRIFT_STAMPS)/fill FORCE
-	$(call stage,eco,$(DRIFT_FLOW)/11_fill.odb flow/eco.tcl $(ROUTE_COMMON),$(drift_env) $(call place_and_route_allowing,flow/eco.tcl,placement power_grid clocked routed route_violations antennas,$(ROUTE_MESSAGES)),$(DRIFT_FLOW)/12_eco.odb)
+	$(call stage,eco,$(DRIFT_FLOW)/11_fill.odb flow/eco.tcl $(ROUTE_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route_allowing,flow/eco.tcl,placement power_grid clocked routed route_violations antennas,$(ROUTE_MESSAGES)),$(DRIFT_FLOW)/12_eco.odb)
 
 $(DRIFT_STAMPS)/final: $(DRIFT_STAMPS)/eco FORCE
-	$(call stage,final,$(DRIFT_FLOW)/12_eco.odb flow/final.tcl $(ROUTE_COMMON),$(drift_env) $(call place_and_route_allowing,flow/final.tcl,placement power_grid clocked routed route_violations antennas limits,$(ROUTE_MESSAGES)),$(DRIFT_FLOW)/final.def)
+	$(call stage,final,$(DRIFT_FLOW)/12_eco.odb flow/final.tcl $(ROUTE_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route_allowing,flow/final.tcl,placement power_grid clocked routed route_violations antennas limits,$(ROUTE_MESSAGES)),$(DRIFT_FLOW)/final.def)
 
 # layout stream and hand-off views
 $(DRIFT_STAMPS)/gds: $(DRIFT_STAMPS)/final FORCE
@@ -102,7 +103,7 @@ DRIFT_VIEW_SDC := $(DRIFT_VIEWS)/ppmrx.sdc
 $(DRIFT_STAMPS)/views: $(DRIFT_STAMPS)/final FORCE
 	@mkdir -p $(DRIFT_VIEWS)
 	@grep -v '^set_driving_cell' $(FUNC_SDC) > $(DRIFT_VIEW_SDC)
-	$(call stage,views,$(DRIFT_FLOW)/final.odb $(DRIFT_FLOW)/final_slow.spef flow/views.tcl $(DRIFT_VIEW_SDC) $(FLOW_COMMON),for corner in slow typ fast; do $(drift_env) VIEW_CORNER=$$corner VIEW_SDC=$(DRIFT_VIEW_SDC) $(call place_and_route_allowing,flow/views.tcl,,$(VIEW_MESSAGES)) || exit 1; done,$(DRIFT_VIEWS)/ppmrx_fast.lib)
+	$(call stage,views,$(DRIFT_FLOW)/final.odb $(DRIFT_FLOW)/final_slow.spef flow/views.tcl $(DRIFT_VIEW_SDC) $(FLOW_COMMON) $(DRIFT_SETTINGS),for corner in slow typ fast; do $(drift_env) VIEW_CORNER=$$corner VIEW_SDC=$(DRIFT_VIEW_SDC) $(call place_and_route_allowing,flow/views.tcl,,$(VIEW_MESSAGES)) || exit 1; done,$(DRIFT_VIEWS)/ppmrx_fast.lib)
 	@ls $(DRIFT_VIEWS)
 
 # Outline, core and rows, tracks, pins, macros and the grid's special wiring of the two routed
@@ -126,3 +127,11 @@ test-compare: $(DRIFT_BASE_STAGE)
 	@echo "compare_unchanged: $$(tail -n 1 $(BASE_FLOW)/cases/compare_unchanged.rpt)"
 	$(call expect_failure,moved_pin_copy,$(call compared_copy,moved_pin_copy),^FAIL  pins tt_valid)
 	$(call expect_failure,shifted_strap,$(call compared_copy,shifted_strap),^FAIL  special VDD TopMetal1)
+
+# floorplan and scan targets on the drift revision's placed database, against its own utilization
+drift-check-floorplan: $(DRIFT_STAMPS)/detailed_place
+	@mkdir -p $(DRIFT_LOGS)
+	@FLOW_SETTINGS=$(DRIFT_SETTINGS) CHECK_DB=$(DRIFT_FLOW)/6_detailed_place.odb CHECK_LEGALIZED=1 CHECK_REPORT=$(DRIFT_FLOW)/check_floorplan.rpt \
+	  $(call place_and_route,flow/check_floorplan.tcl,) > $(DRIFT_LOGS)/check_floorplan.log 2>&1 \
+	  || { grep -E '^(FAIL|Error)' $(DRIFT_LOGS)/check_floorplan.log; exit 1; }
+	@cat $(DRIFT_FLOW)/check_floorplan.rpt

@@ -178,8 +178,8 @@ dict for {role box} $boxes {
 }
 set free_area [expr {($x1 - $x0) * ($y1 - $y0) - $macro_area}]
 set utilization [expr {$cell_area / $free_area}]
-set text [format "utilization %.1f%% (cells %.0f um2, core less macros %.0f um2), target 51%%" [expr {100 * $utilization}] $cell_area $free_area]
-if {abs($utilization - 0.51) > 0.015} { fail $text } else { pass $text }
+set text [format "utilization %.1f%% (cells %.0f um2, core less macros %.0f um2), target %.0f%%" [expr {100 * $utilization}] $cell_area $free_area [expr {100 * $target_utilization}]]
+if {abs($utilization - $target_utilization) > 0.015} { fail $text } else { pass $text }
 
 # pins on their edges
 set edges {
