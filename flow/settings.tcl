@@ -83,8 +83,9 @@ set route_threads 8
 
 # routed repair
 # The ECO mends what misses on extracted wires; the margins were spent before routing. Sign-off
-# read hold 0.013 ns below the flow's extracted figure, and the ECO keeps twice that.
-set eco_hold_margin 0.03
+# times the fast corner with 0.88 of the extracted capacitance, which read hold 0.035 ns below the
+# ECO's own figure at an SRAM input, so the ECO keeps 0.05 ns.
+set eco_hold_margin 0.05
 # The ECO repairs on global-route estimates once routing is incremental, and those read up to 13%
 # under the extracted load of long nets, so its capacitance margin is twice that of placement.
 set eco_cap_margin 20
