@@ -136,11 +136,14 @@ equivalence: $(STAMPS)/scan_stitch
 early: $(STAMPS)/detailed_place
 	signoff run signoff/ppmrx.toml --early $(BUILD_DIR)/6_detailed_place.def --out $(BUILD)/signoff-early
 
-# The test command: the sign-off command's source checks with coverage and mutants, the flow
-# through placement with its own checks, equivalence, and the early checks on the placed design.
+# The test command: the sign-off command's source checks with coverage and mutants, the drift
+# revision's source checks on its patched copy, the flow through placement with its own checks,
+# equivalence, and the early checks on the placed design.
 .PHONY: ci
 ci:
 	signoff run signoff/ppmrx.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+	@$(MAKE) --no-print-directory drift-source
+	signoff run signoff/ppmrx_drift.toml --only lock,design,bench --out $(BUILD)/signoff-ci-drift
 	@$(MAKE) --no-print-directory ci-flow
 	@$(MAKE) --no-print-directory equivalence
 	@$(MAKE) --no-print-directory early
@@ -265,12 +268,14 @@ power-picture: $(STAMPS)/final
 	@$(PYTHON_EXE) flow/layout_image.py power $(BUILD_DIR)/final.def doc/ppmrx_power_grid.png 600 > $(LOGS)/power_picture.log 2>&1 || { tail -n 10 $(LOGS)/power_picture.log; exit 1; }
 	@tail -n 2 $(LOGS)/power_picture.log
 
-# Everything through the GDS and the views, the sign-off command, then the project's own checks.
+# Both revisions through the GDS and the views, the sign-off command on each, then the project's
+# own checks.
 # Each part runs even after an earlier one fails, and the target fails if any did.
 signoff:
-	@$(MAKE) --no-print-directory gds views
+	@$(MAKE) --no-print-directory gds views drift-gds drift-views
 	@failed=""; \
 	signoff run signoff/ppmrx.toml || failed="$$failed signoff"; \
+	signoff run signoff/ppmrx_drift.toml || failed="$$failed signoff-drift"; \
 	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory check-constraints || failed="$$failed check-constraints"; \
 	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
@@ -280,6 +285,7 @@ signoff:
 	$(MAKE) --no-print-directory gate-checks || failed="$$failed gate-checks"; \
 	$(MAKE) --no-print-directory capture-masks CAPTURE_MASKS_DB=$(BUILD_DIR)/final.odb || failed="$$failed capture-masks"; \
 	$(MAKE) --no-print-directory drift-size || failed="$$failed drift-size"; \
+	$(MAKE) --no-print-directory drift-scripts || failed="$$failed drift-scripts"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 

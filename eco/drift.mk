@@ -135,3 +135,35 @@ drift-check-floorplan: $(DRIFT_STAMPS)/detailed_place
 	  $(call place_and_route,flow/check_floorplan.tcl,) > $(DRIFT_LOGS)/check_floorplan.log 2>&1 \
 	  || { grep -E '^(FAIL|Error)' $(DRIFT_LOGS)/check_floorplan.log; exit 1; }
 	@cat $(DRIFT_FLOW)/check_floorplan.rpt
+
+# the project's own scripts on the drift revision's routed design
+.PHONY: drift-clock-report drift-gate-scan drift-gate-reset drift-capture-masks drift-capture-masks-update drift-scripts
+drift-clock-report: $(DRIFT_STAMPS)/final
+	@mkdir -p $(DRIFT_FLOW)/reports
+	@$(call clock_report,$(DRIFT_FLOW)/final.odb,$(DRIFT_FLOW)/final_%s.spef,$(DRIFT_FLOW)/reports/clock_final.rpt,) > $(DRIFT_LOGS)/clock_report_final.log 2>&1 \
+	  || { grep -E '^(FAIL|Error)|clock report' $(DRIFT_LOGS)/clock_report_final.log; exit 1; }
+	@cat $(DRIFT_FLOW)/reports/clock_final.rpt
+
+drift_gate = $(MAKE) --no-print-directory $(1) GATE_NETLIST=$(DRIFT_FLOW)/final.v GATESIM_DIR=$(DRIFT_REVISION)/gatesim
+drift-gate-scan: $(DRIFT_STAMPS)/final
+	@$(call drift_gate,gate-scan)
+drift-gate-reset: $(DRIFT_STAMPS)/final
+	@$(call drift_gate,gate-reset)
+
+# The drift registers add core registers loaded from the APB holding registers, so the drift
+# revision keeps its own list of masked flops.
+drift_masks = $(MAKE) --no-print-directory $(1) CAPTURE_MASKS_DB=$(DRIFT_FLOW)/final.odb CAPTURE_MASKS_LIST=doc/capture_masks_drift.txt \
+  CAPTURE_MASKS_OUT=$(DRIFT_FLOW)/reports CAPTURE_MASKS_LOGS=$(DRIFT_LOGS)
+drift-capture-masks: $(DRIFT_STAMPS)/final
+	@$(call drift_masks,capture-masks)
+drift-capture-masks-update: $(DRIFT_STAMPS)/final
+	@$(call drift_masks,capture-masks-update)
+
+# every project script on the drift revision, each run even after another fails
+drift-scripts:
+	@failed=""; \
+	for target in drift-check-floorplan compare-databases test-compare drift-clock-report drift-gate-scan drift-gate-reset drift-capture-masks; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "drift scripts: failed:$$failed"; exit 1; fi; \
+	echo "drift scripts: every one passed"

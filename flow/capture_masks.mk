@@ -1,9 +1,11 @@
-# Flops that capture data from the other clock tree in scan capture, held to doc/capture_masks.txt.
+# Flops that capture data from the other clock tree in scan capture, held to doc/capture_masks.txt
+# (doc/capture_masks_drift.txt for the drift revision).
 # CAPTURE_MASKS_DB may name the routed database (final.odb) instead.
 CAPTURE_MASKS_DB ?= $(BUILD_DIR)/5_scan_stitch.odb
 CAPTURE_MASKS_SDC ?= constraints/capture_trees.sdc
 CAPTURE_MASKS_OUT ?= $(BUILD_DIR)/reports
 CAPTURE_MASKS_LOGS ?= $(LOGS)
+CAPTURE_MASKS_LIST ?= doc/capture_masks.txt
 CAPTURE_MASKS_CASES := tests/cases/layout
 # words: list, report, update
 capture_masks = MASKS_DB=$(CAPTURE_MASKS_DB) MASKS_SDC=$(CAPTURE_MASKS_SDC) MASKS_LIST=$(1) MASKS_REPORT=$(2) \
@@ -16,13 +18,13 @@ capture_masks_failed = { grep -E '^(FAIL|\[ERROR|Error)' $(1); grep -q '^FAIL' $
 
 capture-masks:
 	@mkdir -p $(CAPTURE_MASKS_OUT) $(CAPTURE_MASKS_LOGS)
-	@$(call capture_masks,doc/capture_masks.txt,$(CAPTURE_MASKS_OUT)/capture_masks.rpt,0) > $(CAPTURE_MASKS_LOGS)/capture_masks.log 2>&1 \
+	@$(call capture_masks,$(CAPTURE_MASKS_LIST),$(CAPTURE_MASKS_OUT)/capture_masks.rpt,0) > $(CAPTURE_MASKS_LOGS)/capture_masks.log 2>&1 \
 	  || $(call capture_masks_failed,$(CAPTURE_MASKS_LOGS)/capture_masks.log)
 	@grep -E '^capture masks:' $(CAPTURE_MASKS_LOGS)/capture_masks.log
 
 capture-masks-update:
 	@mkdir -p $(CAPTURE_MASKS_OUT) $(CAPTURE_MASKS_LOGS)
-	@$(call capture_masks,doc/capture_masks.txt,$(CAPTURE_MASKS_OUT)/capture_masks.rpt,1) > $(CAPTURE_MASKS_LOGS)/capture_masks.log 2>&1 \
+	@$(call capture_masks,$(CAPTURE_MASKS_LIST),$(CAPTURE_MASKS_OUT)/capture_masks.rpt,1) > $(CAPTURE_MASKS_LOGS)/capture_masks.log 2>&1 \
 	  || $(call capture_masks_failed,$(CAPTURE_MASKS_LOGS)/capture_masks.log)
 	@grep -E '^capture masks:' $(CAPTURE_MASKS_LOGS)/capture_masks.log
 
