@@ -262,6 +262,11 @@ and full buffers are decoded oldest first. Valid symbols outside a frame
 
 Drops are counted in ``DROP_COUNT``. A frame start counts at most one drop.
 
+A frame takes at most 17,600 cycles of ``core_clk`` to decode with eight passes
+(17,172 measured by the testbench's workload run) and about 2,150 cycles less
+for each pass fewer, with ``dec_ready`` held high. Frames that start no more
+often than that are never dropped, which the rate run checks at the limit.
+
 Timing correction
 ~~~~~~~~~~~~~~~~~
 
