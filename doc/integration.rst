@@ -8,6 +8,36 @@ of ``core_clk`` with eight passes, and returns a timing correction to the
 time-tagger once per frame. Its ports and registers are specified in :doc:`interface`, and its
 floorplan, clocking and budgets in :doc:`plan`.
 
+Revisions
+---------
+
+Two revisions are delivered, built from the same floorplan database. They
+share the outline (1,724.64 x 1,326.78 um), every pin's shape, layer and
+place, the SRAM placement and the power grid, which the comparison of the two
+routed databases shows (``make compare-databases``). Either drops into the
+same place on the chip without a change to the chip's floorplan, grid or
+routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Revision
+     - Use
+   * - Base
+     - One timing offset per frame. ``tt_correction[15:10]`` is tied to
+       zero. For the current constellation.
+   * - Drift
+     - Adds frame-linear timing drift: the rate field
+       ``tt_correction[15:10]`` and the registers ``DRIFT`` and
+       ``MIN_RATE_SIGNAL`` (:doc:`interface`). For high-velocity crosslinks
+       once the Doppler-rate requirement is approved. With ``DRIFT`` clear,
+       its reset value, it behaves at its ports exactly as the base.
+
+The clocks, resets, frame period, scan modes and power below hold for both.
+Their timing views differ, since the standard cells of each were placed and
+routed on their own.
+
 Clocks and resets
 -----------------
 
@@ -100,7 +130,10 @@ tree:
        ``core_read_data[25:0]``, ``core_read_identifier``
      - ``core_clk``
 
-These are 107 flip-flops. The list is derived from the stitched netlist by
+These are 107 flip-flops in the base revision. The drift revision widens the
+read data to 32 bits and adds the core-side ``drift_register`` and
+``min_rate_register``, 134 flip-flops in all, listed in
+``doc/capture_masks_drift.txt`` (``make drift-capture-masks``). The list is derived from the stitched netlist by
 ``make capture-masks``, which times every path from one tree to the other
 with the two clocks unrelated, ``scan_mode`` high and ``scan_en`` low. Its
 result is kept with the netlist names in ``doc/capture_masks.txt``, and the
@@ -155,8 +188,11 @@ following:
   The loop removes the error over the following frames.
 
 In the base revision ``tt_correction[15:10]`` is zero. The drift revision
-carries the drift rate there, and the time-tagger applies it under the same
-rules.
+carries the drift rate there, in units of 1/64 slot per frame, and the
+time-tagger must apply offset and rate together from its next frame start,
+moving symbol ``m`` of the frame by the rate times ``(2m - 511)/1024``
+(:doc:`interface`, Timing correction). While the rate is not zero the block
+sends a code at every frame start, moved forward by the rate.
 
 Power
 -----
@@ -217,4 +253,7 @@ the same pins, macro placement and power grid.
    * - Reports
      - Sign-off reports and the run records in ``runs/``
 
-The Makefile builds every view from the repository and the installed tools.
+The Makefile builds every view from the repository and the installed tools:
+``make views`` for the base in ``build/flow/views`` and ``make drift-views``
+for the drift revision in ``build/drift_revision/flow/views``, with the GDS,
+netlist and SPEF of each beside them.
