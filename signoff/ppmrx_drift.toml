@@ -86,7 +86,7 @@ reason = "holding registers, still from before the request rises until the ackno
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_registers.core_read_data", "u_registers.core_read_identifier"]
+from = ["u_registers.core_read_data"]
 reason = "read data loaded before the acknowledge rises and held until the next request; the APB side samples it only on the synchronized acknowledge"
 
 # The base runs left out of the main list above run on the drift revision with DRIFT clear, where it
