@@ -269,13 +269,18 @@ power-picture: $(STAMPS)/final
 	@tail -n 2 $(LOGS)/power_picture.log
 
 # Both revisions through the GDS and the views, the sign-off command on each, then the project's
-# own checks.
+# own checks. The two sign-off runs take about 5 GB each and run side by side.
 # Each part runs even after an earlier one fails, and the target fails if any did.
 signoff:
 	@$(MAKE) --no-print-directory gds views drift-gds drift-views
 	@failed=""; \
-	signoff run signoff/ppmrx.toml || failed="$$failed signoff"; \
-	signoff run signoff/ppmrx_drift.toml || failed="$$failed signoff-drift"; \
+	( signoff run signoff/ppmrx.toml > $(BUILD)/signoff_ppmrx.log 2>&1; echo $$? > $(BUILD)/signoff_ppmrx.rc ) & \
+	( signoff run signoff/ppmrx_drift.toml > $(BUILD)/signoff_ppmrx_drift.log 2>&1; echo $$? > $(BUILD)/signoff_ppmrx_drift.rc ) & \
+	wait; \
+	for name in ppmrx ppmrx_drift; do \
+	  cat $(BUILD)/signoff_$$name.log; \
+	  [ "$$(cat $(BUILD)/signoff_$$name.rc 2>/dev/null)" = 0 ] || failed="$$failed signoff-$$name"; \
+	done; \
 	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory check-constraints || failed="$$failed check-constraints"; \
 	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
