@@ -16,4 +16,8 @@ run  record                     stage reached       WNS (ns)    TNS (ns)  hold (
                                 (first run failed)                        (fast)     over adj.
 4    :doc:`04_drift_size`       global placement    +0.808      0         n/a        n/a        n/a  40,852  753,130 + 60,250 padding, 53.7%
 5    :doc:`05_clean_signoff`    clean make signoff  +1.349      0         +0.072     as run 3   0    47,717  793,629 routed, 52.4%
+6    :doc:`06_one_outer_step`   sign-off PASS       +0.717      0         +0.035     99 edges   0    42,064  730,475 routed, 50.8% placed
+     (OUTER_STEPS = 1)                                                    (fast)     over adj.
+7    :doc:`07_drift_revision`   crossings config    +1.133      0         +0.047     92 edges   0    47,045  795,496 routed, 55.6% placed
+     (drift ECO)                                                          (fast)     over adj.
 ===  =========================  ==================  ==========  ========  =========  =========  ===  ======  ===============================
