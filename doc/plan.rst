@@ -1319,5 +1319,11 @@ padding on the estimator and branch-metric cells. At its global placement the
 base cells take 691,945 um2 (50.1%) and the padded design 54.1%. Its region
 densities are given in Floorplan, and no region that holds drift logic is
 above 60%. The padding is about 11,000 um2 below the estimate above, which
-adds about 0.8 points on average, so the drift-size placement should be
-repeated with the estimated growth before the drift RTL is placed.
+adds about 0.8 points on average.
+
+The drift RTL synthesized to 39,944 cells and 638,814 um2 of standard cells,
+10.4% over the base's 578,777 um2, and placed at 768,017 um2, 55.6% (run 7).
+Its own placement put channels A and B at 61.5% and 61.4%, the strip beside
+alpha at 58.5%, the middle column at 57.9% and the bank channels at 64.8%
+and 60.0%, 3 to 5 points over the drift-size placement, and it routed
+without violations.
