@@ -14,9 +14,17 @@ covers the fault. The testbench runs are ``workload``, ``rate``, ``stalls``,
 ``core_reset``, ``apb_reset``, ``first_frame``, ``buffers_full``,
 ``registers``, ``dark``, ``short``, ``threshold`` and ``wrap``. The sign-off
 command runs all of them on the RTL and on the synthesized netlist. The flow
-checks are make targets, and their results are kept in ``runs/``. The drift
-runs named in R22 to R31 are planned with the drift revision's testbench and
-have not been run.
+checks are make targets, and their results are kept in ``runs/``. Of the drift
+runs named in R22 to R31, the drift revision's testbench has ``drift_rate``
+(at a rate of 16, frames back to back, no drops), ``drift_dark``,
+``drift_faint``, ``drift_wrap`` and ``drift_reset``, which applies each reset
+alone with both drift registers programmed (R31). ``drift_off`` is run as the
+base runs on the drift revision with the bit clear, whose timing lines and
+figures were compared with the base's (R25). ``drift_uneven`` (R23),
+``drift_toggle`` (R27) and ``drift_extremes`` (R28, R29), and the rates of
+11, 20 and 31 with drops (R22), are not written, because the reference model
+has no cases for them yet. R26 is covered by the drift-size placement and by
+the drift revision's own placement (runs 6 and 7).
 
 .. list-table::
    :header-rows: 1
