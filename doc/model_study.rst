@@ -18,6 +18,17 @@ range, and every message against 6 bits, so a frame that would overflow stops
 the model with an error. No frame of the test cases or of the study below
 stopped.
 
+The model runs either revision (``Decoder(revision="base"|"drift")``). With
+``DRIFT_ENABLE`` clear the drift revision replays every base case exactly,
+which the self-check confirms pass by pass. With it set, ``rate_sums``,
+``offset_share`` and ``solve_rate`` give the index-weighted sums and the rate
+solve, ``build_tables`` the four quarter tables (each checked against the
+base table builder), and ``run_drift_link`` closes the loop through a
+time-tagger that applies the offset and rate codes, with a true offset that
+moves linearly with the symbol index. The five drift cases in
+``tests/cases/drift_*`` (constant drift, drift across the offset's wrap, a
+zero true rate, a dark frame, a near-threshold frame) come from it.
+
 Commands
 --------
 
