@@ -20,4 +20,6 @@ run  record                     stage reached       WNS (ns)    TNS (ns)  hold (
      (OUTER_STEPS = 1)                                                    (fast)     over adj.
 7    :doc:`07_drift_revision`   crossings config    +1.133      0         +0.047     92 edges   0    47,045  795,496 routed, 55.6% placed
      (drift ECO)                                                          (fast)     over adj.
+8    :doc:`08_release`          clean make signoff  +0.717      0         +0.035     as run 6   0    42,064  730,475 routed (base)
+     (both revisions)           and release PASS    +1.133      0         +0.047     as run 7   0    47,045  795,496 routed (drift)
 ===  =========================  ==================  ==========  ========  =========  =========  ===  ======  ===============================
