@@ -54,7 +54,9 @@ foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clo
     if {[llength [latency $pin slow apb_clk]]} { incr elsewhere; continue }
     error "clock report: no arrival of $clock at [get_full_name $pin]"
   }
-  if {![get_property [$pin instance] is_macro]} { lappend registers $pin }
+  # the timer's is_macro is 0 on the SRAMs, whose Liberty cells carry no macro flag
+  set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+  if {![[$inst getMaster] isBlock]} { lappend registers $pin }
 }
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
