@@ -63,8 +63,10 @@ $(DRIFT_STAMPS)/grid: $(DRIFT_STAMPS)/scan_swap FORCE
 	$(call stage,grid,$(DRIFT_FLOW)/2_scan_swap.odb flow/eco_grid.tcl flow/supplies.tcl $(FLOW_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route,flow/eco_grid.tcl,power_grid),$(DRIFT_FLOW)/3_pdn.odb)
 
 # placement
+# The base's global placement, then a legal site for each time-tagger port register near its pin
+# (flow/eco_port_registers.tcl), which the drift revision's six extra registers need.
 $(DRIFT_STAMPS)/global_place: $(DRIFT_STAMPS)/grid FORCE
-	$(call stage,global_place,$(DRIFT_FLOW)/3_pdn.odb flow/global_place.tcl $(FUNC_SDC) $(FLOW_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route,flow/global_place.tcl,clocked),$(DRIFT_FLOW)/4_global_place.odb)
+	$(call stage,global_place,$(DRIFT_FLOW)/3_pdn.odb flow/global_place.tcl flow/eco_port_registers.tcl $(FUNC_SDC) $(FLOW_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route,flow/global_place.tcl,clocked) && $(drift_env) $(call place_and_route,flow/eco_port_registers.tcl,),$(DRIFT_FLOW)/4_global_place.odb)
 
 $(DRIFT_STAMPS)/scan_stitch: $(DRIFT_STAMPS)/global_place FORCE
 	$(call stage,scan_stitch,$(DRIFT_FLOW)/4_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route,flow/scan_stitch.tcl,),$(DRIFT_FLOW)/5_scan_stitch.odb)
