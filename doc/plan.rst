@@ -696,9 +696,9 @@ apart, clusters of at most eight sinks (the cells' fanout limit) and a skew
 bound of 0.15 ns, and every net that drives only tree buffers is routed on
 Metal4 and Metal5 at double width and spacing. The plan first called for a
 hand-placed trunk of ``sg13g2_buf_16``, which was not needed: the routed tree
-has 2.37 ns of insertion and 0.49 ns of skew at the slow corner, 1.50 and
-0.31 ns at the typical and 1.02 and 0.21 ns at the fast corner (run 6), so
-both margins stay over 0.1 ns. Insertion and
+has 2.37 ns of insertion and 0.14 ns of skew at the slow corner, 1.50 and
+0.08 ns at the typical and 1.02 and 0.05 ns at the fast corner (run 6,
+measured again in run 9), so both margins stay over 0.1 ns. Insertion and
 skew are measured after clock tree synthesis and after routing by the
 project's own script (``make clock-report``), and the figures are recorded in
 ``runs/``.

@@ -124,6 +124,10 @@ trunk was needed::
    typ       6248     1.115     1.500     1.390     0.313  0.241- 0.275  pass
    fast      6248     0.757     1.019     0.943     0.213  0.161- 0.185  pass
 
+The skew column above counted the SRAM clock pins as flip-flops. Measured
+again in run 9 with the corrected report, the flip-flops' skew is 0.139,
+0.076 and 0.052 ns at the slow, typical and fast corners.
+
 Every project script passed on this layout: the constraint check, the
 floorplan and scan targets (50.8%, 8 chains of 785 and 786 flops, 77 port
 registers within 100 um), the bad-input cases, the scan shift and reset

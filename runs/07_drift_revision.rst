@@ -113,6 +113,9 @@ The clock tree of the routed drift revision (``make drift-clock-report``)::
    typ       6672     1.102     1.492     1.371     0.318  0.218- 0.268  pass
    fast      6672     0.749     1.014     0.933     0.217  0.149- 0.184  pass
 
+The skew column above counted the SRAM clock pins as flip-flops (corrected
+in run 9). The port register miss of this run was fixed in run 9.
+
 The scan shift simulation passed through 8 chains of 839 and 840 flops, the
 four-state reset simulation passed, and the capture masks (134 flops) match
 ``doc/capture_masks_drift.txt``.
