@@ -25,9 +25,17 @@ which the self-check confirms pass by pass. With it set, ``rate_sums``,
 solve, ``build_tables`` the four quarter tables (each checked against the
 base table builder), and ``run_drift_link`` closes the loop through a
 time-tagger that applies the offset and rate codes, with a true offset that
-moves linearly with the symbol index. The five drift cases in
-``tests/cases/drift_*`` (constant drift, drift across the offset's wrap, a
-zero true rate, a dark frame, a near-threshold frame) come from it.
+moves linearly with the symbol index. The link can also drop a frame start
+while both count buffers are busy, which ages the buffers as a captured
+start does, and can change ``DRIFT_ENABLE`` from frame to frame, as a case's
+``NAME_schedule.hex`` lists. The drift cases in ``tests/cases/drift_*`` come
+from it: constant drift, drift across the offset's wrap, a zero true rate, a
+dark frame, a near-threshold frame, rates of 11, 20 and 31 with drops,
+unevenly weighted halves, the enable bit cleared for one frame, and tables
+and frames at the extremes of the sums. ``generate_cases.py`` checks each
+against its review row (the residual after the loop settles, the seed after
+a cleared bit, the 12-bit expansion) and fails if a case no longer shows
+what it is for.
 
 Commands
 --------

@@ -63,6 +63,44 @@ def drifting(frames, rate, start=None, signal=QUICK_SIGNAL, blank=(), faint=(), 
     return specs
 
 
+def stepped(rates, start, drops=(), signal=WRAP_SIGNAL):
+    """One rate a kept frame. A dropped frame start takes the rate of the frame before it, and the true
+    offset moves from one frame start to the next by the mean of their rates, so the grid has no step at a
+    frame boundary."""
+    start_rates = []
+    for f, rate in enumerate(rates):
+        start_rates.append(rate)
+        if f in drops:
+            start_rates.append(rate)
+    offsets = [start]
+    for previous, rate in zip(start_rates, start_rates[1:]):
+        assert (previous + rate) % 2 == 0
+        offsets.append(offsets[-1] + (previous + rate) // 2)
+    specs = []
+    index = 0
+    for f, rate in enumerate(rates):
+        specs.append(model.FrameSpec(signal=signal, dark=DARK, offset=offsets[index], rate=rate))
+        index += 2 if f in drops else 1
+    return specs
+
+
+def halves(first, second):
+    return np.where(np.arange(model.SYMBOLS) < model.SYMBOLS // 2, first, second)
+
+
+class ShapedSpec(model.FrameSpec):
+    """counts made directly, on one side of the slot: "late", "early", "rising" (early in the first half of
+    the frame, late in the second) or "falling"; None keeps the channel"""
+
+    def __init__(self, shape=None, **fields):
+        super().__init__(**fields)
+        self.shape = shape
+
+
+# bright enough that slots with e = l = 3 are common, with enough dark counts that other slots compete
+EXTREME_SIGNAL = 8.0
+EXTREME_DARK = 0.5
+
 DRIFT_CASES = {
     # a steady rate from reset at the sustained frame rate, until the rate in force settles
     "drift_constant": dict(seed=201, passes=2, frames=drifting(12, 16), error_free=list(range(12))),
@@ -79,7 +117,85 @@ DRIFT_CASES = {
     # last pass uses the seed rate, which differs from both 0 and the rate it solves.
     "drift_threshold": dict(seed=325, passes=6, frames=drifting(6, 12, faint=[3], faint_signal=FAINT_DRIFT_SIGNAL),
                             error_free=[0, 1, 2, 4, 5]),
+    # The rates of the timing-loop review, each with frames back to back and two dropped frame starts once
+    # the loop has settled. A rate of 31 is reached in steps of 4 to 6, because from reset three frames
+    # are binned with code 0 and at 31 a frame apart they no longer fit in one slot.
+    "drift_rate_11": dict(seed=211, passes=2, frames=stepped([11] * 12, -11, drops=[6, 9]), drops=[6, 9],
+                          error_free=list(range(12)), settled=5),
+    "drift_rate_20": dict(seed=212, passes=2, frames=stepped([20] * 12, -20, drops=[6, 9]), drops=[6, 9],
+                          error_free=list(range(12)), settled=5),
+    "drift_rate_31": dict(seed=213, passes=2,
+                          frames=stepped([17] * 3 + [21] * 2 + [25] * 2 + [29] * 2 + [31] * 8, -17, drops=[12, 14]),
+                          drops=[12, 14], error_free=list(range(17)), settled=10),
+    # A centre offset of 30 with no drift, binned with code 0 in all three frames. The first half has the
+    # higher dark rate, so the weight on the pulse slots is about 0.8 of the mean there and 1.2 in the
+    # second half.
+    "drift_uneven": dict(seed=221, passes=2,
+                         frames=[model.FrameSpec(signal=DECODABLE_SIGNAL, dark=halves(0.4, 0.05)[:, None], offset=30)
+                                 for _ in range(3)],
+                         error_free=[], uneven=True),
+    # DRIFT_ENABLE clear for frame 4 only. Frame 5 is faint, below MIN_RATE_SIGNAL in both passes, so it
+    # reports the rate in force plus its seed rate, which is the rate that frame 4 was binned with.
+    "drift_toggle": dict(seed=246, passes=2,
+                         frames=drifting(9, 8, signal=WRAP_SIGNAL, faint=[5], faint_signal=0.3),
+                         enables=[f != 4 for f in range(9)], min_rate_signal=0x1000, toggled=4,
+                         error_free=[0, 1, 2, 3, 4, 6, 7, 8]),
+    # First tables from START_SIGNAL = 0xFFFF and START_DARK = 1, after reset and again after the dark frame
+    # 5, whose entry for e = l = 3 is v = 1,074. Then one-sided frames: late counts
+    # only, early counts only, and the two halves on opposite sides, which drive r to 32 and -32 and the
+    # rate to 31 and -31.
+    "drift_extremes": dict(seed=251, passes=2, start_signal=0xFFFF, start_dark=0x0001,
+                           frames=[ShapedSpec(signal=EXTREME_SIGNAL, dark=EXTREME_DARK),
+                                   ShapedSpec("late", signal=QUICK_SIGNAL, dark=DARK),
+                                   ShapedSpec("early", signal=QUICK_SIGNAL, dark=DARK),
+                                   ShapedSpec("rising", signal=QUICK_SIGNAL, dark=DARK),
+                                   ShapedSpec("falling", signal=QUICK_SIGNAL, dark=DARK),
+                                   ShapedSpec(blank=True),
+                                   ShapedSpec(signal=EXTREME_SIGNAL, dark=EXTREME_DARK)],
+                           error_free=[], extremes=True),
+    # first tables from START_SIGNAL = START_DARK = 0xFFFF, whose gains are small and common term largest
+    "drift_extremes_dark": dict(seed=252, passes=1, start_signal=0xFFFF, start_dark=0xFFFF,
+                                frames=[ShapedSpec(signal=QUICK_SIGNAL, dark=DARK),
+                                        ShapedSpec("late", signal=QUICK_SIGNAL, dark=DARK)],
+                                error_free=[]),
 }
+
+
+def shaped_counts(spec, slots, rng):
+    late_side = {"late": np.ones(model.SYMBOLS, dtype=bool), "early": np.zeros(model.SYMBOLS, dtype=bool),
+                 "rising": halves(False, True), "falling": halves(True, False)}[spec.shape][:, None]
+    mean = np.full((model.SYMBOLS, model.SLOTS), spec.dark, dtype=float)
+    mean[np.arange(model.SYMBOLS), slots] += spec.signal
+    counts = np.minimum(rng.poisson(mean), 3).astype(np.int64)
+    return np.where(late_side, 0, counts), np.where(late_side, counts, 0)
+
+
+def run_shaped_link(specs, seed, decoder, delay, drops=(), enables=None):
+    """as the model's drift link, with counts that do not depend on the code in force"""
+    frames = []
+
+    def counts(index, code):
+        spec = specs[index]
+        rng = np.random.default_rng([seed, index])
+        info = rng.integers(0, 2, model.INFO)
+        u, slots = model.transmit(info)
+        if spec.blank:
+            early = np.zeros((model.SYMBOLS, model.SLOTS), dtype=np.int64)
+            late = np.zeros((model.SYMBOLS, model.SLOTS), dtype=np.int64)
+        elif spec.shape is None:
+            early, late = model.channel(np.array(slots), spec.signal, spec.dark, 0, rng)
+        else:
+            early, late = shaped_counts(spec, np.array(slots), rng)
+        frames.append(dict(spec=spec, info=u, slots=slots, early=early, late=late, residual=0, residual_rate=0))
+        return early, late
+
+    results, binned, port = model.drive_link(len(specs), decoder, delay, counts, drops=drops, enables=enables)
+    records = []
+    for frame, result, code in zip(frames, results, binned):
+        errors = sum(int(a != b) for a, b in zip(frame["info"][:model.INFO], result.decisions[:model.INFO]))
+        records.append(model.LinkRecord(buffer_correction=code[0], buffer_rate=code[1], result=result, errors=errors,
+                                        **frame))
+    return records, port
 
 
 def write(directory, name, values, digits):
@@ -103,14 +219,22 @@ def generate_case(name, directory):
     drift = name in DRIFT_CASES
     case = DRIFT_CASES[name] if drift else CASES[name]
     delay = case.get("delay", DELAY)
+    start_signal = case.get("start_signal", model.START_SIGNAL)
+    start_dark = case.get("start_dark", model.START_DARK)
+    drops = case.get("drops", ())
+    enables = case.get("enables")
     if drift:
         register = case.get("drift", 1)
         min_rate_signal = case.get("min_rate_signal", model.MIN_RATE_SIGNAL)
         decoder = model.Decoder(passes=case["passes"], revision="drift", drift_enable=bool(register & 1),
-                                min_rate_signal=min_rate_signal)
+                                min_rate_signal=min_rate_signal, start_signal=start_signal, start_dark=start_dark)
     else:
         decoder = model.Decoder(passes=case["passes"])
-    records, port = model.run_link(case["frames"], case["seed"], decoder, delay=delay)
+    if any(isinstance(spec, ShapedSpec) for spec in case["frames"]):
+        records, port = run_shaped_link(case["frames"], case["seed"], decoder, delay, drops, enables)
+    else:
+        records, port = model.run_link(case["frames"], case["seed"], decoder, delay=delay, drops=drops,
+                                       enables=enables)
     frames = len(records)
 
     counts = []
@@ -131,8 +255,7 @@ def generate_case(name, directory):
 
     seen = sum(1 for start, _, _ in port if start < frames)
     mask = sum(1 << f for f in case["error_free"])
-    config = [frames, case["passes"] - 1, delay, seen,
-              model.START_SIGNAL, model.START_DARK, model.MIN_SIGNAL, mask]
+    config = [frames, case["passes"] - 1, delay, seen, start_signal, start_dark, model.MIN_SIGNAL, mask]
     if drift:
         config += [register, min_rate_signal]
 
@@ -147,9 +270,14 @@ def generate_case(name, directory):
         write(directory, f"{name}_rate.hex", rates, 2)
         write(directory, f"{name}_correction_rate.hex", [rate & 0x3F for _, _, rate in port], 2)
         write(directory, f"{name}_correction_start.hex", [start for start, _, _ in port], 4)
+        if drops or enables is not None:
+            if enables is not None:
+                assert enables[0] == enables[1] == bool(register & 1)
+            write(directory, f"{name}_schedule.hex", model.schedule_words(frames, drops, enables, register), 1)
         lines = frame_lines(name, records)
         if "compare" in case:
             lines += compare_base(name, case, records, decoder)
+        missed = property_lines(name, case, records, port, lines)
         with open(os.path.join(directory, f"{name}_frames.txt"), "w") as handle:
             handle.write(f"// generated by {COMMAND}\n")
             handle.write("".join(line + "\n" for line in lines))
@@ -164,7 +292,123 @@ def generate_case(name, directory):
 
     failures = [f for f in case["error_free"] if records[f].errors]
     print(f"{name}: {seen} of {len(port)} corrections reach the port")
-    return failures
+    return failures, missed if drift else ""
+
+
+# Residual offsets once the loop has settled: each within 20 of 0 and their mean within 8. Without the
+# L*rate term the residual settles at 3 times the rate, 33 at the smallest rate of the rate cases, and a
+# code moved forward one frame too few leaves the rate itself, 11 there.
+SETTLED_RESIDUAL = 20
+SETTLED_MEAN = 8
+
+
+def property_lines(name, case, records, port, lines):
+    """the case's own claims, checked on the model and written to NAME_frames.txt; returns what failed"""
+    missed = []
+    if "settled" in case:
+        drops = case.get("drops", ())
+        late = [(f, r.residual) for f, r in enumerate(records) if f >= case["settled"]]
+        after = [f + 1 for f in drops if f + 1 < len(records)]
+        mean = sum(v for _, v in late) / len(late)
+        lines.append(f"// {name}: residual from frame {case['settled']} on {[v for _, v in late]}, mean {mean:.1f}, "
+                     f"in the frames after the dropped starts {[records[f].residual for f in after]}, "
+                     f"limits {SETTLED_RESIDUAL} and {SETTLED_MEAN} for the mean")
+        if any(abs(v) > SETTLED_RESIDUAL for _, v in late) or abs(mean) > SETTLED_MEAN:
+            missed.append("the residual does not return to 0")
+        lines.append(f"// {name}: a dropped frame start follows frames {list(drops)}")
+        if not all(records[f + 1].buffer_rate != 0 for f in after):
+            missed.append("no rate in force after a drop")
+    if case.get("uneven"):
+        for f, record in enumerate(records):
+            slots = np.array(record.slots)
+            for k, p in enumerate(record.result.passes):
+                weight = np.array(model.WT)[p.q]
+                pulse = weight[np.arange(model.SYMBOLS), slots]
+                total = weight.sum(axis=1)
+                half = model.SYMBOLS // 2
+                pulse_share = 2 * pulse[:half].sum() / pulse.sum()
+                total_share = 2 * total[:half].sum() / total.sum()
+                sums = p.sums
+                kept = model.solve_rate(p.drift_sums["Dx"], 0, 0, sums["W"], p.signal)[0]
+                lines.append(f"// {name} frame {f} pass {k}: pulse-slot weight of the halves {pulse_share:.2f} "
+                             f"{2 - pulse_share:.2f}, all weight {total_share:.2f} {2 - total_share:.2f}, "
+                             f"r0 {p.offset}, T {p.drift_sums['T']}, rho {p.rate}, rho without T {kept}")
+    if "toggled" in case:
+        toggled = case["toggled"]
+        clear, following = records[toggled], records[toggled + 1]
+        seed_rate = model.sat(clear.buffer_rate - following.buffer_rate, -model.RATE_LIMIT, model.RATE_LIMIT)
+        lines.append(f"// {name}: frame {toggled} taken with DRIFT_ENABLE clear, binned with rate {clear.buffer_rate}, "
+                     f"sends rate {clear.result.correction_rate}; frame {toggled + 1} seed rate "
+                     f"{following.result.seed_rate}, reports {following.result.passes[-1].absolute_rate}")
+        if clear.result.correction_rate != 0 or following.result.seed_rate != seed_rate:
+            missed.append("the frame after the cleared bit is not seeded with the rate it was binned with")
+        if any(p.signal >= case["min_rate_signal"] for p in following.result.passes):
+            missed.append("the frame after the cleared bit measures its own rate")
+        if following.result.passes[-1].absolute_rate != clear.buffer_rate or seed_rate == 0:
+            missed.append("the seed rate does not show in the reported rate")
+    if case.get("extremes"):
+        missed += extreme_lines(name, records, lines)
+    return "; ".join(missed)
+
+
+def narrow_tables(word):
+    """the four tables expanded with 11-bit adders, as the fault of the review would"""
+    common = word & 0x7F
+    tables = []
+    for j in range(model.QUARTERS):
+        a = (word >> (18 * j + 7)) & 0x1FF
+        b = (word >> (18 * j + 16)) & 0x1FF
+        table = [0] * 16
+        for late in range(4):
+            for early in range(4):
+                value = ((early * a + late * b + 2 - 4 * common + 1024) % 2048) - 1024
+                entry = 127 if value > 511 else ((value & 0x3FF) >> 2)
+                table[4 * late + early] = entry - 256 if entry > 127 else entry
+        tables.append(table)
+    return tables
+
+
+# symbols whose first-pass posteriors the 11-bit fault must change in a frame seeded at the extremes
+NARROW_SYMBOLS = 100
+
+
+def extreme_lines(name, records, lines):
+    wide = []
+    offsets = set()
+    rates = set()
+    for f, record in enumerate(records):
+        pairs = (record.early == 3) & (record.late == 3)
+        first = record.result.first
+        used = [(first.word, first.offsets, "seed")] + [(p.word, p.offsets, f"pass {k}")
+                                                       for k, p in enumerate(record.result.passes)]
+        for word, quarter_offsets, what in used:
+            common = word & 0x7F
+            gains = [((word >> (18 * j + 7)) & 0x1FF, (word >> (18 * j + 16)) & 0x1FF) for j in range(4)]
+            top = max(3 * a + 3 * b + 2 - 4 * common for a, b in gains)
+            offsets.update(quarter_offsets)
+            if top > 1023 and pairs.any() and what == "seed":
+                apriori = np.zeros((model.SYMBOLS, 4), dtype=np.int64)
+                right = model.inner_detector(record.early, record.late, first.tables, apriori)["q"]
+                wrong = model.inner_detector(record.early, record.late, narrow_tables(word), apriori)["q"]
+                changed = int((right != wrong).any(axis=1).sum())
+                if changed >= NARROW_SYMBOLS:
+                    wide.append((f, what, top, changed))
+        for p in record.result.passes:
+            rates.add(p.rate)
+        s = record.result.passes[-1]
+        drift = s.drift_sums
+        lines.append(f"// {name} frame {f}: slots with e = l = 3 {int(pairs.sum())}, early counts "
+                     f"{int(record.early.sum())}, late counts {int(record.late.sum())}, PE {drift['PE']} "
+                     f"PL {drift['PL']}, 511*(Ls - Es) {511 * (s.sums['Ls'] - s.sums['Es'])}, Dx {drift['Dx']}")
+    lines.append(f"// {name}: seed tables with an entry above 1,023 on a frame with e = l = 3 slots, and the "
+                 f"symbols whose first-pass posteriors 11-bit adders would change {wide}, "
+                 f"quarter offsets {min(offsets)} to {max(offsets)}, rates {min(rates)} to {max(rates)}")
+    missed = []
+    if not wide:
+        missed.append("no seed table beyond the 11-bit range changes a frame's first pass")
+    if not {-32, 32} <= offsets or not {-31, 31} <= rates:
+        missed.append("r or the rate misses an end of its range")
+    return missed
 
 
 def frame_lines(name, records):
@@ -256,16 +500,21 @@ def main():
     os.makedirs(args.out, exist_ok=True)
 
     failures = {}
+    claims = {}
     for name in names:
-        missed = generate_case(name, args.out)
+        frames, missed = generate_case(name, args.out)
+        if frames:
+            failures[name] = frames
         if missed:
-            failures[name] = missed
+            claims[name] = missed
     if not args.drift:
         generate_example(args.out)
 
     for name, frames in failures.items():
         print(f"FAIL {name}: frames {frames} expected error-free decode bit errors")
-    return 1 if failures else 0
+    for name, missed in claims.items():
+        print(f"FAIL {name}: {missed}")
+    return 1 if failures or claims else 0
 
 
 if __name__ == "__main__":

@@ -828,7 +828,7 @@ class LinkRecord:
         self.__dict__.update(fields)
 
 
-def run_link(specs, seed, decoder, delay=3, keep=False):
+def run_link(specs, seed, decoder, delay=3, keep=False, drops=(), enables=None):
     """Decode frames in order, closing the timing loop.
 
     A correction made by frame F is sent at the start of frame F + delay - 1 and
@@ -836,8 +836,8 @@ def run_link(specs, seed, decoder, delay=3, keep=False):
     the sustained rate, 2 when each frame is decoded before the next one starts).
     """
     if decoder.revision == "drift":
-        return run_drift_link(specs, seed, decoder, delay, keep)
-    assert delay >= 2
+        return run_drift_link(specs, seed, decoder, delay, keep, drops, enables)
+    assert delay >= 2 and not drops and enables is None
     in_force = {}
     sent = 0
     records = []
@@ -866,44 +866,73 @@ def run_link(specs, seed, decoder, delay=3, keep=False):
     return records, port
 
 
-def drive_link(frames, decoder, delay, counts, keep=None):
+def drive_link(frames, decoder, delay, counts, keep=None, drops=(), enables=None):
     """Frame starts 0 to frames - 1 carry the frames, and delay - 1 one-symbol starts follow them.
 
     counts(k, code) gives the counts of frame k binned with the code (offset, rate) in force.
     A frame is taken at the end of its fill, before the next frame start. Its last pass ends
     before the next frame start when delay is 2, and after it when delay is 3, which sets
     the buffer age that its record starts from.
+
+    A frame listed in drops is followed by one more captured frame start after its fill, while
+    the frame before it still decodes (delay 3 only). Both buffers are busy, so that frame is
+    dropped. The frame before ends after it and the listed frame is taken after it, so the
+    buffers of both count one more start. enables gives DRIFT_ENABLE as each frame is taken.
     """
     lag = delay - 2
     assert lag in (0, 1)
+    assert not drops or (lag == 1 and all(1 <= k < frames for k in drops))
+    events = []
+    for k in range(frames):
+        events.append(k)
+        if k in drops:
+            events.append("drop")
+    events += ["flush"] * (delay - 1)
+
     code = (0, 0)
     port = []
     results = []
     binned = []
-    waiting = None
-    for k in range(frames + delay - 1):
+    running = None
+    filled = None
+    for index, event in enumerate(events):
         in_force = code
         sent = decoder.frame_start()
         if sent is not None:
             code = sent
-            port.append((k, sent[0], sent[1]))
-        if waiting is not None:
-            decoder.commit(waiting, lag)
-            waiting = None
-        if k < frames:
-            early, late = counts(k, in_force)
-            result = decoder.decode(early, late, in_force[0], keep=(k == keep), buffer_rate=in_force[1],
-                                    commit=False)
+            port.append((index, sent[0], sent[1]))
+        if running is not None:
+            running[1] += 1
+        if filled is not None:
+            filled[2] += 1
+        if event == "drop":
+            assert running is not None and filled is not None
+        elif event != "flush":
+            filled = [event, in_force, 0]
+        if index + 1 < len(events) and events[index + 1] == "drop":
+            continue
+
+        if running is not None:
+            decoder.commit(running[0], running[1])
+            running = None
+        if filled is not None:
+            k, taken_code, age = filled
+            filled = None
+            if enables is not None:
+                decoder.drift_enable = bool(enables[k])
+            early, late = counts(k, taken_code)
+            result = decoder.decode(early, late, taken_code[0], keep=(k == keep), buffer_rate=taken_code[1],
+                                    buffer_age=age, commit=False)
             results.append(result)
-            binned.append(in_force)
+            binned.append(taken_code)
             if lag == 0:
-                decoder.commit(result, lag)
+                decoder.commit(result, age)
             else:
-                waiting = result
+                running = [result, age]
     return results, binned, port
 
 
-def run_drift_link(specs, seed, decoder, delay=3, keep=False):
+def run_drift_link(specs, seed, decoder, delay=3, keep=False, drops=(), enables=None):
     """The time-tagger bins symbol m with the offset c + rho*(2m - 511)/1024 of the code (c, rho)
     in force, so the residual of a symbol is its true offset less that grid."""
     frames = []
@@ -927,7 +956,7 @@ def run_drift_link(specs, seed, decoder, delay=3, keep=False):
                            residual_rate=residual_rate))
         return early, late
 
-    results, binned, port = drive_link(len(specs), decoder, delay, counts)
+    results, binned, port = drive_link(len(specs), decoder, delay, counts, drops=drops, enables=enables)
     records = []
     for frame, result, code in zip(frames, results, binned):
         errors = sum(int(a != b) for a, b in zip(frame["info"][:INFO], result.decisions[:INFO]))
@@ -979,7 +1008,22 @@ def load_case(case):
         data["corrections"] = list(zip(read_hex(case_path(case, "correction_start")),
                                        read_hex(case_path(case, "correction")),
                                        read_hex(case_path(case, "correction_rate"))))
+        if os.path.exists(case_path(case, "schedule")):
+            data["schedule"] = read_hex(case_path(case, "schedule"))
     return data
+
+
+def schedule_words(frames, drops=(), enables=None, register=1):
+    """one word a frame: DRIFT_ENABLE as the frame is taken in bit 0, a dropped frame start after it in bit 1"""
+    return [(int(enables[k]) if enables is not None else register & 1) | (2 if k in drops else 0)
+            for k in range(frames)]
+
+
+def schedule_of(data):
+    words = data.get("schedule")
+    if words is None:
+        return (), None
+    return [k for k, word in enumerate(words) if word & 2], [bool(word & 1) for word in words]
 
 
 def signed(value, bits):
@@ -1008,7 +1052,10 @@ def replay_case(data, decoder, last=None, keep_frame=None):
         def counts(k, code):
             return unpack_counts(data["counts"][k * SYMBOLS:(k + 1) * SYMBOLS])
 
-        results, binned, port = drive_link(frames, decoder, data["delay"], counts, keep=keep_frame)
+        drops, enables = schedule_of(data)
+        drops = [k for k in drops if k < frames]
+        results, binned, port = drive_link(frames, decoder, data["delay"], counts, keep=keep_frame, drops=drops,
+                                           enables=enables)
         for result, code in zip(results, binned):
             result.binned = code
         data["port"] = port
