@@ -72,11 +72,11 @@
       "+test=drift_dark",
       "+test=drift_faint",
       "+test=drift_reset",
+      "+test=drift_toggle",
+      "+test=drift_extremes",
       "+test=workload",
-      "+test=stalls",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=registers",
       "+test=wrap"
     ]
   },

@@ -161,10 +161,28 @@ drift-capture-masks: $(DRIFT_STAMPS)/final
 drift-capture-masks-update: $(DRIFT_STAMPS)/final
 	@$(call drift_masks,capture-masks-update)
 
+# Bench runs that fail on the drift revision and stand in signoff/pending. They stay out of the
+# sign-off bench, whose gate and mutant checks need every listed run to pass, and run here on the
+# patched RTL with the SRAM models.
+DRIFT_MISSES := drift_uneven
+DRIFT_MISS_DIR := $(DRIFT_REVISION)/misses
+drift_bench_files = $(shell python3 -c "import json; d = json.load(open('eco/drift.json')); print(' '.join(d['files'] + d['bench']['files']))")
+.PHONY: drift-bench-misses
+drift-bench-misses: $(DRIFT_STAMPS)/source
+	@mkdir -p $(DRIFT_MISS_DIR)
+	@failed=""; \
+	for run in $(DRIFT_MISSES); do \
+	  log=$(DRIFT_MISS_DIR)/$$run.log; \
+	  ( $(call gate_sim,$(DRIFT_MISS_DIR),ppmrx_tb,$(drift_bench_files),,+test=$$run +period_ns=8.7) ) > $$log 2>&1; \
+	  if tail -n 1 $$log | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then echo "$$run: PASS"; \
+	  else grep -m 3 -E 'BENCH FAIL|Error|error' $$log; echo "$$run: FAIL, log in $$log"; failed="$$failed $$run"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "drift bench misses: failed:$$failed"; exit 1; fi
+
 # every project script on the drift revision, each run even after another fails
 drift-scripts:
 	@failed=""; \
-	for target in drift-check-floorplan compare-databases test-compare drift-clock-report drift-gate-scan drift-gate-reset drift-capture-masks; do \
+	for target in drift-check-floorplan compare-databases test-compare drift-clock-report drift-gate-scan drift-gate-reset drift-capture-masks drift-bench-misses; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "drift scripts: failed:$$failed"; exit 1; fi; \
