@@ -16,15 +16,16 @@ covers the fault. The testbench runs are ``workload``, ``rate``, ``stalls``,
 command runs all of them on the RTL and on the synthesized netlist. The flow
 checks are make targets, and their results are kept in ``runs/``. Of the drift
 runs named in R22 to R31, the drift revision's testbench has ``drift_rate``
-(at a rate of 16, frames back to back, no drops), ``drift_dark``,
-``drift_faint``, ``drift_wrap`` and ``drift_reset``, which applies each reset
-alone with both drift registers programmed (R31). ``drift_off`` is run as the
-base runs on the drift revision with the bit clear, whose timing lines and
-figures were compared with the base's (R25). ``drift_uneven`` (R23),
-``drift_toggle`` (R27) and ``drift_extremes`` (R28, R29), and the rates of
-11, 20 and 31 with drops (R22), are not written, because the reference model
-has no cases for them yet. R26 is covered by the drift-size placement and by
-the drift revision's own placement (runs 6 and 7).
+(a rate of 16, then rates of 11, 20 and 31 with frames back to back and two
+dropped frame starts each), ``drift_uneven``, ``drift_toggle``,
+``drift_extremes``, ``drift_dark``, ``drift_faint``, ``drift_wrap`` and
+``drift_reset``, which applies each reset alone with both drift registers
+programmed (R31). ``drift_off`` is run as the base runs on the drift revision
+with the bit clear, whose timing lines and figures were compared with the
+base's (R25). ``drift_uneven`` fails (R23, below) and runs outside the
+sign-off bench (``make drift-bench-misses``). R26 is covered by the
+drift-size placement and by the drift revision's own placement (runs 6, 7
+and 9).
 
 .. list-table::
    :header-rows: 1
@@ -225,8 +226,10 @@ the drift revision's own placement (runs 6 and 7).
        record is sent at every frame start, which carries the code through
        drops and dark frames.
      - Run ``drift_rate`` at rates of 11, 20 and 31 with frames back to back
-       and with drops: the residual returns to 0. Run ``drift_dark`` with
-       dark frames during a drift.
+       and with drops: the residual returns to 0. A rate of 31 is reached in
+       steps from 17, because three frames binned with code 0 no longer fit
+       in one slot at 31. Run ``drift_dark`` with dark frames during a
+       drift.
    * - R23
      - medium
      - With the weight spread unevenly over the frame, ``r0`` leaked into
@@ -235,8 +238,14 @@ the drift revision's own placement (runs 6 and 7).
      - The weight centroid ``Xw`` is accumulated (``PW``), and the offset's
        share ``(Ls - Es)*Xw/W`` is taken off ``Dx`` before the rate solve, on
        a second exponent accumulator inside the base's steps.
-     - Run ``drift_uneven`` at ``r0 = 30`` with unevenly weighted halves,
-       RTL against the model bit for bit.
+     - Run ``drift_uneven`` at ``r0 = 30`` with the pulse slots' weight at
+       0.79 and 1.21 of the mean in the two halves, RTL against the model bit
+       for bit, and the rate read held within 6. The RTL equals the model,
+       but the fix does not act: ``Xw`` is the centroid of all slots' weight,
+       which stays near even (1.02 and 0.98) because a symbol's weights are
+       normalized, so ``T`` moves the rate by 2 at most. Frame 0 reads 17 and
+       12 where no drift is present. From frame 1 the rate reads -2 to 1.
+       Open.
    * - R24
      - medium
      - A pass with ``S`` below ``MIN_RATE_SIGNAL`` reported ``rho_buf``, the
@@ -291,7 +300,9 @@ the drift revision's own placement (runs 6 and 7).
        when every count is late, past ``2**31 - 1``, while ``Dx`` is 0.
      - ``Dx`` and ``Xw`` are formed modulo ``2**32``, which is exact because
        both results are below ``2**31``.
-     - Run ``drift_extremes``, with a frame of late counts only.
+     - Run ``drift_extremes``, with a frame of late counts only. A decoded
+       frame reaches ``511*(Ls - Es) = 163,778,055``, far below ``2**31``, so
+       the wrap itself is checked by the model's arithmetic alone.
    * - R30
      - medium
      - Steps 0 to 14, 17 and 19 of the base solve were not written down, so
