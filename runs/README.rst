@@ -24,4 +24,6 @@ run  record                     stage reached       WNS (ns)    TNS (ns)  hold (
      (both revisions)           and release PASS    +1.133      0         +0.047     as run 7   0    47,045  795,496 routed (drift)
 9    :doc:`09_port_registers`   sign-off PASS       +1.329      0         +0.045     199 edges  0    47,231  801,504 routed (drift)
      (drift port registers)                                               (fast)     over adj.
+10   :doc:`10_release_1_1`      clean make signoff  +0.717      0         +0.035     as run 6   0    42,064  730,475 routed (base)
+     (both revisions)           and release PASS    +1.329      0         +0.045     as run 9   0    47,231  801,504 routed (drift)
 ===  =========================  ==================  ==========  ========  =========  =========  ===  ======  ===============================
