@@ -58,3 +58,14 @@ drift-size placement and the comparison of the two databases with its two
 bad inputs. ``make signoff`` therefore exits with the one failure that
 ``signoff/pending`` lists (``drift:uneven_rate``), which design review R23
 describes.
+
+Antenna probe
+-------------
+
+Sign-off's antenna check follows the kit's deck, which relaxes the ratio on
+any net with a diode. As a probe, a scratch copy of that deck in which only a
+diode of over 0.16 um2 excuses a net, and a smaller one gives no relief, was
+run with KLayout on the final GDS of each revision (15 to 17 minutes each).
+It reported no violation in any of its 31 categories on either revision. The
+copy is not committed, and it was not shown failing on a bad input, so its
+clean result is a probe only.
