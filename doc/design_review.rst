@@ -2,12 +2,15 @@ Design review
 =============
 
 The plan in :doc:`plan` was reviewed before design work by working concrete
-cases through it. Every fault below has a failing case, and the plan was
-corrected for each. R1 to R15 came from the review of the first plan. R16 to
-R21 came from a second review of the timing loop, the register crossing and
-scan, after those corrections. R22 to R31 came from a later review of the drift
-revision's specification, by a reviewer given only the requirements and that
-specification.
+cases through it. Every fault below has a failing case. R1 to R15 came from
+the review of the first plan. R16 to R21 came from a second review of the
+timing loop, the register crossing and scan, after those corrections. R22 to
+R31 came from a later review of the drift revision's specification, by a
+reviewer given only the requirements and that specification. R32 to R34 came
+from the model runs made while the drift solve was corrected for release
+1.2, and R35 to R44 from a review of the corrected solve by a reviewer given
+only the requirements and the changed sections. The plan was corrected for
+every fault but R33 to R35, R38 and R44, which stay open.
 
 The last column names the testbench run, RTL assertion or flow check that
 covers the fault. The testbench runs are ``workload``, ``rate``, ``stalls``,
@@ -15,17 +18,18 @@ covers the fault. The testbench runs are ``workload``, ``rate``, ``stalls``,
 ``registers``, ``dark``, ``short``, ``threshold`` and ``wrap``. The sign-off
 command runs all of them on the RTL and on the synthesized netlist. The flow
 checks are make targets, and their results are kept in ``runs/``. Of the drift
-runs named in R22 to R31, the drift revision's testbench has ``drift_rate``
+runs named from R22 on, the drift revision's testbench has ``drift_rate``
 (a rate of 16, then rates of 11, 20 and 31 with frames back to back and two
-dropped frame starts each), ``drift_uneven``, ``drift_toggle``,
-``drift_extremes``, ``drift_dark``, ``drift_faint``, ``drift_wrap`` and
-``drift_reset``, which applies each reset alone with both drift registers
-programmed (R31). ``drift_off`` is run as the base runs on the drift revision
-with the bit clear, whose timing lines and figures were compared with the
-base's (R25). ``drift_uneven`` fails (R23, below) and runs outside the
-sign-off bench (``make drift-bench-misses``). R26 is covered by the
-drift-size placement and by the drift revision's own placement (runs 6, 7
-and 9).
+dropped frame starts each), ``drift_uneven`` (the halves case, then the
+quarters case ``drift_quarters``), ``drift_ramp``, ``drift_rate_offset``,
+``drift_toggle``, ``drift_extremes``, ``drift_dark``, ``drift_faint``,
+``drift_wrap`` and ``drift_reset``, which applies each reset alone with both
+drift registers programmed (R31). ``drift_off`` is run as the base runs on the
+drift revision with the bit clear, whose timing lines and figures were
+compared with the base's (R25). ``drift_ramp`` and ``drift_rate_offset`` fail
+(R33) and run outside the sign-off bench (``make drift-bench-misses``). R26
+is covered by the drift-size placement and by the drift revision's own
+placement (runs 6, 7, 9 and 11).
 
 .. list-table::
    :header-rows: 1
@@ -235,17 +239,19 @@ and 9).
      - With the weight spread unevenly over the frame, ``r0`` leaked into
        ``rho`` by ``3*r0*(b - a)/(a + b)``. ``r0 = 30`` with the halves
        weighted 0.8 and 1.2 read as a rate of 18 with no drift.
-     - The weight centroid ``Xw`` is accumulated (``PW``), and the offset's
-       share ``(Ls - Es)*Xw/W`` is taken off ``Dx`` before the rate solve, on
-       a second exponent accumulator inside the base's steps.
-     - Run ``drift_uneven`` at ``r0 = 30`` with the pulse slots' weight at
-       0.79 and 1.21 of the mean in the two halves, RTL against the model bit
-       for bit, and the rate read held within 6. The RTL equals the model,
-       but the fix does not act: ``Xw`` is the centroid of all slots' weight,
-       which stays near even (1.02 and 0.98) because a symbol's weights are
-       normalized, so ``T`` moves the rate by 2 at most. Frame 0 reads 17 and
-       12 where no drift is present. From frame 1 the rate reads -2 to 1.
-       Open.
+     - Release 1.1 took off ``(Ls - Es)*Xw/W`` with the centroid of all
+       slots' weight, which did not act (run 10): ``Xw`` stays near even
+       (1.02 and 0.98) because a symbol's weights are normalized, and frame 0
+       of ``drift_uneven`` read 17 and 12. Release 1.2 takes off
+       ``(Ls - Es)*X2/W2`` with the centroid of the squared weight
+       ``WT2[q] = round(255*2**(-q))``, which follows the pulse slots' weight,
+       on the same rate exponent, with ``lg(W2)`` from the log operand of
+       step 1.
+     - Run ``drift_uneven`` (``r0 = 30``, pulse slots weighted 0.79 and 1.21
+       in the two halves, then ``r0 = -30`` with the dark rate rising by
+       quarters), RTL against the model bit for bit, every frame's rate held
+       within 6: it reads 4, -3 and -1, then 4, 0 and -4, where the RTL of
+       release 1.1 read 12 in the first frame of each case.
    * - R24
      - medium
      - A pass with ``S`` below ``MIN_RATE_SIGNAL`` reported ``rho_buf``, the
@@ -322,3 +328,137 @@ and 9).
        reset values, and an APB reset alone changes nothing in them.
      - Run ``apb_reset`` on the drift revision, with the two registers
        programmed.
+   * - R32
+     - medium
+     - Taking the offset's share with the centroid of the weighted photon
+       counts, ``sum wt*(e + l)*x(m)``, counts the dark photons with the
+       signal. In ``drift_uneven``, whose first half has the higher dark rate,
+       that centroid lies at -59 in the first pass, where the pulse slots'
+       weight centres at +54, and the rate reads 28 instead of 17.
+     - Not used. The squared weight of R23 is used instead (Drift model).
+     - A floating-point model of this centroid, run on the ``drift_uneven``
+       frames while the solve was chosen. It is not kept as a script.
+   * - R33
+     - medium
+     - In a frame decoded from the start values with ``r0`` near the slot
+       edge, the first passes take many dark slots for pulses, and the
+       squared weight no longer centres where the pulse slots do. With two
+       passes, frame 0 of ``drift_ramp`` (dark rate rising over the frame,
+       ``r0 = 30``, 248 bit errors) reads -8, and frame 0 of
+       ``drift_rate_offset`` (``r0 = 30``, true rate -16, dark halves 0.5 and
+       0.02, 304 bit errors) reads 6 against the bound of -22 to -5. Release
+       1.1 read -14 and 7. Frames 1 and 2 of both read within the bound.
+     - None in release 1.2. A perfect pulse-weight centroid would read 2 and
+       -6 in these frames, so a fix needs an estimate of where the pulses
+       are that does not come from the posterior's weight alone.
+     - Runs ``drift_ramp`` and ``drift_rate_offset``, which fail and run
+       outside the sign-off bench (``make drift-bench-misses``). Open.
+   * - R34
+     - medium
+     - A signal level that changes within the frame moves the centroid ``c``
+       of the signal photons but not that of the squared weight, because
+       the pulse slots are found with full weight either way. With the
+       level at 0.73 and 1.27 of its mean in the two halves and
+       ``r0 = +-30``, the rate reads about 14 with the sign of ``r0``
+       (model study).
+     - None in release 1.2. The centroid of the squared-weight photons less
+       their dark counts (``sum w2*(e + l)*x(m)`` corrected by each symbol's
+       dark counts) removes it in the model study, but needs a sum of 16
+       shifted counts per symbol and four more accumulators, about 30,000
+       um2 against the drift revision's 1 point of utilization left.
+     - Model study (``python3 model/rate_study.py``). No testbench run. Open.
+   * - R35
+     - high
+     - With the same uneven signal level in every frame, the misread of
+       R34 grows with the residual offset and is projected ``L`` frames
+       ahead by the timing loop, so the loop can diverge. Frames back to
+       back with no drift and levels of 0.73 and 1.27 in the two halves
+       leave the slot from ``r0 = 5`` and from ``r0 = 30``, with two passes
+       and with eight. Release 1.1 has the same fault.
+     - None in release 1.2. Either a share estimate that follows the signal
+       level (R34) or a loop gain below 1 on the rate, such as a rate
+       correction of ``rho/4`` per record, which slows the acquisition of
+       the rates of R22 and needs their runs redone.
+     - ``python3 model/rate_study.py --loop``. No testbench run. Open.
+   * - R36
+     - high
+     - The squared weight can put the share where ``Dx`` holds none. A frame
+       with every pulse slot at ``q = 0`` and, in the first half, a dark slot
+       at ``q = 2`` has ``c = 0`` but ``X2/W2 = -28.5``, and ``T`` makes the
+       rate 8 where it would read 0.
+     - ``T`` is kept, because the model study shows that it lowers the share
+       in every shape studied. In the first frame the mean share left falls
+       from 7.8, -6.9, 3.5 and 6.2 to 5.1, -3.9, 1.6 and 4.1 for the dark
+       shapes and from 18.1 to 11.9 for signal halves, and in the seeded
+       frames it stays within 2 with and without ``T``. The case's failure
+       is stated under Error of the rate read.
+     - ``python3 model/rate_study.py`` with and without
+       ``--without-share``. The case itself is not run as a directed frame.
+   * - R37
+     - high
+     - The bound on the rate read was not given, so no testbench could check
+       a rate read with an offset present.
+     - The plan gives the bound, 6 with no drift for a frame seeded by a
+       decoded frame, with the model study's scatter, and for a ramp past
+       the slot edge the interval between the saturated slope and the true
+       rate, each widened by 6.
+     - Runs ``drift_uneven`` and ``drift_rate_offset`` check these bounds.
+   * - R38
+     - medium
+     - The derivation of ``MIN_RATE_SIGNAL`` leaves out that a rate error is
+       projected ``L`` frames ahead. With frames back to back and no drift
+       the code's error is about ``sqrt(1 + 12*L**2)`` times that of ``r0``,
+       about 10 times at ``L = 3``. In the model the residual of even frames
+       wanders to 24, and with the dark rate uneven by halves it leaves the
+       slot (two passes a frame).
+     - None in release 1.2. A loop gain below 1 on the rate (R35), or a
+       threshold derived from the projected error.
+     - ``python3 model/rate_study.py --loop``. The settled residual of the
+       ``drift_rate`` runs is held within 20 and its mean within 8 (R22).
+       Open.
+   * - R39
+     - medium
+     - The counts saturate at 3, which the error terms left out. Near the
+       slot edge the late-minus-early count of a bright pulse is less than
+       linear, more so where the dark rate is higher.
+     - Stated as a term of the error, with the gain it lowers.
+     - The model saturates the counts, so the model study includes it.
+   * - R40
+     - medium
+     - The plan did not say whether the zero flag of the ``T`` chain reaches
+       the chain of ``rho``. If it did, a frame with ``X2 = 0`` would read a
+       rate of 0 whatever its drift.
+     - Step 12 takes the zero flag from ``lg(S)`` alone.
+     - The model's own check (a zero share with ``Dx`` at its largest reads
+       31) and every drift run, RTL against the model. No directed frame has
+       ``X2 = 0``.
+   * - R41
+     - low
+     - The 1/16-octave ``lg`` gives ``T`` an error of -8% to +4%, a rate of
+       up to 1.6 at ``r0 = 30`` and ``c = 54``.
+     - Stated as a term of the error.
+     - The model is bit-exact, so every drift run includes it.
+   * - R42
+     - low
+     - Two figures of the plan did not follow from its formulas: the
+       centroid of levels 0.73 and 1.27 is 69, not near 64, and the rate of
+       28 for the photon-count centroid is a model reading, not the
+       formula's 40.
+     - Both corrected and their source given.
+     - Not applicable.
+   * - R43
+     - low
+     - The lower limit of ``W2`` was argued from a normalization to the
+       most likely slot, which would put that slot at ``q = 0``.
+     - The rule for ``q`` is stated: the distance below the log-sum, which
+       lies at most 16 above the largest metric, so the most likely slot
+       has ``q`` of 8 or less.
+     - Not applicable.
+   * - R44
+     - low
+     - The projection ``L*rate`` counts 512 symbol periods between captured
+       frame starts, so a frame cut short overshoots by
+       ``rate*(512 - n)/512``. With uneven weight the base solve's ``r0`` is
+       biased by ``rho*c/1024``, 7.75 at ``c = 256`` and ``rho = 31``.
+     - None in release 1.2. Both are stated here.
+     - No run. Open.

@@ -253,3 +253,36 @@ The correction follows each frame's noisy offset estimate without filtering,
 so at 1.1 the offset in force wanders by up to 4 around the true value. At
 2.2 every frame decodes, and from frame 3 on the offset of every frame is
 within 1 of the true value. That table is in ``build/model/em_study.txt``.
+
+Rate study
+----------
+
+``python3 model/rate_study.py`` measures the rate that the drift revision
+reads with no drift present, where the weight of the pulse slots is uneven
+over the frame (plan, Error of the rate read). Each run decodes three frames
+at a centre offset of 30, or of -30, binned with code 0, two passes a frame,
+with ten seeds for each sign. Frame 0 starts from the start values and frames
+1 and 2 from the seed of the frame before. The reads are taken with the sign
+of ``r0``, so that a mean is the share of ``r0`` left in the rate. The table
+below is the output at the commit of release 1.2.
+
+=========================  =====  ====  ===  ======  =====  ====  ===  ======
+Shape                      First frame               Seeded frames
+-------------------------  ------------------------  ------------------------
+\                          Mean   RMS   Max  Over 6  Mean   RMS   Max  Over 6
+=========================  =====  ====  ===  ======  =====  ====  ===  ======
+Even                       0.0    2.4   4    0/20    -0.3   2.5   6    0/40
+Dark rate, halves 8:1      5.1    6.1   13   8/20    -1.6   2.9   7    2/40
+Dark rate, halves 1:8      -3.9   5.1   10   5/20    0.8    2.3   8    1/40
+Dark rate, quarters        1.6    2.6   6    0/20    0.1    3.0   7    1/40
+Dark rate, ramp            4.1    4.6   9    2/20    -1.7   3.3   8    2/40
+Signal, halves 0.73:1.27   11.9   12.2  15   19/20   14.4   14.7  21   40/40
+Signal, ramp 2:1           -10.0  10.3  15   17/20   -12.0  12.4  17   38/40
+=========================  =====  ====  ===  ======  =====  ====  ===  ======
+
+The dark-rate shapes are removed to within 2 in the seeded frames, and their
+scatter is close to that of even weight. The first frame, decoded from the
+start values with the offset near the slot edge, keeps up to 5 of its share
+on average (design review, R33). A signal level that changes within the frame
+is not removed, because the squared weight does not follow the level (R34).
+

@@ -215,7 +215,11 @@ symbol and sums, over all 8,192 slots of the frame, with
 =====  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
 q      0    1    2    3   4   5   6   7   8   9   10  11  12  13  14  15
 WT     255  180  128  90  64  45  32  23  16  11  8   6   4   3   2   1
+WT2    255  128  64   32  16  8   4   2   1   0   0   0   0   0   0   0
 =====  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+
+``WT2[q] = round(255 * 2**(-q))``, about ``WT[q]**2/255``, is used by the drift
+revision's solve only (Index-weighted sums).
 
 It then solves for the new parameters:
 
@@ -754,45 +758,74 @@ are relative to the grid that the frame's count buffer was binned with.
 Because ``x(m)`` sums to zero over the frame, the constant part of the
 early-late difference gives ``r0`` through the base solve for ``r``,
 unchanged, and the part proportional to ``x(m)`` gives ``rho``. The mean of
-``x(m)**2`` over a frame is exactly ``(512**2 - 1)/3 = 87,381``. When the
-posterior weight is spread unevenly over the frame, a share of ``r0``
-proportional to the weight centroid ``sum wt*x(m)`` appears in the
-index-weighted difference. With ``r0 = 30`` and the two halves of the frame
-weighted 0.8 and 1.2, it would read as a rate of 18. The drift solve removes
-that share before it solves for ``rho``.
+``x(m)**2`` over a frame is exactly ``(512**2 - 1)/3 = 87,381``.
+
+The early-late difference of a slot carries the offset in proportion to the
+signal photons in it. The index-weighted difference ``Dx`` therefore holds a
+share of ``r0`` proportional to the centroid of the weighted signal photons:
+
+::
+
+   c = sum wt*s*x(m) / sum wt*s          s: a slot's expected signal count
+
+``s`` is the pulse's count in the pulse slot and 0 in the others. When the
+pulse slots are weighted unevenly over the frame, because the dark rate or
+the signal level changes within it, ``c`` moves off the centre and the share
+reads as a rate of ``r0*c*1024/87,381 = r0*c/85.3``. With ``r0 = 30`` and the
+pulse slots weighted 0.79 and 1.21 of their mean in the two halves
+(``c = 54``), that is a rate of 19. The drift solve estimates ``c`` and
+removes the share before it solves for ``rho``.
+
+The solve takes for ``c`` the centroid of the squared weight
+``w2 = wt**2/255``, the weight times the posterior's probability that the
+slot holds the pulse, whose sum over a symbol estimates the weight of its
+pulse slot. Two other estimates were found wrong (design review, R23 and
+R32). The centroid of all slots' weight, ``sum wt*x(m)/W`` (release 1.1),
+stays near the centre, because each symbol's weights are normalized to their
+log-sum: 1.02 and 0.98 of the mean in the case above. The centroid of the
+weighted photon counts, ``sum wt*(e + l)*x(m)/sum wt*(e + l)``, counts the
+dark photons with the signal and moves the wrong way where the dark rate is
+what changes: in the first pass of that case it lies at -59, and a
+floating-point model of it reads a rate of 28 where the release 1.1 solve
+reads 17. The
+squared weight follows the weight of the pulse slots but not the signal
+level, so a signal level that changes within the frame is not removed (see
+Error of the rate read).
 
 Index-weighted sums
 ^^^^^^^^^^^^^^^^^^^
 
 Beside the base sums, the estimator forms over all 8,192 slots of the frame,
-with the same ``wt``:
+with the base's weight ``wt = WT[q]`` and the squared weight ``w2 = WT2[q]``
+of the same posterior code (see Estimator):
 
 ::
 
    Ex = sum wt*e*x(m)      Lx = sum wt*l*x(m)      Dx = Lx - Ex
-   Xw = sum wt*x(m)
+   X2 = sum w2*x(m)        W2 = sum w2
 
-No multiplier is needed. With ``E(m)``, ``L(m)`` and ``W(m)`` the weighted
-early count, weighted late count and weight of symbol ``m``, the accumulators
+No multiplier is needed. With ``E(m)``, ``L(m)`` and ``W2(m)`` the weighted
+early count, weighted late count and squared weight of symbol ``m``, the
+accumulators
 
 ::
 
-   PE = sum (511 - m)*E(m)     PL = sum (511 - m)*L(m)     PW = sum (511 - m)*W(m)
+   PE = sum (511 - m)*E(m)     PL = sum (511 - m)*L(m)     PW2 = sum (511 - m)*W2(m)
 
-are formed by adding the base's running sums ``Es``, ``Ls`` and ``W`` over the
+are formed by adding the running sums ``Es``, ``Ls`` and ``W2`` over the
 symbols before ``m``, in exactly the 512 cycles in which a symbol is added to
-the base sums. They are complete with the base sums in step 0 of the estimate.
-Then:
+the base sums. ``W2`` is summed in the same cycles as ``W``. The sums are
+complete with the base sums in step 0 of the estimate. Then:
 
 ::
 
    Dx = 511*(Ls - Es) - 2*(PL - PE)      modulo 2**32
-   Xw = 511*W - 2*PW                     modulo 2**32
+   X2 = 511*W2 - 2*PW2                   modulo 2**32
 
 Both are formed in 32-bit arithmetic and read as two's complement. The terms
 ``511*(Ls - Es)`` and ``2*(PL - PE)`` reach 3,202,375,680 when every count is
 late, beyond ``2**31``, but the results are exact because ``|Dx|`` and
-``|Xw|`` are below ``2**31``.
+``|X2|`` are below ``2**31``.
 
 .. list-table::
    :header-rows: 1
@@ -804,18 +837,21 @@ late, beyond ``2**31``, but the results are exact because ``|Dx|`` and
    * - ``PE``, ``PL``
      - ``0 .. 1,601,187,840``
      - 31-bit unsigned
-   * - ``PW``
+   * - ``PW2``
      - ``0 .. 533,729,280``
      - 29-bit unsigned
+   * - ``W2``
+     - ``0 .. 2,088,960``
+     - 21-bit unsigned
    * - ``Dx``
      - ``-1,604,321,280 .. 1,604,321,280``
      - 32-bit two's complement
-   * - ``Xw``
-     - ``-266,338,304 .. 266,338,304``
+   * - ``X2``
+     - ``-267,386,880 .. 267,386,880``
      - 30-bit two's complement
    * - ``T``
-     - ``0 .. 2**31 - 1`` (below ``2**30`` for any real frame)
-     - 31-bit unsigned
+     - ``0 .. 2**31 - 1``
+     - 31-bit unsigned, the power unit's result
    * - ``Dx'``
      - ``-(2**32 - 1) .. 2**32 - 1``
      - 33-bit two's complement
@@ -823,31 +859,37 @@ late, beyond ``2**31``, but the results are exact because ``|Dx|`` and
      - ``0 .. 2**32 - 1``
      - 32-bit unsigned, the log operand, widened from 24 to 32 bits
 
-A symbol weighs 16 to 4,080, so ``|Xw|`` is largest with every slot of one
-half at weight 255 and every slot of the other at weight 1. Because
-``|Ls - Es|`` is at most ``3*W``, the true value of ``T`` below is at most
-``3*|Xw|``, and the rounding of ``lg`` and ``pw`` keeps the computed value
-below ``2**30``.
+A symbol's squared weight lies between 0 and 4,080, so ``|X2|`` is largest
+with every slot of one half at ``q = 0`` and every slot of the other at
+``q >= 9``. Because ``|Ls - Es|`` is at most ``3*W`` and ``|X2|/W2`` at most
+511, the true value of ``T`` below can pass ``2**31`` only in a frame that
+no channel makes, and the power unit saturates it at ``2**31 - 1``.
 
 Drift solve
 ^^^^^^^^^^^
 
-After the base solve of a pass, and with that pass's ``W``, ``Ls - Es`` and
-new ``S``:
+After the base solve of a pass, and with that pass's ``Ls - Es``, ``W``,
+``W2`` and new ``S``:
 
 ::
 
-   T   = pw(lg(|Ls - Es|) + lg(|Xw|) - lg(W), 0)         0 if Ls = Es or Xw = 0
-   Dx' = Dx - sign(Ls - Es) * sign(Xw) * T               33-bit two's complement
+   T   = pw(lg(|Ls - Es|) + lg(|X2|) - lg(W2), 0)      0 if Ls = Es, X2 = 0 or W2 = 0
+   Dx' = Dx - sign(Ls - Es) * sign(X2) * T             33-bit two's complement
    rho = sign(Dx') * min(31, pw(lg(|Dx'|) + 169 - lg(W) - lg(S), 0))
-                                                         0 if Dx' = 0 or S = 0
+                                                       0 if Dx' = 0 or S = 0
 
-``T`` is the share of the offset in ``Dx``, ``(Ls - Es)*Xw/W``. ``W`` is never
-0, because every slot weighs at least 1. The power unit is widened from 18 to
-31 bits for ``T`` and saturates at ``2**31 - 1``. Its base results do not
-change, because every base use clamps below ``2**18``. The exponent of ``T``
-lies between -335 and 599, and that of ``rho`` between -421 and 472, inside
-the base's 11-bit exponent. ``lg(|Dx'|)`` is at most 511.
+``T`` is the share of the offset in ``Dx``, ``(Ls - Es)*X2/W2``. ``W`` is
+never 0, because every slot weighs at least 1. ``W2`` is at least 512 in any
+frame: ``q`` is a slot's distance below the symbol's log-sum of the 16 slot
+metrics, which lies at most 16 above the largest metric (four levels of the
+``max*`` correction, at most 4 each), so the most likely slot has ``q`` of 8
+or less and ``WT2[q]`` of at least 1. The range of ``X2`` above allows a
+symbol with ``W2(m) = 0``, which the posterior never makes, and the zero case
+of ``T`` is defined all the same. The power unit is 31 bits wide and
+saturates at ``2**31 - 1``. Its base results do not change, because every
+base use clamps below ``2**18``. The exponent of ``T`` lies between -335 and
+808, and that of ``rho`` between -421 and 472, inside the base's 11-bit
+exponent. ``lg(|Dx'|)`` is at most 511.
 
 The rate used by the pass, and reported by it, is chosen in this order:
 
@@ -860,10 +902,76 @@ The constant follows from the model. A pulse of ``S/4096`` photons at offset
 ``r`` gives an expected late-minus-early count of ``S*r/(32*4096)``. With the
 weight spread as ``W/512`` per symbol, the expected ``Dx'`` is
 ``S*rho*W*87,381/2**27``, so ``rho = 2**27*Dx'/(87,381*W*S)``, and
-``16*log2(2**27/87,381) = 169.36`` is rounded to 169. Removing ``T`` leaves
-the rate scaled by ``1 - Xw**2/(W*sum wt*x(m)**2)``, 3% low for halves
-weighted 0.8 and 1.2. This gain error is relative, so the timing loop removes
-it over a few frames.
+``16*log2(2**27/87,381) = 169.36`` is rounded to 169. Removing ``T`` also
+removes the part of ``Ls - Es`` that the rate itself makes, which leaves the
+rate scaled by ``1 - c**2/87,381``: 3% low at ``c = 54``. This gain error is
+relative, so the timing loop removes it over a few frames.
+
+Error of the rate read
+^^^^^^^^^^^^^^^^^^^^^^
+
+With a centre offset ``r0`` and no drift, the rate read differs from 0 by
+three terms.
+
+1. The centroid error. ``T`` uses ``X2/W2`` for ``c``, and an error ``dc``
+   reads as a rate of ``r0*dc/85.3``. ``X2/W2`` follows ``c`` where the
+   posterior finds the pulses, so that ``wt/255`` is close to the
+   probability that a slot holds the pulse, and where the signal level is
+   the same over the frame. A signal level that changes within the frame
+   moves ``c`` but not ``X2/W2``: levels of 0.73 and 1.27 of the mean in the
+   two halves give ``c = 69`` and a share of 24 at ``r0 = 30`` by the
+   formula, and the model reads 12 to 15 (Rate study). In a frame decoded
+   from the start values with ``r0`` near the slot edge, the first passes
+   take many dark slots for pulses, and ``X2/W2`` lies far from ``c``. A
+   symbol whose pulse slot and a dark slot both carry weight puts part of
+   its squared weight on the dark slot, and where that happens more in one
+   part of the frame, ``X2/W2`` moves off ``c`` and ``T`` adds a share that
+   ``Dx`` does not hold.
+2. The selection of dark counts. With tables built for a large offset, a
+   slot whose dark counts fall on the late side gets more weight than one
+   whose counts fall on the early side, so the slots without the pulse add
+   to ``Ls - Es`` in proportion to the dark rate. Where the dark rate changes
+   over the frame, that part is not in proportion to ``c`` and reads as a
+   rate. It falls as the passes sharpen the posterior.
+3. The scatter. With the weight spread evenly, the standard deviation of
+   ``rho`` is about 3.5 times that of ``r0`` (see Resets, dark and faint
+   frames).
+4. The count limit. Counts saturate at 3, so the late-minus-early count of
+   a bright pulse near the slot edge is less than the linear model that the
+   constant 169 assumes, and more so where the dark rate is higher. This
+   lowers the gain, and where the dark rate changes over the frame it adds
+   a share of its own.
+5. The rounding of ``lg``. Its 1/16-octave steps give ``T`` an error of
+   -8% to +4%, a rate of up to 1.6 at ``r0 = 30`` and ``c = 54``.
+
+The model study (:doc:`model_study`, Rate study) measures the three terms
+together, on three frames at a time binned with code 0 as in
+``drift_uneven``, two passes a frame, ten seeds at ``r0 = 30`` and ten at
+``r0 = -30``. Frame 0 is decoded from the start values and frames 1 and 2
+from the seed of the frame before. With the weight made uneven by the dark
+rate (halves, quarters, a ramp), the share left in the rate of a seeded
+frame is within 2, its standard deviation at most 3.3, and 1 or 2 of 40
+seeded frames read beyond 6. With even weight the standard deviation is 2.5.
+
+The bound on the rate read with no drift and ``|r0| <= 30``, after the last
+pass of a frame seeded by a decoded frame, is therefore 6, about twice the
+largest standard deviation, and the testbench holds its cases to it. It is
+not a hard limit, because the scatter has no bound. Two cases are outside it
+and stay open in the design review. A frame decoded from the start values
+with ``r0`` near the slot edge reads with a share of up to 13 left (R33). A
+signal level that changes within the frame leaves its own share,
+``r0*c/85.3``, 12 to 15 for levels of 0.73 and 1.27 of the mean in the two
+halves (R34).
+
+With a true rate on top of an offset, the read is the true rate scaled by
+``1 - c**2/87,381``, with the same error, as long as the drifted offset stays
+inside the slot, ``|r0| + |rho|/2 <= 32``. Beyond it the pulse crosses the
+slot edge in part of the frame, the early-late split of those symbols
+saturates (every pulse photon on one side) and the read falls toward the
+slope of the saturated ramp: 10.9 for ``r0 = 30`` and ``rho = 16``, 18.5 for
+``rho = 31``. The read is then bounded by that slope and by the true rate,
+each widened by the bound above. The timing loop moves the grid by the rate
+read, and the frames binned with the new code measure the rest.
 
 Four tables
 ^^^^^^^^^^^
@@ -971,12 +1079,12 @@ operand is ``W`` in every step not listed, and its result is then unused.
      -
      -
      -
-     - ``Es + Ls``, ``Et + Lt``, ``N``, ``Ls - Es``. Drift: ``Dx``, ``Xw``
+     - ``Es + Ls``, ``Et + Lt``, ``N``, ``Ls - Es``. Drift: ``Dx``, ``X2``
    * - 1
      -
+     - Drift: ``W2``
      -
-     -
-     - ``Dn``, ``|Ls - Es|``. Drift: ``|Xw|``
+     - ``Dn``, ``|Ls - Es|``. Drift: ``|X2|``
    * - 2
      -
      - ``Dn``
@@ -985,7 +1093,7 @@ operand is ``W`` in every step not listed, and its result is then unused.
    * - 3
      -
      - ``N``
-     -
+     - Drift: rate exponent = ``-lg(W2)``
      -
    * - 4
      -
@@ -1009,19 +1117,19 @@ operand is ``W`` in every step not listed, and its result is then unused.
      - ``D``
    * - 8
      -
-     - Drift: ``|Xw|``
+     - Drift: ``|X2|``
      - power of exponent, ``k = 12``. Exponent = ``lg(|Ls - Es|) + 272``.
-       Drift: rate exponent = ``lg(|Ls - Es|)``
+       Drift: rate exponent += ``lg(|Ls - Es|)``
      -
    * - 9
      -
      -
-     - exponent -= ``lg(W)``. Drift: rate exponent -= ``lg(W)``
+     - exponent -= ``lg(W)``
      - ``S``
    * - 10
      -
      - ``S``
-     - Drift: rate exponent += ``lg(|Xw|)``
+     - Drift: rate exponent += ``lg(|X2|)``
      -
    * - 11
      -
@@ -1108,8 +1216,18 @@ loaded only in steps 12 and 13, and ``Dx'`` holds its sign until step 18. A
 zero log operand or a zero power result forces the fixed result of its chain
 (``D = 1``, ``G = 0``, ``r = 0``, ``T = 0``, ``rho = 0``). In a zero chain
 the rate exponent carries a zero flag, set from the log zero flags of
-``|Ls - Es|`` and ``|Xw|`` for ``T``, and of ``S`` and ``|Dx'|`` for
-``rho``.
+``W2``, ``|Ls - Es|`` and ``|X2|`` for ``T``, and of ``S`` and ``|Dx'|`` for
+``rho``. Step 12 starts the chain of ``rho`` and takes its zero flag from
+``lg(S)`` alone, so a zero ``T`` never forces ``rho`` to 0.
+
+The estimate has no divider. Every quotient is a difference of ``lg``
+values in an exponent accumulator, followed by a step of the power unit. The
+drift solve takes ``lg(W2)`` from the log unit's operand in step 1, which the
+base leaves unused, so that its rate exponent starts from ``-lg(W2)`` in step 3
+and the steps from 8 on are those of release 1.1, with ``lg(|Ls - Es|)`` added
+in step 8 where it was set before, and no ``lg(W)`` in step 9. The
+multiplier is used by the base steps 14 to 16 and by the drift steps 20 to
+27, as before.
 
 The table is written in step 37, cycle ``t0 + 42``, 30 cycles inside the
 72-cycle bound, in both revisions and with either value of ``E``. The drift

@@ -1,4 +1,5 @@
 import argparse
+import math
 import os
 import sys
 
@@ -88,6 +89,20 @@ def halves(first, second):
     return np.where(np.arange(model.SYMBOLS) < model.SYMBOLS // 2, first, second)
 
 
+def quarters(levels):
+    return np.repeat(np.array(levels, dtype=float), model.SYMBOLS // 4)
+
+
+def ramp(first, last):
+    return np.linspace(first, last, model.SYMBOLS)
+
+
+def saturated_slope(offset, rate):
+    """the rate read from a ramp whose offsets are held at the slot edge"""
+    held = np.clip(offset + rate * model.INDEX / 1024, -model.OFFSET_LIMIT, model.OFFSET_LIMIT)
+    return float(((held - held.mean()) * model.INDEX).sum() / (model.INDEX ** 2).sum() * 1024)
+
+
 class ShapedSpec(model.FrameSpec):
     """counts made directly, on one side of the slot: "late", "early", "rising" (early in the first half of
     the frame, late in the second) or "falling"; None keeps the channel"""
@@ -98,6 +113,15 @@ class ShapedSpec(model.FrameSpec):
 
 
 # bright enough that slots with e = l = 3 are common, with enough dark counts that other slots compete
+# the bound on the rate read with no drift and |r0| <= 30 (plan, Error of the rate read)
+UNEVEN_RATE_BOUND = 6
+
+
+def rate_bound(offset, rate):
+    """whole rates between the saturated ramp's slope and the true rate, each widened by the bound"""
+    slope = saturated_slope(offset, rate)
+    return (math.ceil(min(rate, slope) - UNEVEN_RATE_BOUND), math.floor(max(rate, slope) + UNEVEN_RATE_BOUND))
+
 EXTREME_SIGNAL = 8.0
 EXTREME_DARK = 0.5
 
@@ -133,7 +157,24 @@ DRIFT_CASES = {
     "drift_uneven": dict(seed=221, passes=2,
                          frames=[model.FrameSpec(signal=DECODABLE_SIGNAL, dark=halves(0.4, 0.05)[:, None], offset=30)
                                  for _ in range(3)],
-                         error_free=[], uneven=True),
+                         error_free=[], uneven=True, rate_bound=rate_bound(0, 0)),
+    # The weight made uneven by the dark rate, by quarters and as a ramp, two passes a frame as in
+    # drift_uneven, with seeds not used while the solve was chosen.
+    "drift_quarters": dict(seed=231, passes=2,
+                           frames=[model.FrameSpec(signal=DECODABLE_SIGNAL, dark=quarters([0.02, 0.1, 0.25, 0.4])[:, None],
+                                                   offset=-30) for _ in range(3)],
+                           error_free=[], uneven=True, rate_bound=rate_bound(0, 0)),
+    "drift_ramp": dict(seed=232, passes=2,
+                       frames=[model.FrameSpec(signal=DECODABLE_SIGNAL, dark=ramp(0.02, 0.45)[:, None], offset=30)
+                               for _ in range(3)],
+                       error_free=[], uneven=True, rate_bound=rate_bound(0, 0)),
+    # A true rate of -16 on r0 = 30 with the dark rate uneven by halves, binned with code 0 in all three
+    # frames. The drifted offset runs from 38 to 22, so the first symbols lie past the slot edge and the
+    # read moves toward the saturated ramp's slope.
+    "drift_rate_offset": dict(seed=233, passes=2,
+                              frames=[model.FrameSpec(signal=DECODABLE_SIGNAL, dark=halves(0.5, 0.02)[:, None], offset=30,
+                                                      rate=-16, edge=True) for _ in range(3)],
+                              error_free=[], uneven=True, rate_bound=rate_bound(30, -16)),
     # DRIFT_ENABLE clear for frame 4 only. Frame 5 is faint, below MIN_RATE_SIGNAL in both passes, so it
     # reports the rate in force plus its seed rate, which is the rate that frame 4 was binned with.
     "drift_toggle": dict(seed=246, passes=2,
@@ -329,10 +370,16 @@ def property_lines(name, case, records, port, lines):
                 pulse_share = 2 * pulse[:half].sum() / pulse.sum()
                 total_share = 2 * total[:half].sum() / total.sum()
                 sums = p.sums
-                kept = model.solve_rate(p.drift_sums["Dx"], 0, 0, sums["W"], p.signal)[0]
+                kept = model.solve_rate(p.drift_sums["Dx"], 0, 0, 1, sums["W"], p.signal)[0]
                 lines.append(f"// {name} frame {f} pass {k}: pulse-slot weight of the halves {pulse_share:.2f} "
                              f"{2 - pulse_share:.2f}, all weight {total_share:.2f} {2 - total_share:.2f}, "
                              f"r0 {p.offset}, T {p.drift_sums['T']}, rho {p.rate}, rho without T {kept}")
+    if "rate_bound" in case:
+        low, high = case["rate_bound"]
+        reads = [r.result.passes[-1].absolute_rate for r in records]
+        lines.append(f"// {name}: rate reported by each frame {reads}, bound {low} .. {high}")
+        if any(not low <= v <= high for v in reads):
+            missed.append(f"a rate read lies outside {low} .. {high}")
     if "toggled" in case:
         toggled = case["toggled"]
         clear, following = records[toggled], records[toggled + 1]

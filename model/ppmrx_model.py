@@ -47,7 +47,9 @@ LOG = [round_away(16 * math.log2(1 + f / 16)) for f in range(16)]
 EXP = [round_away(16 * 2 ** (f / 16)) for f in range(16)]
 CORR = [round_away(4 * math.log2(1 + 2 ** (-d / 4))) for d in range(16)]
 WT = [round_away(255 * 2 ** (-q / 2)) for q in range(16)]
-TABLES = {"LOG": LOG, "EXP": EXP, "CORR": CORR, "WT": WT}
+# the drift solve's squared weight, WT[q]**2/255 to within 1
+WT2 = [round_away(255 * 2 ** (-q)) for q in range(16)]
+TABLES = {"LOG": LOG, "EXP": EXP, "CORR": CORR, "WT": WT, "WT2": WT2}
 
 
 def check_tables(plan_path=os.path.join(ROOT, "doc", "plan.rst")):
@@ -532,29 +534,29 @@ def wrap32(x):
     return x - (1 << 32) if x >> 31 else x
 
 
-def rate_sums(early, late, quantized, weights=WT):
+def rate_sums(early, late, quantized, weights=WT, squared=WT2):
     weight = np.array(weights, dtype=np.int64)[quantized]
     early_weighted = [int(v) for v in (weight * early).sum(axis=1)]
     late_weighted = [int(v) for v in (weight * late).sum(axis=1)]
-    symbol_weight = [int(v) for v in weight.sum(axis=1)]
+    square_weight = [int(v) for v in np.array(squared, dtype=np.int64)[quantized].sum(axis=1)]
 
     # prefix accumulators, as the hardware forms them without a multiplier
-    es = ls = w = pe = pl = pw_sum = 0
+    es = ls = w2 = pe = pl = pw2 = 0
     for m in range(SYMBOLS):
         pe += es
         pl += ls
-        pw_sum += w
+        pw2 += w2
         es += early_weighted[m]
         ls += late_weighted[m]
-        w += symbol_weight[m]
-    assert 0 <= pe < 1 << 31 and 0 <= pl < 1 << 31 and 0 <= pw_sum <= 533729280
+        w2 += square_weight[m]
+    assert 0 <= pe < 1 << 31 and 0 <= pl < 1 << 31 and 0 <= pw2 <= 533729280 and 0 <= w2 <= 2088960
     dx = wrap32(511 * (ls - es) - 2 * (pl - pe))
-    xw = wrap32(511 * w - 2 * pw_sum)
+    x2 = wrap32(511 * w2 - 2 * pw2)
 
     assert dx == sum((l - e) * int(x) for e, l, x in zip(early_weighted, late_weighted, INDEX))
-    assert xw == sum(v * int(x) for v, x in zip(symbol_weight, INDEX))
-    assert abs(dx) <= 1604321280 and abs(xw) <= 266338304
-    return {"PE": pe, "PL": pl, "PW": pw_sum, "Dx": dx, "Xw": xw}
+    assert x2 == sum(v * int(x) for v, x in zip(square_weight, INDEX))
+    assert abs(dx) <= 1604321280 and abs(x2) <= 267386880
+    return {"PE": pe, "PL": pl, "PW2": pw2, "W2": w2, "Dx": dx, "X2": x2}
 
 
 def check_exponent(value):
@@ -565,20 +567,21 @@ def check_exponent(value):
 POWER_MAX = (1 << 31) - 1
 
 
-def offset_share(difference, xw, weight_sum):
-    if difference == 0 or xw == 0:
+def offset_share(difference, x2, square_sum):
+    """T = |Ls - Es|*|X2|/W2, in the order the rate exponent forms it"""
+    if difference == 0 or x2 == 0 or square_sum == 0:
         return 0
-    exponent = check_exponent(lg(abs(difference)))
-    exponent = check_exponent(exponent - lg(weight_sum))
-    exponent = check_exponent(exponent + lg(abs(xw)))
+    exponent = check_exponent(-lg(square_sum))
+    exponent = check_exponent(exponent + lg(abs(difference)))
+    exponent = check_exponent(exponent + lg(abs(x2)))
     return min(POWER_MAX, pw(exponent, 0))
 
 
-def solve_rate(dx, difference, xw, weight_sum, signal):
+def solve_rate(dx, difference, x2, square_sum, weight_sum, signal):
     """rho from the index-weighted difference less the offset's share; difference is Ls - Es"""
     assert weight_sum >= 1
-    share = offset_share(difference, xw, weight_sum)
-    sign = (1 if difference > 0 else -1) * (1 if xw > 0 else -1)
+    share = offset_share(difference, x2, square_sum)
+    sign = (1 if difference > 0 else -1) * (1 if x2 > 0 else -1)
     corrected = dx - sign * share
     assert -(1 << 32) < corrected < 1 << 32
     if corrected == 0 or signal == 0:
@@ -757,7 +760,8 @@ class Decoder:
 
             signal, dark, offset, sums = estimate(early, late, inner["q"], self.weights)
             drift_sums = rate_sums(early, late, inner["q"], self.weights)
-            solved, share, corrected = solve_rate(drift_sums["Dx"], sums["Ls"] - sums["Es"], drift_sums["Xw"],
+            solved, share, corrected = solve_rate(drift_sums["Dx"], sums["Ls"] - sums["Es"], drift_sums["X2"],
+                                                  drift_sums["W2"],
                                                   sums["W"], signal)
             drift_sums.update(T=share, Dx_corrected=corrected, rho_solved=solved)
             if not enable:
@@ -815,12 +819,14 @@ class Decoder:
 class FrameSpec:
     """offset is the true offset at the centre of the frame, rate its true drift over the frame"""
 
-    def __init__(self, signal=1.1, dark=0.1, offset=0, blank=False, rate=0):
+    def __init__(self, signal=1.1, dark=0.1, offset=0, blank=False, rate=0, edge=False):
         self.signal = signal
         self.dark = dark
         self.offset = offset
         self.blank = blank
         self.rate = rate
+        # a ramp past the slot edge: the early-late split of those symbols saturates, all on one side
+        self.edge = edge
 
 
 class LinkRecord:
@@ -951,6 +957,8 @@ def run_drift_link(specs, seed, decoder, delay=3, keep=False, drops=(), enables=
             early, late = channel(np.array(slots), spec.signal, spec.dark, residual, rng)
         else:
             ramp = residual + residual_rate * INDEX / 1024
+            if spec.edge:
+                ramp = np.clip(ramp, -OFFSET_LIMIT, OFFSET_LIMIT)
             early, late = channel(np.array(slots), spec.signal, spec.dark, ramp, rng)
         frames.append(dict(spec=spec, info=u, slots=slots, early=early, late=late, residual=residual,
                            residual_rate=residual_rate))
@@ -1118,9 +1126,9 @@ def dump_case(case, out, frame=0):
         if not data["drift"]:
             put(prefix + "table_next.hex", record.table, 2)
         else:
-            # PE, PL, PW, Dx, Xw, T, Dx', rho as solved, rho chosen, rho_abs, r(0) to r(3), two's complement
+            # PE, PL, PW2, W2, Dx, X2, T, Dx', rho as solved, rho chosen, rho_abs, r(0) to r(3), two's complement
             drift = record.drift_sums
-            rate = [drift["PE"], drift["PL"], drift["PW"], drift["Dx"], drift["Xw"], drift["T"],
+            rate = [drift["PE"], drift["PL"], drift["PW2"], drift["W2"], drift["Dx"], drift["X2"], drift["T"],
                     drift["Dx_corrected"], drift["rho_solved"], record.rate, record.absolute_rate] + record.offsets
             put(prefix + "rate.hex", rate, 9)
             put(prefix + "tables_used.hex", sum(record.used_tables, []), 2)
@@ -1166,8 +1174,8 @@ def check_drift_arithmetic(seed=11):
     none = np.zeros((SYMBOLS, SLOTS), dtype=np.int64)
     sure = np.zeros((SYMBOLS, SLOTS), dtype=np.int64)
     sums = rate_sums(full, full, sure)
-    assert sums["PE"] == sums["PL"] == 1601187840 and sums["Dx"] == 0 and sums["Xw"] == 0
-    assert sums["PW"] == 533729280
+    assert sums["PE"] == sums["PL"] == 1601187840 and sums["Dx"] == 0 and sums["X2"] == 0
+    assert sums["PW2"] == 533729280 and sums["W2"] == 2088960
     half = full.copy()
     half[:SYMBOLS // 2] = 0
     sums = rate_sums(none, half, sure)
@@ -1178,16 +1186,17 @@ def check_drift_arithmetic(seed=11):
     assert sums["Dx"] == 0
     skewed = np.full((SYMBOLS, SLOTS), 15, dtype=np.int64)
     skewed[SYMBOLS // 2:] = 0
-    assert rate_sums(none, none, skewed)["Xw"] == 266338304
+    assert rate_sums(none, none, skewed)["X2"] == 267386880
 
     # exponent corners, the power limit and the limits of the rate
-    assert solve_rate(1604321280, 0, 0, 1, 1)[0] == 31
-    assert solve_rate(-1604321280, 0, 0, 1, 1)[0] == -31
-    assert solve_rate(1, 0, 0, FULL_WEIGHT * SYMBOLS * SLOTS, 65535)[0] == 0
-    assert solve_rate(0, 5, 0, 1000, 4096)[0] == 0 and solve_rate(1000, 0, 0, 1000, 0)[0] == 0
-    assert offset_share(3 * 2088960, 266338304, 1) == POWER_MAX
+    assert solve_rate(1604321280, 0, 0, 1, 1, 1)[0] == 31
+    assert solve_rate(-1604321280, 0, 0, 1, 1, 1)[0] == -31
+    assert solve_rate(1, 0, 0, 1, FULL_WEIGHT * SYMBOLS * SLOTS, 65535)[0] == 0
+    assert solve_rate(0, 5, 0, 1, 1000, 4096)[0] == 0 and solve_rate(1000, 0, 0, 1, 1000, 0)[0] == 0
+    assert offset_share(3 * 2088960, 267386880, 1) == POWER_MAX
     assert offset_share(0, 1000, 1000) == 0 and offset_share(1000, 0, 1000) == 0
-    rho, share, corrected = solve_rate(-(1 << 31) + 1, 1 << 23, 266338304, 1, 1)
+    assert offset_share(1000, 1000, 0) == 0
+    rho, share, corrected = solve_rate(-(1 << 31) + 1, 1 << 23, 267386880, 1, 1, 1)
     assert share == POWER_MAX and corrected == -(1 << 32) + 2 and rho == -31
 
     # the solve inverts the expected sum of a frame with every symbol weighted alike
@@ -1196,16 +1205,17 @@ def check_drift_arithmetic(seed=11):
             per_symbol = 270
             weight_sum = per_symbol * SYMBOLS
             dx = round(signal * rate * weight_sum * 87381 / 2 ** 27)
-            solved = solve_rate(dx, 0, 0, weight_sum, signal)[0]
+            solved = solve_rate(dx, 0, 0, 1, weight_sum, signal)[0]
             assert abs(solved - rate) <= max(1, abs(rate) // 8), (signal, rate, solved)
 
-    # an offset seen through uneven weight is removed before the rate is solved
+    # an offset seen through uneven pulse weight is removed before the rate is solved
     weight_sum = 270 * SYMBOLS
-    xw = weight_sum * 87381 // 1000
+    square_sum = 260 * SYMBOLS
+    x2 = square_sum * 54
     difference = 30 * 0x1000 * weight_sum // (1 << 17)
-    share = offset_share(difference, xw, weight_sum)
-    assert abs(share - difference * xw / weight_sum) <= 0.05 * difference * xw / weight_sum
-    assert abs(solve_rate(share, difference, xw, weight_sum, 0x1000)[0]) <= 1
+    share = offset_share(difference, x2, square_sum)
+    assert abs(share - difference * x2 / square_sum) <= 0.05 * difference * x2 / square_sum
+    assert abs(solve_rate(share, difference, x2, square_sum, weight_sum, 0x1000)[0]) <= 1
 
 
 def drift_steps(rate):
