@@ -77,7 +77,7 @@
       "+test=workload",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=wrap"
+      "+test=drift_uneven"
     ]
   },
   "spec": "doc/plan.rst",

@@ -164,7 +164,7 @@ drift-capture-masks-update: $(DRIFT_STAMPS)/final
 # Bench runs that fail on the drift revision and stand in signoff/pending. They stay out of the
 # sign-off bench, whose gate and mutant checks need every listed run to pass, and run here on the
 # patched RTL with the SRAM models.
-DRIFT_MISSES := drift_uneven
+DRIFT_MISSES := drift_ramp drift_rate_offset
 DRIFT_MISS_DIR := $(DRIFT_REVISION)/misses
 drift_bench_files = $(shell python3 -c "import json; d = json.load(open('eco/drift.json')); print(' '.join(d['files'] + d['bench']['files']))")
 .PHONY: drift-bench-misses

@@ -94,7 +94,7 @@ reason = "read data loaded before the acknowledge rises and held until the next 
 [[extra_bench]]
 top = "ppmrx_tb"
 files = ["build/drift_revision/src/tb/ppmrx_protocol.sv", "build/drift_revision/src/tb/ppmrx_tb.sv"]
-plusargs = ["+test=rate", "+test=first_frame", "+test=buffers_full", "+test=dark", "+test=short", "+test=threshold", "+test=stalls", "+test=registers"]
+plusargs = ["+test=rate", "+test=first_frame", "+test=buffers_full", "+test=dark", "+test=short", "+test=threshold", "+test=stalls", "+test=registers", "+test=wrap"]
 
 # activity and the frame figure from the workload with drift estimation on
 [power]
