@@ -243,6 +243,27 @@ clock-report: $(STAMPS)/cts
 	  cat $(BUILD_DIR)/reports/clock_final.rpt; \
 	fi
 
+# worst path of each group, setup at the slow corner and hold at the fast one, in both modes, on
+# the routed design: one session a mode and corner, then one report
+WORST_SESSIONS := func_slow func_fast shift_slow shift_fast
+# words: database, parasitics with %s for the corner, report without .rpt, mutation
+worst_paths = rm -f $(3).rpt $(foreach session,$(WORST_SESSIONS),$(3)_$(session).rpt); \
+  for session in $(WORST_SESSIONS); do \
+    WORST_DB=$(1) WORST_PARASITICS=$(2) WORST_MODE=$${session%_*} WORST_CORNER=$${session\#*_} WORST_REPORT=$(3)_$$session.rpt WORST_MUTATION=$(4) \
+      $(call place_and_route,flow/worst_paths.tcl,) > $(3)_$$session.log 2>&1 \
+      || { grep -E '^Error|worst paths' $(3)_$$session.log | tail -n 5; echo "worst paths: $$session failed, log in $(3)_$$session.log"; exit 1; }; \
+  done; \
+  cat $(foreach session,$(WORST_SESSIONS),$(3)_$(session).rpt) > $(3).rpt
+WORST_PATHS_DB ?= $(BUILD_DIR)/final.odb
+WORST_PATHS_PARASITICS ?= $(BUILD_DIR)/final_%s.spef
+WORST_PATHS_OUT ?= $(BUILD_DIR)/worst_paths
+WORST_PATHS_MUTATION ?=
+.PHONY: worst-paths
+worst-paths: $(STAMPS)/final
+	@mkdir -p $(dir $(WORST_PATHS_OUT))
+	@$(call worst_paths,$(WORST_PATHS_DB),$(WORST_PATHS_PARASITICS),$(WORST_PATHS_OUT),$(WORST_PATHS_MUTATION))
+	@cat $(WORST_PATHS_OUT).rpt
+
 # layout stream
 PYTHON_EXE ?= python3
 CELL_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(SRAM_KIT)/gds/$(sram).gds)

@@ -146,6 +146,11 @@ drift-clock-report: $(DRIFT_STAMPS)/final
 	  || { grep -E '^(FAIL|Error)|clock report' $(DRIFT_LOGS)/clock_report_final.log; exit 1; }
 	@cat $(DRIFT_FLOW)/reports/clock_final.rpt
 
+.PHONY: drift-worst-paths
+drift-worst-paths: $(DRIFT_STAMPS)/final
+	@$(call worst_paths,$(DRIFT_FLOW)/final.odb,$(DRIFT_FLOW)/final_%s.spef,$(DRIFT_FLOW)/worst_paths,)
+	@cat $(DRIFT_FLOW)/worst_paths.rpt
+
 drift_gate = $(MAKE) --no-print-directory $(1) GATE_NETLIST=$(DRIFT_FLOW)/final.v GATESIM_DIR=$(DRIFT_REVISION)/gatesim
 drift-gate-scan: $(DRIFT_STAMPS)/final
 	@$(call drift_gate,gate-scan)
