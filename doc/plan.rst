@@ -1397,15 +1397,16 @@ revision's additions per unit is below.
      - Flip-flops
      - Cells (um2, estimate)
    * - ``estimator``
-     - ``PE``, ``PL``, ``PW``, ``Dx`` and ``Dx'``, ``Xw``, ``|Xw|`` and
-       ``|Dx'|``, the 32-bit log operand, the rate exponent, the 31-bit power
+     - ``PE``, ``PL``, ``PW2``, ``Dx`` and ``Dx'``, ``X2``, ``|X2|`` and
+       ``|Dx'|``, the squared weights of a symbol, their sum and ``W2``, the
+       32-bit log operand, the rate exponent, the 31-bit power
        result, the rate, ``rho_seed`` and ``r(0..3)``, eight gains, the
        record's rate and age, the seed's rate, the rate of the buffer code,
        correction and estimate, the sampled ``E``, and the two small
        multipliers of the prediction (the 128-bit table shift register and
        the entry generator)
-     - +368 (-150)
-     - 37,000
+     - +413 (-150)
+     - 46,000
    * - ``branch_metric``
      - Parameter word, quarter register, expansion logic (4-to-1 selection,
        18 adders of 12 bits, 16 saturations)
@@ -1422,14 +1423,16 @@ revision's additions per unit is below.
      - 2,800
    * - Total
      -
-     - +370 net
-     - 60,600
+     - +415 net
+     - 69,600
 
 The figures count 68 um2 per scan flip-flop with its tie cell and 40 um2 per
 adder bit (the kit has no full-adder cell), from the kit's slow library. With
 about 10% for buffering and repair at placement, the drift revision places
-about 66,700 um2 more than the base, 9.5%, for a utilization of about 55.6%.
-These are estimates, not results of a synthesis of the drift RTL.
+about 76,600 um2 more than the base, 10.9%, for a utilization of about 56.3%.
+These are estimates, not results of a synthesis of the drift RTL. The
+squared weight of release 1.2 accounts for 45 of the flip-flops and about
+9,000 um2, taken from its synthesis.
 
 The regions were checked by the drift-size placement (``make drift-size``),
 which places the base netlist in the base floorplan with 55,356 um2 of
@@ -1439,9 +1442,10 @@ densities are given in Floorplan, and no region that holds drift logic is
 above 60%. The padding is about 11,000 um2 below the estimate above, which
 adds about 0.8 points on average.
 
-The drift RTL synthesized to 39,944 cells and 638,814 um2 of standard cells,
-10.4% over the base's 578,777 um2, and placed at 768,017 um2, 55.6% (run 7).
-Its own placement put channels A and B at 61.5% and 61.4%, the strip beside
-alpha at 58.5%, the middle column at 57.9% and the bank channels at 64.8%
-and 60.0%, 3 to 5 points over the drift-size placement, and it routed
-without violations.
+The drift RTL of release 1.1 synthesized to 39,944 cells and 638,814 um2 of
+standard cells, 10.4% over the base's 578,777 um2, and placed at
+768,017 um2, 55.6% (run 7). The drift RTL of release 1.2 synthesized to
+40,748 cells and 647,879 um2, 11.9% over the base against the planned 8%,
+and placed at 777,472 um2, 56.2% (run 11). Its own placement put channels A
+and B at 62.3% and 62.4%, the strip beside alpha at 59.9%, the middle column
+at 57.9% and the bank channels at 66.3% and 65.7%.
