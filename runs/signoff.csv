@@ -14,16 +14,16 @@ ppmrx,synth_cells,35371
 ppmrx,timed_endpoints,26986
 ppmrx,wire_length_um,2.32885e+06
 ppmrx_drift,bench_frame_cycles,17172
-ppmrx_drift,cell_area_um2,801504
+ppmrx_drift,cell_area_um2,818109
 ppmrx_drift,core_area_um2,2.26631e+06
 ppmrx_drift,die_area_um2,2.28822e+06
 ppmrx_drift,excepted_endpoints,286
 ppmrx_drift,exceptions,10
-ppmrx_drift,hold_slack_ns,0.044873
+ppmrx_drift,hold_slack_ns,0.048824
 ppmrx_drift,max_delays_ns,8.7
 ppmrx_drift,period_ns,8.7
-ppmrx_drift,power_mw,54.7728
-ppmrx_drift,setup_slack_ns,1.32938
-ppmrx_drift,synth_cells,39936
-ppmrx_drift,timed_endpoints,28878
-ppmrx_drift,wire_length_um,2.5572e+06
+ppmrx_drift,power_mw,55.3141
+ppmrx_drift,setup_slack_ns,1.05501
+ppmrx_drift,synth_cells,40740
+ppmrx_drift,timed_endpoints,29058
+ppmrx_drift,wire_length_um,2.60499e+06
