@@ -146,6 +146,11 @@ drift-clock-report: $(DRIFT_STAMPS)/final
 	  || { grep -E '^(FAIL|Error)|clock report' $(DRIFT_LOGS)/clock_report_final.log; exit 1; }
 	@cat $(DRIFT_FLOW)/reports/clock_final.rpt
 
+.PHONY: drift-picture
+drift-picture: $(DRIFT_STAMPS)/final
+	@$(PYTHON_EXE) flow/layout_image.py units $(DRIFT_FLOW)/final.def doc/ppmrx_drift_layout.png 450 > $(DRIFT_LOGS)/picture.log 2>&1 || { tail -n 10 $(DRIFT_LOGS)/picture.log; exit 1; }
+	@tail -n 3 $(DRIFT_LOGS)/picture.log
+
 .PHONY: drift-worst-paths
 drift-worst-paths: $(DRIFT_STAMPS)/final
 	@$(call worst_paths,$(DRIFT_FLOW)/final.odb,$(DRIFT_FLOW)/final_%s.spef,$(DRIFT_FLOW)/worst_paths,)
