@@ -26,4 +26,7 @@ run  record                     stage reached       WNS (ns)    TNS (ns)  hold (
      (drift port registers)                                               (fast)     over adj.
 10   :doc:`10_release_1_1`      clean make signoff  +0.717      0         +0.035     as run 6   0    42,064  730,475 routed (base)
      (both revisions)           and release PASS    +1.329      0         +0.045     as run 9   0    47,231  801,504 routed (drift)
+11   :doc:`11_release_1_2`      sign-off and        +1.055      0         +0.049     125 edges  0    48,853  818,109 routed, 56.2% placed
+     (drift solve)              release PASS,                             (fast)     over adj.                (drift)
+                                clean make signoff
 ===  =========================  ==================  ==========  ========  =========  =========  ===  ======  ===============================
