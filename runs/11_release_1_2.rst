@@ -17,7 +17,7 @@ The early-late difference carries the offset in proportion to the signal
 photons of a slot, so the share in ``Dx`` follows the centroid of the pulse
 slots' weight. Three estimates of that centroid were tried in the model on
 the ``drift_uneven`` frames (floating point, not kept). The weighted photon
-count, which the review of release 1.1 suggested, counts the dark photons
+count, the first candidate, counts the dark photons
 with the signal; in ``drift_uneven`` the dark rate is what changes, so that
 centroid lies at -59 where the pulse slots centre at +54, and the first pass
 reads 28 (review R32). A dark-corrected form of it removed a changing signal
@@ -202,7 +202,7 @@ scan shift (8 chains of 844 and 845 flip-flops in the drift revision), reset
 and capture-mask checks of both routed netlists, the drift-size placement
 and the comparison of the two databases. ``make signoff`` therefore exits
 with the two misses that ``signoff/pending`` lists (``drift:edge_first_frame``,
-design review R33), and the issue's aim of a clean exit is not met.
+design review R33), and the release's aim of a clean exit is not met.
 
 An earlier clean run of commit ``a341288``, started before the figures were
 recorded, gave the same DEFs and script results, and its drift sign-off
