@@ -151,6 +151,12 @@ drift-picture: $(DRIFT_STAMPS)/final
 	@$(PYTHON_EXE) flow/layout_image.py units $(DRIFT_FLOW)/final.def doc/ppmrx_drift_layout.png 450 > $(DRIFT_LOGS)/picture.log 2>&1 || { tail -n 10 $(DRIFT_LOGS)/picture.log; exit 1; }
 	@tail -n 3 $(DRIFT_LOGS)/picture.log
 
+# the clock-to-output delays of both revisions' timing views, one line a view (a report, not a check)
+.PHONY: view-delays
+view-delays: $(STAMPS)/views $(DRIFT_STAMPS)/views
+	@python3 flow/view_delays.py $(foreach c,slow typ fast,$(VIEWS)/ppmrx_$(c).lib) \
+	  $(foreach c,slow typ fast,$(DRIFT_FLOW)/views/ppmrx_$(c).lib)
+
 .PHONY: drift-worst-paths
 drift-worst-paths: $(DRIFT_STAMPS)/final
 	@$(call worst_paths,$(DRIFT_FLOW)/final.odb,$(DRIFT_FLOW)/final_%s.spef,$(DRIFT_FLOW)/worst_paths,)
