@@ -9,8 +9,10 @@ R31 came from a later review of the drift revision's specification, by a
 reviewer given only the requirements and that specification. R32 to R34 came
 from the model runs made while the drift solve was corrected for release
 1.2, and R35 to R44 from a review of the corrected solve by a reviewer given
-only the requirements and the changed sections. The plan was corrected for
-every fault but R33 to R35, R38 and R44, which stay open.
+only the requirements and the changed sections. R45 and R46 came from the
+model study that followed release 1.2 (:doc:`model_study`, Rate study). The
+plan was corrected for every fault but R33 to R35, R38, R44 and R46, which
+stay open; R45 is a candidate solve that was not taken.
 
 The last column names the testbench run, RTL assertion or flow check that
 covers the fault. The testbench runs are ``workload``, ``rate``, ``stalls``,
@@ -348,11 +350,27 @@ placement (runs 6, 7, 9 and 11).
        ``drift_rate_offset`` (``r0 = 30``, true rate -16, dark halves 0.5 and
        0.02, 304 bit errors) reads 6 against the bound of -22 to -5. Release
        1.1 read -14 and 7. Frames 1 and 2 of both read within the bound.
-     - None in release 1.2. A perfect pulse-weight centroid would read 2 and
-       -6 in these frames, so a fix needs an estimate of where the pulses
-       are that does not come from the posterior's weight alone.
+     - None. A perfect pulse-weight centroid would read 2 and -6 in these
+       frames, so a fix needs an estimate of where the pulses are that does
+       not come from the posterior's weight alone. Three solves were run on
+       these frames and miss the target: the all-slot weight centroid of
+       release 1.1 (-14 and 7), the squared-weight centroid of release 1.2
+       (-8 and 6) and the offsets of two or four parts of the frame (R45,
+       -18 and 30, -20 and 23); the weighted photon centroid (R32) was run on
+       ``drift_uneven`` only, where it read 28. With four passes in every frame the
+       plan's solve reads 2 and -7 in frame 0 and both runs stay within their
+       bounds in all three frames; with three, ``drift_rate_offset`` reads -1.
+       By the plan's pass length (reasoned, not simulated), a first frame
+       decoded with four passes where the rest take two would hold its count
+       buffer for about two frame periods, so with frames back to back the
+       frame start after the next would find no free buffer and be dropped; no
+       requirement asks for that trade, and it is not made. By the
+       requirements' sign-off rule the target stays listed with its best
+       figure and cause.
      - Runs ``drift_ramp`` and ``drift_rate_offset``, which fail and run
-       outside the sign-off bench (``make drift-bench-misses``). Open.
+       outside the sign-off bench (``make drift-bench-misses``).
+       ``python3 model/rate_study.py --runs`` with ``--first-passes`` and
+       with ``--parts``. Open.
    * - R34
      - medium
      - A signal level that changes within the frame moves the centroid ``c``
@@ -462,3 +480,37 @@ placement (runs 6, 7, 9 and 11).
        biased by ``rho*c/1024``, 7.75 at ``c = 256`` and ``rho = 31``.
      - None in release 1.2. Both are stated here.
      - No run. Open.
+   * - R45
+     - medium
+     - A rate solved from the offsets of parts of the frame, each formed as
+       the estimator forms the frame's offset with the part's own dark rate
+       and signal, was studied as a fix for R33 and R34, because it has no
+       share of ``r0`` to remove. It reads worse. Where the dark rate is
+       high, the posterior takes dark slots for pulses, and the slots it
+       takes hold more counts than the dark mean, so that part's signal
+       reads high and its offset low: in frame 0 of ``drift_uneven`` the
+       halves read 11 and 26 from the first pass's posterior, against 28 and
+       29 with the true pulse slots at ``q = 0`` and the rest at ``q = 15``. With two parts the uneven runs read 22,
+       18, -18 and 30 in frame 0, and with four 15, 17, -20 and 23; the
+       seeded frames stay outside the bound too (``drift_quarters`` 17, 12
+       and 8 with four parts).
+     - Not used. The plan's solve is kept.
+     - ``python3 model/rate_study.py --runs --parts 2`` and ``--parts 4``,
+       and ``--part-offsets``.
+   * - R46
+     - high
+     - The timing-loop runs hold their claims (settled residual within 20,
+       its mean within 8) on their own seeds, but not on others. Over their
+       own seed and seven more, the claim holds on 7 of 8 seeds for
+       ``drift_constant``, 6 of 8 for ``drift_rate_11`` and
+       ``drift_rate_20``, and 2 of 8 for ``drift_rate_31``, where frames
+       leave the slot on 5 of the 8 seeds. The cause is R38: the scatter of
+       a two-pass rate read, about 3.5 code steps, is projected three or four
+       frames ahead, so the residual's spread is about 12 against a slot
+       edge at 32.
+     - None in release 1.2. A rate taken from the difference of the absolute
+       offsets of successive decoded frames would have, by the arithmetic of
+       a straight-line fit, about 40% of the scatter of the rate read within
+       one frame; it is not modelled, and it would change the timing loop
+       and every drift run. The testbench keeps the cases' own seeds.
+     - ``python3 model/rate_study.py --loop-seeds 8``. Open.

@@ -286,3 +286,55 @@ start values with the offset near the slot edge, keeps up to 5 of its share
 on average (design review, R33). A signal level that changes within the frame
 is not removed, because the squared weight does not follow the level (R34).
 
+
+The uneven runs and candidate solves
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``python3 model/rate_study.py --runs`` prints the rate that frames 0, 1 and 2
+of the four uneven drift runs report, with the runs' own seeds and bounds,
+and ``--first-passes`` repeats them with 2, 3, 4, 6 and 8 passes in every
+frame. ``--parts 2`` and ``--parts 4`` replace the drift solve by a candidate
+that is not the plan's: the slope of the offsets of two or four equal parts
+of the frame, each formed as the estimator forms the frame's offset, with the
+part's own dark rate and signal, in the plan's ``lg`` and ``pw`` (design
+review, R45). The table is the output of these commands in run 12; a read
+outside the run's bound is marked ``*``.
+
+=================  =========  ============  ================  ================  =============
+Run                Bound      Plan's solve  Two parts         Four parts        Plan's solve,
+                                                                                four passes
+=================  =========  ============  ================  ================  =============
+drift_uneven       -6 .. 6    4, -3, -1     22*, 2, 8*        15*, 1, 1         1, 0, 3
+drift_quarters     -6 .. 6    4, 0, -4      18*, 16*, 12*     17*, 12*, 8*      3, 2, 0
+drift_ramp         -6 .. 6    -8*, 0, 1     -18*, -16*, -20*  -20*, -17*, -18*  2, 0, -3
+drift_rate_offset  -22 .. -5  6*, -10, -11  30*, -6, -10      23*, -9, -8       -7, -10, -6
+=================  =========  ============  ================  ================  =============
+
+The part offsets read worse than the plan's solve, in seeded frames too:
+where the dark rate is high, the posterior takes dark slots for pulses, and
+the slots it takes hold more counts than the dark mean, so that part's signal
+reads high and its offset low. With four passes in every frame the plan's
+solve reads every frame of the four runs within its bound; with three,
+``drift_ramp`` does (-1, 0, 0) and ``drift_rate_offset`` does not (-1, -11,
+-12). The runs are specified with two passes, and the first frame is not
+given more (design review, R33).
+
+``python3 model/rate_study.py --loop-seeds 8`` runs the four timing-loop
+runs on their own seed and seven more (9000 + 37k), and gives for each seed
+the largest residual once the loop has settled, or ``left`` where a frame
+leaves the slot. A ``*`` marks a seed where the run's claim (every settled
+residual within 20, their mean within 8) breaks. Output in run 12:
+
+===============  ===========  =====================================
+Run              Claim holds  Largest settled residual by seed
+===============  ===========  =====================================
+drift_constant   7 of 8       11 19 23* 13 16 13 15 13
+drift_rate_11    6 of 8       12 11 11 24* 12 15 27* 13
+drift_rate_20    6 of 8       18 26* 6 11 16 23* 18 11
+drift_rate_31    2 of 8       11 8 left left 18* left left left
+===============  ===========  =====================================
+
+The first column of seeds is the testbench's. The loop holds there, and on
+most other seeds below a rate of 31, but the scatter of the rate read,
+projected three or four frames ahead, makes the claim depend on the seed
+(design review, R38 and R46).

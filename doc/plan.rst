@@ -1322,6 +1322,14 @@ range of 32 at ``R = 11`` and then grows. With it, the code that applies from
 frame ``F + 3`` is the offset measured in ``F`` moved forward by ``3*R``, and
 the residual returns to 0 once the rate has been measured.
 
+The same term projects the scatter of each frame's rate read ``L`` frames
+ahead. At two passes a frame that scatter is about 3.5 code steps, so the
+settled residual spreads by about 12 around 0, against the slot edge at 32.
+The model keeps the testbench's claims for the loop (every settled residual
+within 20, their mean within 8) on the drift runs' own seeds, but not on
+every other seed: at a rate of 31, frames leave the slot on 5 of 8 seeds
+(:doc:`design_review`, R38 and R46). No loop filter is specified.
+
 The time-tagger applies the offset and the rate of a code together, from its
 next frame start, as a ramp centred on the offset that restarts at every
 frame (:doc:`interface`, Timing correction). The code recorded with a buffer

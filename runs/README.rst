@@ -29,4 +29,6 @@ run  record                     stage reached       WNS (ns)    TNS (ns)  hold (
 11   :doc:`11_release_1_2`      sign-off and        +1.055      0         +0.049     125 edges  0    48,853  818,109 routed, 56.2% placed
      (drift solve)              release PASS,                             (fast)     over adj.                (drift)
                                 clean make signoff
+12   :doc:`12_solve_study`      model study only    n/a         n/a       n/a        n/a        n/a  n/a     n/a (no layout; run 11 stands)
+     (candidate solves, seeds)
 ===  =========================  ==================  ==========  ========  =========  =========  ===  ======  ===============================
