@@ -79,6 +79,33 @@ def use_part_solve(parts, fraction=2):
     model.solve_rate = lambda dx, difference, x2, square_sum, weight_sum, signal: (dx, 0, dx)
 
 
+def use_inter_frame_rate(weight, farthest=4):
+    """Blend the rate sent by a seeded frame with the rate between its absolute offset and its seed's:
+    rate = inter + (within - inter)*weight/8, where inter = wrap10(o - o_seed)/d over the d frame starts
+    between them (1 <= d <= farthest). A candidate studied for R46, not the plan's loop."""
+    decode_drift = model.Decoder.decode_drift
+
+    def blended(self, early, late, buffer_correction, buffer_rate, keep, buffer_age=0, end_age=0, commit=True):
+        seed, record = self.seed, self.record
+        result = decode_drift(self, early, late, buffer_correction, buffer_rate, keep, buffer_age, end_age, commit=False)
+        last = result.passes[-1]
+        if self.drift_enable and seed is not None and record is not None and result.new_seed is not None \
+                and last.signal >= self.min_rate_signal:
+            distance = record["age"] - buffer_age
+            if 1 <= distance <= farthest:
+                inter = model.wrap10(last.absolute - seed[2]) / distance
+                rate = model.sat(round(inter + (last.absolute_rate - inter) * weight / 8), -model.RATE_LIMIT,
+                                 model.RATE_LIMIT)
+                last.absolute_rate = rate
+                result.correction_rate = rate
+                result.new_seed = result.new_seed[:3] + (rate,)
+        if commit:
+            self.commit(result, end_age)
+        return result
+
+    model.Decoder.decode_drift = blended
+
+
 def run_reads(name, passes=None):
     case = cases.DRIFT_CASES[name]
     decoder = model.Decoder(passes=passes or case["passes"], revision="drift", drift_enable=True)
@@ -134,6 +161,9 @@ def main():
     parser.add_argument("--part-offsets", action="store_true",
                         help="the half offsets of frame 0 of drift_uneven, from the posterior and from the true "
                              "pulse slots (R45)")
+    parser.add_argument("--inter-weight", type=int, choices=range(8), metavar="W",
+                        help="with --loop-seeds: send the rate between successive frames' offsets, with W/8 of the "
+                             "frame's own read blended in (a candidate, R46)")
     parser.add_argument("--loop-seeds", type=int, metavar="K",
                         help="the timing-loop runs on their own seed and K - 1 more (R38)")
     args = parser.parse_args()
@@ -142,6 +172,9 @@ def main():
     solve = "the plan's solve" if not args.parts else f"the offsets of {args.parts} parts (candidate)"
     if args.parts:
         use_part_solve(args.parts)
+    if args.inter_weight is not None:
+        use_inter_frame_rate(args.inter_weight)
+        solve += f", with the rate between frames' offsets and {args.inter_weight}/8 of the frame's own (candidate)"
     if args.runs:
         print(f"rate reported by frames 0, 1 and 2 of the uneven drift runs, {solve}; bit errors beside")
         for name in UNEVEN_RUNS:
