@@ -511,6 +511,11 @@ placement (runs 6, 7, 9 and 11).
      - None in release 1.2. A rate taken from the difference of the absolute
        offsets of successive decoded frames would have, by the arithmetic of
        a straight-line fit, about 40% of the scatter of the rate read within
-       one frame; it is not modelled, and it would change the timing loop
-       and every drift run. The testbench keeps the cases' own seeds.
-     - ``python3 model/rate_study.py --loop-seeds 8``. Open.
+       one frame. Modelled as a candidate, blended with ``W/8`` of the
+       frame's own read, it does not cure the fault: with ``W = 2`` the claim
+       holds on 8, 8, 7 and 4 of 8 seeds, with ``W = 4`` on 8, 8, 8 and 1,
+       and with ``W = 0`` on 8, 4, 4 and 3; at a rate of 31 frames still
+       leave the slot. It would also change the timing loop and every drift
+       run. The testbench keeps the cases' own seeds.
+     - ``python3 model/rate_study.py --loop-seeds 8``, and with
+       ``--inter-weight``. Open.

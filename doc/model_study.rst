@@ -338,3 +338,21 @@ The first column of seeds is the testbench's. The loop holds there, and on
 most other seeds below a rate of 31, but the scatter of the rate read,
 projected three or four frames ahead, makes the claim depend on the seed
 (design review, R38 and R46).
+
+``--inter-weight W`` replaces the rate that a seeded frame sends by the rate
+between its absolute offset and its seed's, over the frame starts between
+them, with ``W/8`` of the frame's own read blended in (a candidate, not the
+plan's loop). Over the same eight seeds the claim holds on:
+
+=====================  ==============  =============  =============  =============
+Rate sent              drift_constant  drift_rate_11  drift_rate_20  drift_rate_31
+=====================  ==============  =============  =============  =============
+the plan's             7               6              6              2
+between frames, W = 0  8               4              4              3
+W = 1                  8               5              6              3
+W = 2                  8               8              7              4
+W = 4                  8               8              8              1
+=====================  ==============  =============  =============  =============
+
+No blend holds the claim at a rate of 31, where frames still leave the slot.
+

@@ -21,6 +21,7 @@ Commands, all from the project's root at the commit of this record:
    python3 model/rate_study.py --part-offsets
    python3 model/rate_study.py --loop-seeds 8
    python3 model/rate_study.py --loop-seeds 8 --parts 4
+   python3 model/rate_study.py --loop-seeds 8 --inter-weight W    for W = 0, 1, 2, 4
 
 Their output is tabulated in :doc:`../doc/model_study` (Rate study).
 
@@ -79,6 +80,10 @@ of 8 for ``drift_rate_11`` and ``drift_rate_20``, and 2 of 8 for
 a two-pass rate read is projected three or four frames ahead (R38), so the
 settled residual spreads by about 12 against the slot edge at 32. With the
 four-part candidate the counts are 8, 7, 5 and 4 of 8, no better overall.
+A second candidate sends the rate between a frame's absolute offset and its
+seed's, blended with ``W/8`` of the frame's own read
+(``--loop-seeds 8 --inter-weight W``, W = 0, 1, 2, 4): the best blend,
+``W = 2``, holds on 8, 8, 7 and 4 of 8, and no blend holds at a rate of 31.
 This is listed as design review R46 and in the pending row
 ``drift:loop_noise``; no loop filter is specified.
 
