@@ -194,6 +194,22 @@ moving symbol ``m`` of the frame by the rate times ``(2m - 511)/1024``
 (:doc:`interface`, Timing correction). While the rate is not zero the block
 sends a code at every frame start, moved forward by the rate.
 
+Known limits of the drift revision's timing loop, from the model (design
+review R33 to R35, R38 and R46; none is fixed in release 1.2):
+
+- With two passes a frame and frames back to back, the settled residual
+  spreads by about 12 of the 32 steps to the slot edge. In the model the
+  loop runs hold their claims on the testbench's seeds, but a steady rate of
+  31 takes frames out of the slot on 5 of 8 other seeds, and rates of 11 and
+  20 break the claim on 2 of 8.
+- The first frame after a core reset or a dark frame is decoded from the
+  start values; with the offset near the slot edge and a dark rate that
+  changes over the frame, its rate read can be far off: -8 with no drift
+  (``drift_ramp``) and +6 for a true rate of -16 (``drift_rate_offset``).
+- A signal level that changes within the frame, the same in every frame,
+  reads as a rate in proportion to the residual offset and can make the loop
+  diverge.
+
 Power
 -----
 
