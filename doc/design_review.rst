@@ -366,9 +366,13 @@ placement (runs 6, 7, 9 and 11).
        frame start after the next would find no free buffer and be dropped; no
        requirement asks for that trade, and it is not made. By the
        requirements' sign-off rule the target stays listed with its best
-       figure and cause.
+       figure and cause. At the decoder's default of eight passes a frame
+       both runs meet their bounds in all three frames, frame 0 reading -4
+       and -9, in the model and in the testbench (run 13).
      - Runs ``drift_ramp`` and ``drift_rate_offset``, which fail and run
        outside the sign-off bench (``make drift-bench-misses``).
+       ``drift_ramp_passes8`` and ``drift_rate_offset_passes8``, the same
+       runs at eight passes, which pass (``make drift-bench-passes8``).
        ``python3 model/rate_study.py --runs`` with ``--first-passes`` and
        with ``--parts``. Open.
    * - R34

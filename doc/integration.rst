@@ -203,9 +203,15 @@ review R33 to R35, R38 and R46; none is fixed in release 1.2):
   31 takes frames out of the slot on 5 of 8 other seeds, and rates of 11 and
   20 break the claim on 2 of 8.
 - The first frame after a core reset or a dark frame is decoded from the
-  start values; with the offset near the slot edge and a dark rate that
-  changes over the frame, its rate read can be far off: -8 with no drift
-  (``drift_ramp``) and +6 for a true rate of -16 (``drift_rate_offset``).
+  start values. At the default of eight passes a frame its rate read is
+  held to the same bound as any other frame, 6 with no drift. With the
+  offset near the slot edge and a dark rate that changes over the frame it
+  reads -4 with no drift (``drift_ramp_passes8``) and -9 for a true rate of
+  -16 (``drift_rate_offset_passes8``, bound -22 to -5). With two passes
+  a frame the rate of such a frame misses the bound: the same frames read -8
+  and +6 (``drift_ramp`` and ``drift_rate_offset``). The bound is a
+  statistical one. With the dark rate uneven by halves or quarters, 3 or 4
+  of 20 such frames in the model read beyond 6 at eight passes.
 - A signal level that changes within the frame, the same in every frame,
   reads as a rate in proportion to the residual offset and can make the loop
   diverge.

@@ -319,6 +319,49 @@ solve reads every frame of the four runs within its bound; with three,
 -12). The runs are specified with two passes, and the first frame is not
 given more (design review, R33).
 
+The cases ``drift_ramp_passes8`` and ``drift_rate_offset_passes8`` repeat
+those two runs at the decoder's default of eight passes a frame, with the
+same seeds, counts and bounds, so frame 0 is again decoded from the start
+values. ``python3 model/generate_cases.py`` holds each of their frames to the
+run's bound, as it does for the two-pass cases, and fails otherwise. With the
+bound narrowed from 6 to 3 on a copy of the generator, both cases failed
+(run 13). Their reads, from run 13:
+
+===========================  =========  =======  =======  =======  ==========
+Run                          Bound      Frame 0  Frame 1  Frame 2  Bit errors
+===========================  =========  =======  =======  =======  ==========
+drift_ramp_passes8           -6 .. 6    -4       0        -2       0, 0, 0
+drift_rate_offset_passes8    -22 .. -5  -9       -7       -5       186, 0, 0
+===========================  =========  =======  =======  =======  ==========
+
+Both meet their bounds in every frame, where the two-pass runs read -8 and 6
+in frame 0. Frame 2 of ``drift_rate_offset_passes8`` lies on the end of its
+bound.
+
+The shapes of the first table, at eight passes a frame
+(``python3 model/rate_study.py --passes 8``, run 13), show that the bound of
+6 is met less often at eight passes than at two, in seeded frames as well as
+in the first:
+
+=========================  =====  ====  ===  ======  =====  ====  ===  ======
+Shape                      First frame               Seeded frames
+-------------------------  ------------------------  ------------------------
+\                          Mean   RMS   Max  Over 6  Mean   RMS   Max  Over 6
+=========================  =====  ====  ===  ======  =====  ====  ===  ======
+Even                       0.1    2.7   6    0/20    -0.2   2.6   6    0/40
+Dark rate, halves 8:1      3.9    4.7   11   3/20    3.0    4.4   10   4/40
+Dark rate, halves 1:8      -3.3   5.0   10   4/20    -3.2   4.5   10   5/40
+Dark rate, quarters        2.5    3.7   8    3/20    2.2    4.0   10   6/40
+Dark rate, ramp            2.4    3.8   6    0/20    2.9    4.2   8    4/40
+Signal, halves 0.73:1.27   16.6   16.9  22   20/20   17.1   17.4  24   40/40
+Signal, ramp 2:1           -14.4  14.8  19   20/20   -13.8  14.1  17   39/40
+=========================  =====  ====  ===  ======  =====  ====  ===  ======
+
+With the dark rate uneven, the seeded frames keep a share of about 3 at
+eight passes, against 2 or less at two, and 4 to 6 of 40 read beyond 6. The
+first frame reads beyond 6 in 3 or 4 of 20 seeds for halves and quarters,
+against 8, 5 and 0 of 20 at two passes.
+
 ``python3 model/rate_study.py --loop-seeds 8`` runs the four timing-loop
 runs on their own seed and seven more (9000 + 37k), and gives for each seed
 the largest residual once the loop has settled, or ``left`` where a frame

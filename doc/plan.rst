@@ -956,12 +956,24 @@ seeded frames read beyond 6. With even weight the standard deviation is 2.5.
 The bound on the rate read with no drift and ``|r0| <= 30``, after the last
 pass of a frame seeded by a decoded frame, is therefore 6, about twice the
 largest standard deviation, and the testbench holds its cases to it. It is
-not a hard limit, because the scatter has no bound. Two cases are outside it
-and stay open in the design review. A frame decoded from the start values
-with ``r0`` near the slot edge reads with a share of up to 13 left (R33). A
-signal level that changes within the frame leaves its own share,
-``r0*c/85.3``, 12 to 15 for levels of 0.73 and 1.27 of the mean in the two
-halves (R34).
+not a hard limit, because the scatter has no bound.
+
+A frame decoded from the start values (the first after a core reset or a
+dark frame) is held to the same bound after eight passes, the default. With
+``r0`` near the slot edge and the dark rate uneven, frame 0 of the runs
+``drift_ramp_passes8`` and ``drift_rate_offset_passes8`` reads -4 against 6
+and -9 against the interval of -22 to -5 given below for a true rate of -16,
+in the model and in the testbench. With two passes a frame the rate of such
+a frame misses the bound. The same frames then read -8 and 6 (``drift_ramp``
+and ``drift_rate_offset``), and over the model study's seeds a share of up to
+13 is left (R33, open). At eight passes the scatter is wider than the
+two-pass figures above. With the dark rate uneven by halves or quarters, 3 or
+4 of 20 first frames and 4 to 6 of 40 seeded frames read beyond 6, and the
+seeded frames keep a mean share of about 3 (:doc:`model_study`, Rate study).
+
+A signal level that changes within the frame is outside the bound and stays
+open in the design review. It leaves its own share, ``r0*c/85.3``, 12 to 15
+for levels of 0.73 and 1.27 of the mean in the two halves (R34).
 
 With a true rate on top of an offset, the read is the true rate scaled by
 ``1 - c**2/87,381``, with the same error, as long as the drifted offset stays

@@ -195,10 +195,26 @@ drift-bench-misses: $(DRIFT_STAMPS)/source
 	done; \
 	if [ -n "$$failed" ]; then echo "drift bench misses: failed:$$failed"; exit 1; fi
 
+# The two runs above at the default of eight passes a frame, held to the same bounds. The sign-off
+# bench already lists the twelve runs that it allows, so these run here as the misses do.
+DRIFT_PASSES8 := drift_ramp_passes8 drift_rate_offset_passes8
+DRIFT_PASSES8_DIR := $(DRIFT_REVISION)/passes8
+.PHONY: drift-bench-passes8
+drift-bench-passes8: $(DRIFT_STAMPS)/source
+	@mkdir -p $(DRIFT_PASSES8_DIR)
+	@failed=""; \
+	for run in $(DRIFT_PASSES8); do \
+	  log=$(DRIFT_PASSES8_DIR)/$$run.log; \
+	  ( $(call gate_sim,$(DRIFT_PASSES8_DIR),ppmrx_tb,$(drift_bench_files),,+test=$$run +period_ns=8.7) ) > $$log 2>&1; \
+	  if tail -n 1 $$log | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then echo "$$run: PASS"; \
+	  else grep -m 3 -E 'BENCH FAIL|Error|error' $$log; echo "$$run: FAIL, log in $$log"; failed="$$failed $$run"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "drift bench at eight passes: failed:$$failed"; exit 1; fi
+
 # every project script on the drift revision, each run even after another fails
 drift-scripts:
 	@failed=""; \
-	for target in drift-check-floorplan compare-databases test-compare drift-clock-report drift-gate-scan drift-gate-reset drift-capture-masks drift-bench-misses; do \
+	for target in drift-check-floorplan compare-databases test-compare drift-clock-report drift-gate-scan drift-gate-reset drift-capture-masks drift-bench-misses drift-bench-passes8; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "drift scripts: failed:$$failed"; exit 1; fi; \

@@ -201,6 +201,11 @@ DRIFT_CASES = {
                                 error_free=[]),
 }
 
+# drift_ramp and drift_rate_offset at the decoder's default of eight passes a frame, with the same seeds,
+# frames and bounds, so that frame 0 is decoded from the start values as it is with two passes
+for _name in ("drift_ramp", "drift_rate_offset"):
+    DRIFT_CASES[f"{_name}_passes8"] = dict(DRIFT_CASES[_name], passes=8)
+
 
 def shaped_counts(spec, slots, rng):
     late_side = {"late": np.ones(model.SYMBOLS, dtype=bool), "early": np.zeros(model.SYMBOLS, dtype=bool),

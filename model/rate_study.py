@@ -180,10 +180,10 @@ def main():
         for name in UNEVEN_RUNS:
             low, high = cases.DRIFT_CASES[name]["rate_bound"]
             for passes in ((2, 3, 4, 6, 8) if args.first_passes else (None,)):
-                reads, errors = run_reads(name, passes)
-                verdict = "within" if all(low <= v <= high for v in reads) else "OUTSIDE"
+                rates, errors = run_reads(name, passes)
+                verdict = "within" if all(low <= v <= high for v in rates) else "OUTSIDE"
                 label = f"{passes} passes" if passes else "own passes"
-                print(f"{name:18s} {label:10s} reads {str(reads):16s} bound {low:3d} .. {high:3d} {verdict:7s} "
+                print(f"{name:18s} {label:10s} reads {str(rates):16s} bound {low:3d} .. {high:3d} {verdict:7s} "
                       f"errors {errors}")
         return 0
     if args.part_offsets:

@@ -7,28 +7,31 @@ specification's uncertainty, read from the run's own reports. Before clock
 tree synthesis the clocks are ideal. Stage logs and databases stay in the
 build folder and are not committed.
 
-===  =========================  ==================  ==========  ========  =========  =========  ===  ======  ===============================
-run  record                     stage reached       WNS (ns)    TNS (ns)  hold (ns)  overflow   DRC  cells   standard-cell area (um2)
-===  =========================  ==================  ==========  ========  =========  =========  ===  ======  ===============================
-1    :doc:`01_outer_steps`      synthesis           met (est.)  0         n/a        n/a        n/a  40,852  638,107 (35,379 / 578,777 at 1)
-2    :doc:`02_first_placement`  detailed placement  +1.272      0         -0.513     n/a        n/a  40,852  763,547 placed, 50.4%
-3    :doc:`03_first_signoff`    sign-off PASS       +1.349      0         +0.072     12 edges   0    47,717  793,629 routed, 52.4%
-                                (first run failed)                        (fast)     over adj.
-4    :doc:`04_drift_size`       global placement    +0.808      0         n/a        n/a        n/a  40,852  753,130 + 60,250 padding, 53.7%
-5    :doc:`05_clean_signoff`    clean make signoff  +1.349      0         +0.072     as run 3   0    47,717  793,629 routed, 52.4%
-6    :doc:`06_one_outer_step`   sign-off PASS       +0.717      0         +0.035     99 edges   0    42,064  730,475 routed, 50.8% placed
-     (OUTER_STEPS = 1)                                                    (fast)     over adj.
-7    :doc:`07_drift_revision`   crossings config    +1.133      0         +0.047     92 edges   0    47,045  795,496 routed, 55.6% placed
-     (drift ECO)                                                          (fast)     over adj.
-8    :doc:`08_release`          clean make signoff  +0.717      0         +0.035     as run 6   0    42,064  730,475 routed (base)
-     (both revisions)           and release PASS    +1.133      0         +0.047     as run 7   0    47,045  795,496 routed (drift)
-9    :doc:`09_port_registers`   sign-off PASS       +1.329      0         +0.045     199 edges  0    47,231  801,504 routed (drift)
-     (drift port registers)                                               (fast)     over adj.
-10   :doc:`10_release_1_1`      clean make signoff  +0.717      0         +0.035     as run 6   0    42,064  730,475 routed (base)
-     (both revisions)           and release PASS    +1.329      0         +0.045     as run 9   0    47,231  801,504 routed (drift)
-11   :doc:`11_release_1_2`      sign-off and        +1.055      0         +0.049     125 edges  0    48,853  818,109 routed, 56.2% placed
-     (drift solve)              release PASS,                             (fast)     over adj.                (drift)
-                                clean make signoff
-12   :doc:`12_solve_study`      model study only    n/a         n/a       n/a        n/a        n/a  n/a     n/a (no layout; run 11 stands)
+===  ============================  ==================  ==========  ========  =========  =========  ===  ======  ===============================
+run  record                        stage reached       WNS (ns)    TNS (ns)  hold (ns)  overflow   DRC  cells   standard-cell area (um2)
+===  ============================  ==================  ==========  ========  =========  =========  ===  ======  ===============================
+1    :doc:`01_outer_steps`         synthesis           met (est.)  0         n/a        n/a        n/a  40,852  638,107 (35,379 / 578,777 at 1)
+2    :doc:`02_first_placement`     detailed placement  +1.272      0         -0.513     n/a        n/a  40,852  763,547 placed, 50.4%
+3    :doc:`03_first_signoff`       sign-off PASS       +1.349      0         +0.072     12 edges   0    47,717  793,629 routed, 52.4%
+                                   (first run failed)                        (fast)     over adj.
+4    :doc:`04_drift_size`          global placement    +0.808      0         n/a        n/a        n/a  40,852  753,130 + 60,250 padding, 53.7%
+5    :doc:`05_clean_signoff`       clean make signoff  +1.349      0         +0.072     as run 3   0    47,717  793,629 routed, 52.4%
+6    :doc:`06_one_outer_step`      sign-off PASS       +0.717      0         +0.035     99 edges   0    42,064  730,475 routed, 50.8% placed
+     (OUTER_STEPS = 1)                                                       (fast)     over adj.
+7    :doc:`07_drift_revision`      crossings config    +1.133      0         +0.047     92 edges   0    47,045  795,496 routed, 55.6% placed
+     (drift ECO)                                                             (fast)     over adj.
+8    :doc:`08_release`             clean make signoff  +0.717      0         +0.035     as run 6   0    42,064  730,475 routed (base)
+     (both revisions)              and release PASS    +1.133      0         +0.047     as run 7   0    47,045  795,496 routed (drift)
+9    :doc:`09_port_registers`      sign-off PASS       +1.329      0         +0.045     199 edges  0    47,231  801,504 routed (drift)
+     (drift port registers)                                                  (fast)     over adj.
+10   :doc:`10_release_1_1`         clean make signoff  +0.717      0         +0.035     as run 6   0    42,064  730,475 routed (base)
+     (both revisions)              and release PASS    +1.329      0         +0.045     as run 9   0    47,231  801,504 routed (drift)
+11   :doc:`11_release_1_2`         sign-off and        +1.055      0         +0.049     125 edges  0    48,853  818,109 routed, 56.2% placed
+     (drift solve)                 release PASS,                             (fast)     over adj.                (drift)
+                                   clean make signoff
+12   :doc:`12_solve_study`         model study only    n/a         n/a       n/a        n/a        n/a  n/a     n/a (no layout; run 11 stands)
      (candidate solves, seeds)
-===  =========================  ==================  ==========  ========  =========  =========  ===  ======  ===============================
+13   :doc:`13_first_frame_passes`  model study and     n/a         n/a       n/a        n/a        n/a  n/a     n/a (no layout; run 11 stands)
+     (first frame at eight         bench runs
+     passes)
+===  ============================  ==================  ==========  ========  =========  =========  ===  ======  ===============================
