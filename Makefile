@@ -29,6 +29,7 @@ LOGS := $(BUILD_DIR)/logs
 include tools/tools.mk
 include tools/gatesim.mk
 include flow/capture_masks.mk
+include flow/read_registers.mk
 
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl tools/stage.tcl tools/tools.mk
 
@@ -77,13 +78,13 @@ $(STAMPS)/pdn: $(STAMPS)/scan_swap FORCE
 	$(call stage,pdn,$(BUILD_DIR)/2_scan_swap.odb flow/pdn.tcl flow/supplies.tcl $(FLOW_COMMON),$(call place_and_route,flow/pdn.tcl,power_grid),$(BUILD_DIR)/3_pdn.odb)
 
 $(STAMPS)/global_place: $(STAMPS)/pdn FORCE
-	$(call stage,global_place,$(BUILD_DIR)/3_pdn.odb flow/global_place.tcl $(FUNC_SDC) $(FLOW_COMMON),$(call place_and_route,flow/global_place.tcl,clocked),$(BUILD_DIR)/4_global_place.odb)
+	$(call stage,global_place,$(BUILD_DIR)/3_pdn.odb flow/global_place.tcl flow/eco_port_registers.tcl $(FUNC_SDC) $(FLOW_COMMON),$(call place_and_route,flow/global_place.tcl,clocked) && $(call place_and_route,flow/eco_port_registers.tcl,),$(BUILD_DIR)/4_global_place.odb)
 
 $(STAMPS)/scan_stitch: $(STAMPS)/global_place FORCE
 	$(call stage,scan_stitch,$(BUILD_DIR)/4_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON),$(call place_and_route,flow/scan_stitch.tcl,),$(BUILD_DIR)/5_scan_stitch.odb)
 
 $(STAMPS)/detailed_place: $(STAMPS)/scan_stitch FORCE
-	$(call stage,detailed_place,$(BUILD_DIR)/5_scan_stitch.odb flow/detailed_place.tcl flow/supplies.tcl $(FUNC_SDC) $(FLOW_COMMON),$(call place_and_route,flow/detailed_place.tcl,placement power_grid clocked),$(BUILD_DIR)/6_detailed_place.odb)
+	$(call stage,detailed_place,$(BUILD_DIR)/5_scan_stitch.odb flow/detailed_place.tcl flow/spare_cells.tcl flow/supplies.tcl $(FUNC_SDC) $(FLOW_COMMON),$(call place_and_route,flow/detailed_place.tcl,placement power_grid clocked),$(BUILD_DIR)/6_detailed_place.odb)
 
 # constraints of both modes on the stitched design: every name matches, every endpoint is timed
 check-constraints: $(STAMPS)/scan_stitch
@@ -310,6 +311,7 @@ signoff:
 	$(MAKE) --no-print-directory gate-reset || failed="$$failed gate-reset"; \
 	$(MAKE) --no-print-directory gate-checks || failed="$$failed gate-checks"; \
 	$(MAKE) --no-print-directory capture-masks CAPTURE_MASKS_DB=$(BUILD_DIR)/final.odb || failed="$$failed capture-masks"; \
+	$(MAKE) --no-print-directory read-registers || failed="$$failed read-registers"; \
 	$(MAKE) --no-print-directory drift-size || failed="$$failed drift-size"; \
 	$(MAKE) --no-print-directory drift-scripts || failed="$$failed drift-scripts"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

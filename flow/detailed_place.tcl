@@ -5,14 +5,27 @@ read_sdc constraints/func.sdc
 source $env(PLATFORM)/setRC.tcl
 set_routing_layers -signal $signal_layers
 
-# lockup latches and their ties join the supplies
+source flow/spare_cells.tcl
+
+# lockup latches, their ties and the spare cells join the supplies
 source flow/supplies.tcl
 
 # Design repair buffers the scan enable and the other wide nets before legalization.
 estimate_parasitics -placement
 repair_design
+# The read registers sit on their sites from global placement, and improve_placement would
+# otherwise slide them along their bands toward their loads.
+set held {}
+foreach group [[ord::get_db_block] getGroups] {
+  if {![string match read_* [$group getName]]} continue
+  foreach inst [$group getInsts] {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
 detailed_placement
 improve_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement
 
 estimate_parasitics -placement

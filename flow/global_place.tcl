@@ -5,12 +5,90 @@ read_sdc constraints/func.sdc
 source $env(PLATFORM)/setRC.tcl
 set_routing_layers -signal $signal_layers
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# SRAM read registers
+# The register behind each read data pin is held to a band of rows along the macro's pin edge,
+# just outside its keep-out, so the read has no wire to cross before it is captured. The band
+# takes the first rows that no blockage touches.
+set read_bands {}
+set read_total 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set registers {}
+  set pin_ys {}
+  foreach iterm [$inst getITerms] {
+    if {![string match {[AB]_DOUT*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set b [$iterm getBBox]
+    set pin_x [expr {([$b xMin] + [$b xMax]) / 2}]
+    set pin_y [expr {([$b yMin] + [$b yMax]) / 2}]
+    set queue [list [$iterm getNet]]
+    set found 0
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set cell [$load getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match sg13g2_sdf* $master] && [[$load getMTerm] getName] eq "D"} {
+          dict set registers [$cell getName] [list $cell $pin_x $pin_y]
+          incr found
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+          lappend queue [[$cell getFirstOutput] getNet]
+        }
+      }
+    }
+    if {$found} { lappend pin_ys $pin_y }
+  }
+  if {![dict size $registers]} continue
+  set mean_y [expr {[tcl::mathop::+ {*}$pin_ys] / double([llength $pin_ys])}]
+  set north [expr {[$box yMax] - $mean_y < $mean_y - [$box yMin]}]
+  set edge [expr {$north ? [$box yMax] : [$box yMin]}]
+
+  # rows of the band, nearest the edge first
+  set levels {}
+  foreach row [$block getRows] {
+    set r [$row getBBox]
+    if {[$r xMax] <= [$box xMin] || [$r xMin] >= [$box xMax]} continue
+    if {$north ? [$r yMin] < $edge : [$r yMax] > $edge} continue
+    set clear 1
+    foreach blockage [$block getBlockages] {
+      set k [$blockage getBBox]
+      if {[$k yMin] < [$r yMax] && [$k yMax] > [$r yMin] && [$k xMin] < [$box xMax] && [$k xMax] > [$box xMin]} { set clear 0; break }
+    }
+    if {!$clear} continue
+    dict lappend levels [expr {$north ? [$r yMin] - $edge : $edge - [$r yMax]}] $row
+  }
+  set depths [lrange [lsort -integer [dict keys $levels]] 0 [expr {$read_register_rows - 1}]]
+  if {[llength $depths] < $read_register_rows} { error "global place: [$inst getName] has [llength $depths] clear rows along its pin edge" }
+  set rows {}
+  foreach depth $depths { lappend rows {*}[dict get $levels $depth] }
+  set band_y0 [tcl::mathfunc::min {*}[lmap row $rows {expr {[[$row getBBox] yMin]}}]]
+  set band_y1 [tcl::mathfunc::max {*}[lmap row $rows {expr {[[$row getBBox] yMax]}}]]
+  set band_x0 [expr {max([$box xMin], [$core xMin])}]
+  set band_x1 [expr {min([$box xMax], [$core xMax])}]
+
+  set name [string range [lindex [split [$inst getName] .] end-1] 2 end]
+  set region [odb::dbRegion_create $block read_$name]
+  odb::dbBox_create $region $band_x0 $band_y0 $band_x1 $band_y1
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region read_$name]
+  dict for {register entry} $registers { $group addInst [lindex $entry 0] }
+  lappend read_bands [list $name $band_x0 $band_y0 $band_x1 $band_y1 $rows $registers]
+  incr read_total [dict size $registers]
+}
+if {[llength $read_bands] != 8} { error "global place: read registers found for [llength $read_bands] SRAMs, not 8" }
+puts "global place: $read_total SRAM read registers held in bands along [llength $read_bands] pin edges"
+
 # time-tagger port registers
 # Each register behind a tt_ pin is held to a strip along the west edge beside the pins, so the
 # port budget is not spent on wire inside the block. The strip is theirs alone, so each finds a
-# site level with its pin.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+# site level with its pin. It stops short of count1's read-register band, which reaches the
+# same corner.
 set port_registers {}
 set pin_low inf
 set pin_high -inf
@@ -38,10 +116,16 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set core [$block getCoreArea]
+set strip_x1 [expr {int([$core xMin] + $port_strip_width * $dbu)}]
+set strip_y0 [expr {int($pin_low - 10 * $dbu)}]
+set strip_y1 [expr {int($pin_high + 10 * $dbu)}]
+foreach band $read_bands {
+  lassign $band name bx0 by0 bx1 by1
+  if {$bx0 >= $strip_x1 || $by1 <= $strip_y0 || $by0 >= $strip_y1} continue
+  if {$by0 > ($strip_y0 + $strip_y1) / 2} { set strip_y1 [expr {min($strip_y1, $by0)}] } else { set strip_y0 [expr {max($strip_y0, $by1)}] }
+}
 set region [odb::dbRegion_create $block tagger_port]
-odb::dbBox_create $region [$core xMin] [expr {int($pin_low - 10 * $dbu)}] \
-  [expr {int([$core xMin] + $port_strip_width * $dbu)}] [expr {int($pin_high + 10 * $dbu)}]
+odb::dbBox_create $region [$core xMin] $strip_y0 $strip_x1 $strip_y1
 $region setRegionType EXCLUSIVE
 set group [odb::dbGroup_create $region tagger_port]
 dict for {name entry} $port_registers { $group addInst [lindex $entry 0] }
@@ -76,6 +160,49 @@ dict for {name entry} $port_registers {
   set height [[$inst getMaster] getHeight]
   $inst setLocation [$core xMin] [expr {$pin_y - $height / 2}]
 }
+
+# Each read register then takes a site of its own in its band, as close to its pin as the
+# registers before it along the edge leave room for.
+# Timing-driven placement also puts its buffers into the groups; they leave for the legalizer.
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set worst 0
+set released 0
+foreach band $read_bands {
+  lassign $band name bx0 by0 bx1 by1 rows registers
+  set group [$block findGroup read_$name]
+  foreach inst [$group getInsts] {
+    if {![dict exists $registers [$inst getName]]} { $group removeInst $inst; incr released }
+  }
+  array unset next
+  foreach row $rows {
+    set r [$row getBBox]
+    set origin [lindex [$row getOrigin] 0]
+    set start [expr {max($bx0, [$r xMin])}]
+    set next($row) [expr {$origin + int(ceil(double($start - $origin) / $site)) * $site}]
+  }
+  foreach entry [lsort -integer -index 1 [dict values $registers]] {
+    lassign $entry inst pin_x pin_y
+    set width [[$inst getMaster] getWidth]
+    set best {}
+    foreach row $rows {
+      set r [$row getBBox]
+      set origin [lindex [$row getOrigin] 0]
+      set wanted [expr {$origin + int(round(double($pin_x - $width / 2 - $origin) / $site)) * $site}]
+      set x [expr {max($next($row), $wanted)}]
+      if {$x + $width > min($bx1, [$r xMax])} continue
+      set cost [expr {abs($x + $width / 2 - $pin_x) + abs(([$r yMin] + [$r yMax]) / 2 - $pin_y)}]
+      if {$best eq {} || $cost < [lindex $best 0]} { set best [list $cost $x $row] }
+    }
+    if {$best eq {}} { error "global place: no site left in the band of $name for [$inst getName]" }
+    lassign $best cost x row
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus PLACED
+    set next($row) [expr {$x + int(ceil(double($width) / $site)) * $site}]
+    set worst [expr {max($worst, $cost)}]
+  }
+}
+puts [format "global place: read registers set in their bands, farthest centre %.1f um from its pin; %d other cells left the bands" [expr {$worst / double($dbu)}] $released]
 
 estimate_parasitics -placement
 report_design_area

@@ -41,12 +41,24 @@ set lockup_latch sg13g2_dllrq_1
 # placement
 # width of the strip along the west edge that holds the time-tagger port registers
 set port_strip_width 60.0
+# rows along each SRAM's pin edge, beyond its keep-out, that hold its read registers
+set read_register_rows 3
+
+# spare cells, one cluster at each grid point clear of the macros and bands
+set spare_pitch 160.0
+set spare_clearance 5.0
+set spare_mix {sg13g2_dfrbpq_1 sg13g2_dfrbpq_1 sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1
+  sg13g2_xor2_1 sg13g2_a21oi_1 sg13g2_inv_2 sg13g2_buf_2}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
 set place_density 0.60
 set timing_driven 1
 # The drift revision adds about 8% of the cell area to these units. A drift-size placement pads
 # their registers by that much; the base placement leaves drift_growth at 0.
 set drift_units {u_estimator.* u_branch_metric.*}
 set drift_growth 0.0
+# SRAM read register reach
+set read_register_distance 50.0
 
 # a test case may replace any of these
 if {[info exists env(FLOW_SETTINGS)] && $env(FLOW_SETTINGS) ne ""} { source $env(FLOW_SETTINGS) }
