@@ -157,6 +157,11 @@ view-delays: $(STAMPS)/views $(DRIFT_STAMPS)/views
 	@python3 flow/view_delays.py $(foreach c,slow typ fast,$(VIEWS)/ppmrx_$(c).lib) \
 	  $(foreach c,slow typ fast,$(DRIFT_FLOW)/views/ppmrx_$(c).lib)
 
+# standard cells of both routed revisions by class (a report, not a check)
+.PHONY: cell-classes
+cell-classes: $(STAMPS)/final $(DRIFT_STAMPS)/final
+	@python3 flow/cell_classes.py base $(BUILD_DIR)/final.def drift $(DRIFT_FLOW)/final.def
+
 .PHONY: drift-worst-paths
 drift-worst-paths: $(DRIFT_STAMPS)/final
 	@$(call worst_paths,$(DRIFT_FLOW)/final.odb,$(DRIFT_FLOW)/final_%s.spef,$(DRIFT_FLOW)/worst_paths,)

@@ -11,11 +11,13 @@ foreach net [$block getNets] {
 }
 if {![dict size $supplies]} { error "eco restart: $base holds no supply nets" }
 
-# Standard cells and their wiring go; the ports keep their nets, which lose every connection.
+# Standard cells and their wiring go, the spare cells too; the ports keep their nets, which lose
+# every connection.
 # The time-tagger region and its group belong to global placement, which makes them again.
 set removed 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
     incr removed
   }
