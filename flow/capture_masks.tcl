@@ -53,11 +53,25 @@ foreach pin [all_registers -clock_pins] {
   foreach clock [get_property $pin clocks] { lappend clocks [get_name $clock] }
   dict set tree_of $cell [lsort -unique $clocks]
 }
+# Spare flip-flops have their clock pin on a tie cell, capture nothing and are left out.
+proc tied_clock {cell} {
+  set inst [[ord::get_db_block] findInst $cell]
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { return 0 }
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
 set sizes [dict create core_clk 0 apb_clk 0]
 set outputs [dict create core_clk {} apb_clk {}]
+set spares 0
 dict for {cell clocks} $tree_of {
   if {[llength $clocks] == 1 && $clocks in $trees} {
     dict incr sizes $clocks
+  } elseif {[llength $clocks] == 0 && [tied_clock $cell]} {
+    incr spares
+    dict unset tree_of $cell
   } elseif {[llength $clocks] == 0} {
     fail "register $cell is on neither clock tree"
   } else {
@@ -65,7 +79,9 @@ dict for {cell clocks} $tree_of {
   }
 }
 foreach pin [all_registers -output_pins] {
-  set clocks [dict get $tree_of [get_full_name [get_cells -of_objects $pin]]]
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  if {![dict exists $tree_of $cell]} continue
+  set clocks [dict get $tree_of $cell]
   if {[llength $clocks] == 1 && $clocks in $trees} { dict lappend outputs $clocks $pin }
 }
 foreach tree $trees {
@@ -224,7 +240,7 @@ if {$update} {
 
 # report
 set lines [list "capture masks on $database with $constraints" ""]
-lappend lines "registers: core_clk [dict get $sizes core_clk], apb_clk [dict get $sizes apb_clk]" ""
+lappend lines "registers: core_clk [dict get $sizes core_clk], apb_clk [dict get $sizes apb_clk], spare flip-flops with a tied clock left out: $spares" ""
 lappend lines "flops that capture from the other tree: [dict size $captures] in [dict size $groups] registers"
 lappend lines [format "%-9s %-44s %5s" clock register flops] {*}$summary ""
 lappend lines [format "%-52s %-9s %s" endpoint launch "worst path from"] {*}[lsort -dictionary $endpoint_lines] ""

@@ -129,9 +129,15 @@ if picture == "units":
     # buffers are top-level cells and stay grey even where they sit inside a unit.
     unit_shapes = {unit: layer(color, name) for unit, (name, color) in units.items()}
     grey_shapes = layer(0x8c8c8c, "top level")
+    # spare cells are drawn larger than they are, so a cluster shows at this scale
+    spare_shapes = layer(0x000000, "spare cells")
     drawn = Counter()
     for name, (master, box) in cells.items():
         if name in macros:
+            continue
+        if name.startswith("spare_"):
+            spare_shapes.insert(box.enlarged(3, 3))
+            drawn["spare cells"] += 1
             continue
         logic = unit_of(name) or re.match(r"(_\d+_|remap\d+)$", name)
         unit = label.get(name) if logic else None
@@ -185,7 +191,7 @@ for name, box in macros.items():
     wrapper = re.match(r"u_\w+?\\?[./]u_(\w+?)\\?[./]", name).group(1)
     write_text(wrapper, box.center().x, box.center().y, db.HAlign.HAlignCenter, backing_shapes)
 outline_shapes.insert(db.DBox(*die))
-entries = sorted([(number, name) for number, color, name, fill in layers if name], key=lambda entry: entry[1] in ("top level", "pins"))
+entries = sorted([(number, name) for number, color, name, fill in layers if name], key=lambda entry: entry[1] in ("top level", "spare cells", "pins"))
 columns = -(-len(entries) // key_rows)
 widths = [(7.5 * max(len(name) for number, name in entries[column::columns]) + 12) * scale for column in range(columns)]
 spare = (frame.width() - 2 * scale - sum(widths)) / columns

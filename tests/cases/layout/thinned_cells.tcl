@@ -2,5 +2,8 @@
 set index 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} continue
-  if {[incr index] % 3 == 0} { odb::dbInst_destroy $inst }
+  if {[incr index] % 3 == 0} {
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+  }
 }
