@@ -627,6 +627,149 @@ blockage. The share of logic in each region is checked against the region's
 area at the first placement, for the drift revision's size as well as the
 base's, and units move between regions before the outline is frozen.
 
+SRAM read registers
+~~~~~~~~~~~~~~~~~~~
+
+The register that captures each SRAM read data pin is placed in a band of
+three rows along the macro's pin edge, beyond the 10 um keep-out, in the
+channel that the edge faces. Each band spans the macro's width and is an
+exclusive placement region that holds only that SRAM's read registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 16 14 22 20
+
+   * - SRAM
+     - Pin edge
+     - Channel
+     - Registers
+     - Band, from the edge
+     - Band rows (y, um)
+   * - count0
+     - north
+     - A
+     - 64
+     - 12.78 to 24.12 um
+     - 207.90 to 219.24
+   * - count1
+     - south
+     - A
+     - 64
+     - 13.68 to 25.02 um
+     - 446.04 to 457.38
+   * - posterior
+     - north
+     - B
+     - 64
+     - 11.88 to 23.22 um
+     - 865.62 to 876.96
+   * - alpha
+     - south
+     - B
+     - 22
+     - 12.78 to 24.12 um
+     - 1,107.54 to 1,118.88
+   * - bank0
+     - north
+     - C1
+     - 12
+     - 10.81 to 22.15 um
+     - 234.36 to 245.70
+   * - bank1
+     - south
+     - C1
+     - 12
+     - 11.87 to 23.21 um
+     - 419.58 to 430.92
+   * - bank2
+     - north
+     - C2
+     - 12
+     - 13.53 to 24.87 um
+     - 895.86 to 907.20
+   * - bank3
+     - south
+     - C2
+     - 12
+     - 10.81 to 22.15 um
+     - 1,081.08 to 1,092.42
+
+The bands start at the first row that no blockage touches, so their depth
+differs by the row grid. The flow creates the regions and groups before
+global placement. After it, each register is given a legal site in its band,
+as close to its own pin as the registers before it along the edge allow, and
+it stays locked while detailed placement improves the other cells. The
+time-tagger port strip along the west edge stops below count1's band. The bar
+for both revisions is that every register that captures read data lies within
+50 um of its own read data pin, pin to capture pin, Manhattan. The project's
+check (``make check-read-registers``, ``make drift-check-read-registers``)
+measures every one on the routed database.
+
+The read data now reaches its register over less than 30 um of wire, and the
+read's fanout starts at the band and has a whole cycle to cross the channel.
+The read path's budget (Timing budgets) then leaves about 1.7 ns of slack at
+the slow corner. Logic that combines read data from two channels, such as the
+estimator's weighted sums of counts and posteriors, carries its long wires
+behind the registers instead.
+
+The clock tree builder clusters sinks by location, so a band's registers
+take leaves of their own near the macro, and the SRAM's clock pin keeps the
+lead that the tree builds in as skew. The flow does not force the SRAM's
+clock pin and its read registers onto one branch. In the base of run 14 the
+leaves of count0, alpha, posterior and bank3 meet the SRAM's own leaf buffer
+two levels up, those of bank0 and bank1 three levels up, and those of count1
+and bank2 six levels up, near the trunk. The SRAM clock pins lead the
+flip-flops by 0.35 to 0.41 ns at the slow corner.
+
+The write address and data registers lose the band's three rows next to the
+keep-out, which moves them about 11 um from the pins. The hold paths into the
+SRAM inputs keep the 0.1 ns margin of timing repair and the 0.05 ns of the
+routed ECO. Scan chains are stitched by location after global placement, so
+each band's registers join the chains in a run along the edge, and the first
+flip-flop after a read register holds its scan input with the same margins.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells for metal-only changes are placed in both revisions, in clusters
+on a 160 um grid over the core, at every grid point more than 5 um clear of
+the macros, their keep-outs and the register bands. Each cluster holds the
+cells below, and its inputs are tied low by ``sg13g2_tielo`` cells with at
+most eight loads each. The flip-flops have their clock, reset and data tied
+low, so they hold 0 and belong to no clock and no scan chain. A change that
+uses a spare flip-flop joins it to a clock and leaves it out of scan. The
+gates and ties are kept from timing repair; the flip-flops are not, because
+the clock tree builder stops on a register that is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Cell
+     - Per cluster
+     - Use
+   * - ``sg13g2_dfrbpq_1``
+     - 2
+     - Flip-flop with reset
+   * - ``sg13g2_mux2_1``
+     - 1
+     - Select
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - Gating
+   * - ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``
+     - 1 each
+     - Compare, and-or
+   * - ``sg13g2_inv_2``, ``sg13g2_buf_2``
+     - 1 each
+     - Polarity, drive
+   * - ``sg13g2_tielo``
+     - 3
+     - Input ties
+
+The base has 51 clusters, 714 cells with their ties (about 1.4% of the
+cells) and 10,549 um2, which adds 0.8 points of utilization (run 14).
+
 Power grid
 ----------
 

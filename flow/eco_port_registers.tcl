@@ -2,13 +2,12 @@ source flow/settings.tcl
 source flow/libraries.tcl
 read_db $env(BUILD_DIR)/4_global_place.odb
 
-# Drift revision: the time-tagger port registers before legalization.
+# time-tagger port registers, each on a site of its own
 # Global placement sets every port register at the strip's west edge, level with its pin, so the
-# registers overlap and the legalizer finds their sites. The top pins lie level with the keep-out
-# along count1's pin edge, where the strip has no rows; the legalizer left the strip's rows next
-# to that keep-out empty and put those pins' registers up to 101 um from them in the drift revision
-# (83 registers; the base's 77 reach 98 um at most). Here each register gets a legal site of its
-# own in the strip, nearest its pin, before the base's detailed placement legalizes the rest.
+# registers overlap. Left to the legalizer, the top pins' registers ended up to 101 um from their
+# pins, because the strip's rows next to count1's keep-out stayed empty. Each register here takes
+# the free site in the strip nearest its pin, from the top pin down, before detailed placement
+# legalizes the rest. Both revisions run this step.
 set block [ord::get_db_block]
 set region [$block findRegion tagger_port]
 set group [$block findGroup tagger_port]

@@ -13,7 +13,7 @@ if {![dict size $supplies]} { error "eco restart: $base holds no supply nets" }
 
 # Standard cells and their wiring go, the spare cells too; the ports keep their nets, which lose
 # every connection.
-# The time-tagger region and its group belong to global placement, which makes them again.
+# The regions and groups belong to global placement, which makes them again.
 set removed 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
