@@ -10,9 +10,10 @@ reviewer given only the requirements and that specification. R32 to R34 came
 from the model runs made while the drift solve was corrected for release
 1.2, and R35 to R44 from a review of the corrected solve by a reviewer given
 only the requirements and the changed sections. R45 and R46 came from the
-model study that followed release 1.2 (:doc:`model_study`, Rate study). The
-plan was corrected for every fault but R33 to R35, R38, R44 and R46, which
-stay open; R45 is a candidate solve that was not taken.
+model study that followed release 1.2 (:doc:`model_study`, Rate study), and
+R47 from the eight-pass runs of run 13. The plan was corrected for every
+fault but R33 to R35, R38, R44, R46 and R47, which stay open; R45 is a
+candidate solve that was not taken.
 
 The last column names the testbench run, RTL assertion or flow check that
 covers the fault. The testbench runs are ``workload``, ``rate``, ``stalls``,
@@ -523,3 +524,16 @@ placement (runs 6, 7, 9 and 11).
        run. The testbench keeps the cases' own seeds.
      - ``python3 model/rate_study.py --loop-seeds 8``, and with
        ``--inter-weight``. Open.
+   * - R47
+     - medium
+     - The rate bound of 6 was derived from two-pass reads, but the decoder's
+       default is eight passes a frame, and there the bound is met less
+       often. Over the model study's seeds with the dark rate uneven by
+       halves or quarters, 3 or 4 of 20 first frames and 4 to 6 of 40 seeded
+       frames read beyond 6 at eight passes, against 0 to 8 of 20 and 1 or 2
+       of 40 at two, and the seeded frames keep a mean share of about 3.
+     - None. The plan states the eight-pass scatter beside the bound, and
+       the integration notes call the bound a statistical one.
+     - ``python3 model/rate_study.py --passes 8``. The runs
+       ``drift_ramp_passes8`` and ``drift_rate_offset_passes8``
+       (``make drift-bench-passes8``) pass on their own seeds. Open.
