@@ -182,6 +182,7 @@ test-checks: $(STAMPS)/detailed_place
 	$(call expect_failure,wide_layers,$(call mutated_check,wide_layers),^FAIL  signal layers)
 	$(call expect_failure,skipped_flop,$(call mutated_check,skipped_flop),^FAIL  (chains of|chains hold))
 	$(call expect_failure,synchronizer_tail,$(call mutated_check,synchronizer_tail),^FAIL  chain 0 ends on the synchronizer stage)
+	$(call expect_failure,apb_tail,$(call mutated_check,apb_tail),^FAIL  chain 0 ends on the apb_clk register)
 	$(call expect_failure,removed_blockages,$(call mutated_check,removed_blockages),^FAIL  no blockage along the pin edge)
 	$(call expect_failure,bypassed_latch,$(call mutated_check,bypassed_latch),^FAIL  .*without a lockup latch)
 	$(call expect_failure,late_clock_leaf,$(call clock_report,$(BUILD_DIR)/7_cts.odb,estimated,$(BUILD_DIR)/cases/clock.rpt,$(CASES)/late_clock_leaf.tcl),FAIL skew [0-9.]+ ns over 0.6)

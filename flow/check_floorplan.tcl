@@ -360,6 +360,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   if {$end ne "scan_out\[$chain\]"} { fail "chain $chain ends at '$end'" }
   if {$previous ne "" && [string match *.u_stage1 [$previous getName]]} { fail "chain $chain ends on the synchronizer stage [$previous getName]" }
+  if {$previous ne "" && [clock_root $previous] eq "apb_clk"} { fail "chain $chain ends on the apb_clk register [$previous getName]" }
   lappend lengths $length
   incr visited $length
 }

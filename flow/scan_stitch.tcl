@@ -98,14 +98,26 @@ set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set length [expr {$base + ($chain < $extra)}]
   set members [lrange $order $start [expr {$start + $length - 1}]]
+  # Nor on an apb_clk flop, since scan_out is timed against core_clk in the functional mode. The
+  # chain's last core flop moves behind the apb_clk group instead.
+  set last [expr {[llength $members] - 1}]
+  if {[dict exists $apb_flops [[lindex $members $last] getName]]} {
+    for {set k $last} {$k >= 0 && [dict exists $apb_flops [[lindex $members $k] getName]]} {incr k -1} {}
+    if {$k < 0} { error "scan stitch: chain $chain holds apb_clk flops only" }
+    set moved [lindex $members $k]
+    set members [linsert [lreplace $members $k $k] end $moved]
+  }
   # A chain must not end on a synchronizer's first stage, or the scan-out port would read a
   # possibly metastable node.
-  set last [expr {[llength $members] - 1}]
   for {set k $last} {$k > 0 && [string match *.u_stage1 [[lindex $members $k] getName]]} {incr k -1} {}
   if {$k != $last} {
     set tail [lindex $members $k]
     lset members $k [lindex $members $last]
     lset members $last $tail
+  }
+  set tail [lindex $members end]
+  if {[dict exists $apb_flops [$tail getName]] || [string match *.u_stage1 [$tail getName]]} {
+    error "scan stitch: chain $chain ends on [$tail getName]"
   }
   lappend chains $members
   incr start $length
