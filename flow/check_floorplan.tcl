@@ -223,6 +223,7 @@ if {$misplaced == 0} { pass "pins on their planned edges" }
 # Time-tagger port registers: each tt_ pin reaches its register through buffers alone, within 100 um.
 set far_registers 0
 set port_count 0
+set farthest_port 0.0
 foreach bterm [$block getBTerms] {
   if {![string match tt_* [$bterm getName]]} continue
   set pins [$bterm getBPins]
@@ -258,12 +259,13 @@ foreach bterm [$block getBTerms] {
   foreach inst $registers {
     lassign [box_um [$inst getBBox]] llx lly urx ury
     set distance [expr {abs(($llx + $urx) / 2 - $pin_x) + abs(($lly + $ury) / 2 - $pin_y)}]
+    set farthest_port [expr {max($farthest_port, $distance)}]
     if {$distance > 100.0} {
       if {[incr far_registers] <= 5} { fail [format "port register %s is %.0f um from pin %s" [$inst getName] $distance [$bterm getName]] }
     }
   }
 }
-if {$far_registers == 0} { pass "$port_count time-tagger pins each reach a port register within 100 um" } else { fail "$far_registers port registers farther than 100 um from their pins" }
+if {$far_registers == 0} { pass [format "%d time-tagger pins each reach a port register within 100 um, farthest %.1f um" $port_count $farthest_port] } else { fail "$far_registers port registers farther than 100 um from their pins" }
 
 # supplies
 set open 0
