@@ -247,6 +247,21 @@ chip must do the following over the block's area:
 
 No keep-out beyond the macros is needed for the block's function.
 
+Spare cells
+-----------
+
+Both revisions carry 51 clusters of spare cells on a 160 um grid for
+metal-only changes after tape-out (plan, Floorplan, Spare cells). Each
+cluster is named ``spare_<cluster>_<index>`` and holds two
+``sg13g2_dfrbpq_1`` flip-flops, a ``sg13g2_mux2_1``, two each of
+``sg13g2_nand2_1`` and ``sg13g2_nor2_1``, a ``sg13g2_xor2_1``, a
+``sg13g2_a21oi_1``, a ``sg13g2_inv_2`` and a ``sg13g2_buf_2``, with every
+input tied low by ``sg13g2_tielo`` cells. The flip-flops have clock, reset
+and data tied low, belong to no clock tree and no scan chain, and hold 0. A
+change that uses one must connect its clock to the tree and its reset, and
+leaves it outside the scan chains. The netlist delivered with each revision
+contains the spare cells; their outputs are unconnected.
+
 Views delivered
 ---------------
 
