@@ -20,13 +20,13 @@ After global placement each register takes a legal site in its band, next to
 its own pin, and detailed placement keeps it locked while it improves the
 rest. Three things had to be mended on the way, each seen in a stage log:
 
-- With bands of two rows the placer stopped on the target density
-  (GPL-0302), because 64 registers of 63.5 um2 fill 69% of a two-row band
-  across a 784 um macro. Three rows hold them at 46%.
-- Timing-driven placement put 29 of its buffers into the bands' groups,
-  whose sites were not legal (DPL-0006 on 28 cells). They now leave the
-  groups before the registers take their sites, as the port strip's buffers
-  already did.
+- With bands of two rows global placement stopped, because 64 registers of
+  63.5 um2 fill 69% of a two-row band across a 784 um macro, above the
+  target density of 0.6. Three rows hold them at 46%.
+- Timing-driven placement put 29 of its buffers into the bands' groups, and
+  the placement check failed on 28 of them, off the site grid. They now
+  leave the groups before the registers take their sites, as the port
+  strip's buffers already did.
 - ``improve_placement`` slid eight registers along their bands toward their
   loads, up to 101 um from their pins (bank3's ``read_data[8]``). The bands'
   registers are locked around detailed placement.
@@ -150,19 +150,20 @@ Utilization, placed                         50.8%            51.4%            56
 Clock insertion, slow                       2.370 ns         2.275 ns         2.192 ns         2.235 ns
 Clock skew, slow                            0.139 ns         0.137 ns         0.165 ns         0.107 ns
 Clock insertion, fast                       1.019 ns         0.959 ns         0.945 ns         0.967 ns
-Global route, edges over adjusted capacity  99               597              125              434
+Global route, edges over adjusted capacity  99               597              125              46 
 Final DEF, MD5                              ``c0d508c1...``  ``eccf9ff6...``  ``2d62c7aa...``  ``4923105f...``
 ==========================================  ===============  ===============  ===============  ===============
 
 Insertion and skew come from ``make clock-report`` and
-``make drift-clock-report``. The global
-router's edges over the adjusted capacity all kept free tracks, and detailed
-routing ended with no violation in both revisions. The edges lie mostly at
-channel A's east mouth and east of the posterior, on the branch metric's
-table nets (``build/flow/reports/congestion.rpt``); their rise was not
-analysed further. The first drift build of this run, before the scan fix,
-had a tree of 23 levels and 2.673 ns of insertion against 2.7; the tree of
-the build signed off has 2.235 ns.
+``make drift-clock-report``. The global router's edges over the adjusted
+capacity all kept free tracks, and detailed routing ended with no violation
+in both revisions. In the base they rose from 99 to 597, mostly at channel
+A's east mouth and east of the posterior, on the branch metric's table nets
+(``build/flow/reports/congestion.rpt``); in the drift revision they fell from
+125 to 46. The rise in the base was not traced to its cause. The first drift
+build of this run, before the scan fix, had a tree of 23 levels and 2.673 ns
+of insertion against 2.7 ns, and 434 edges over the adjusted capacity; the
+build signed off has 2.235 ns.
 
 The drift revision places at 57.1% against its target of 55% +-1.5 points,
 so ``make drift-check-floorplan`` fails. Without the spare cells it would be
@@ -218,6 +219,58 @@ hold path into count1's data input (+0.058 ns). Power for the workload at
 the typical corner is 52.2 mW in the base (53.1 in run 6) and 54.1 mW in the
 drift revision (55.3 in run 11), and static IR drop 0.059% and 0.049%.
 
+Release runs
+------------
+
+``signoff run --release`` on each configuration, on the same layouts after
+the figures above were recorded, with 4 cores each beside the clean build
+below (40 and 46 minutes)::
+
+   PASS  mutants      2 of 2 items passed, 2376 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS ppmrx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  mutants      2 of 2 items passed, 2775 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS ppmrx_drift: 31 passed; not applicable: rebuilt, levels, faults
+
+The release bars ran without the kit's extra DRC rules, which the recorded
+runs above ran and passed. Coverage and the mutant survivors are those of
+the recorded runs.
+
+Clean make signoff
+------------------
+
+Commit ``1c669af`` was cloned into an empty folder, and ``make signoff`` was
+run there with an empty ``HOME`` and no other environment than the kit and
+flow paths. It took 84 minutes on 15 cores, beside the release runs above.
+Both final DEFs equal those of the recorded runs (MD5
+``eccf9ff690a5d2d2e02da7b0adf66919`` for the base and
+``4923105fefe95700e000d64c1d7ec1cb`` for the drift revision)::
+
+   SIGNOFF PASS ppmrx: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS ppmrx_drift: 30 passed; not applicable: lock, rebuilt, levels, faults
+   read registers: 262 within 50 um of their pins
+   compare: 7 classes, every one equal
+   FAIL  utilization 57.1% (cells 789393 um2, core less macros 1382361 um2), target 55%
+   BENCH FAIL 43574 ns drift_ramp: frame 0 reads a rate of -8, outside -6 .. 6
+   BENCH FAIL 43574 ns drift_rate_offset: frame 0 reads a rate of 6, outside -22 .. -5
+   drift_ramp_passes8: PASS
+   drift_rate_offset_passes8: PASS
+   drift scripts: failed: drift-check-floorplan drift-bench-misses
+   signoff: failed: drift-scripts
+
+Every other project script passed on both revisions: the clock reports at
+every corner, the constraint and floorplan checks of the base, every
+bad-input case (``apb_tail`` and ``far_read_register`` among them), the scan
+shift and reset simulations of both routed netlists, the capture mask lists,
+the drift-size placement, the read-register checks and the database
+comparison. The command exits with an error for the two listed misses:
+``layout:drift_utilization`` and ``drift:edge_first_frame``. The lock check
+is not applicable in a clone, which holds no locked copy.
+
+The test command (``.ci/run``) passed in another clean clone of the same
+commit with an empty ``HOME`` in 9 minutes.
+
 What limits the next speed grade
 --------------------------------
 
@@ -243,5 +296,5 @@ Not checked
   leaf six levels up (plan, Floorplan).
 - The spare cells are not used by any change yet, so no metal-only ECO on
   them was tried.
-- The rise of the global router's edges over the adjusted capacity was not
-  traced to its cause.
+- The rise of the base's global-route edges over the adjusted capacity was
+  not traced to its cause.

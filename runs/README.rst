@@ -34,7 +34,7 @@ run  record                        stage reached       WNS (ns)    TNS (ns)  hol
 13   :doc:`13_first_frame_passes`  model study and     n/a         n/a       n/a        n/a        n/a  n/a     n/a (no layout; run 11 stands)
      (first frame at eight         bench runs
      passes)
-14   :doc:`14_release_1_3`         sign-off PASS       +0.830      0         +0.050     597 edges  0    43,670  744,485 routed, 51.4% placed (base)
-     (read registers, spare        (both revisions)    +0.969      0         +0.058     434 edges  0    48,543  817,218 routed, 57.1% placed (drift)
-     cells, relayout)                                                        (fast)     over adj.
+14   :doc:`14_release_1_3`         sign-off and        +0.830      0         +0.050     597 edges  0    43,670  744,485 routed, 51.4% placed (base)
+     (read registers, spare        release PASS,       +0.969      0         +0.058     46 edges   0    48,543  817,218 routed, 57.1% placed (drift)
+     cells, relayout)              clean make signoff                        (fast)     over adj.
 ===  ============================  ==================  ==========  ========  =========  =========  ===  ======  ===============================
