@@ -708,7 +708,8 @@ measures every one on the routed database.
 The read data now reaches its register over less than 30 um of wire, and the
 read's fanout starts at the band and has a whole cycle to cross the channel.
 The read path's budget (Timing budgets) then leaves about 1.7 ns of slack at
-the slow corner. Logic that combines read data from two channels, such as the
+the slow corner, and the routed layouts of run 14 read +1.57 ns in the base
+and +1.55 ns in the drift revision (``make worst-paths``). Logic that combines read data from two channels, such as the
 estimator's weighted sums of counts and posteriors, carries its long wires
 behind the registers instead.
 
