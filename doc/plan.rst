@@ -768,8 +768,11 @@ the clock tree builder stops on a register that is kept.
      - 3
      - Input ties
 
-The base has 51 clusters, 714 cells with their ties (about 1.4% of the
-cells) and 10,549 um2, which adds 0.8 points of utilization (run 14).
+Each revision has 51 clusters, 714 cells with their ties (1.6% of the base's
+routed cells) and 10,549 um2, which adds 0.8 points of utilization. The base
+places at 51.4%. The drift revision places at 57.1%, over its target of 55%
++-1.5 points, because its logic is 11.9% over the base's against the planned
+8% (run 14, listed in ``signoff/pending``).
 
 Power grid
 ----------
