@@ -84,7 +84,7 @@ $(STAMPS)/scan_stitch: $(STAMPS)/global_place FORCE
 	$(call stage,scan_stitch,$(BUILD_DIR)/4_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON),$(call place_and_route,flow/scan_stitch.tcl,),$(BUILD_DIR)/5_scan_stitch.odb)
 
 $(STAMPS)/detailed_place: $(STAMPS)/scan_stitch FORCE
-	$(call stage,detailed_place,$(BUILD_DIR)/5_scan_stitch.odb flow/detailed_place.tcl flow/spare_cells.tcl flow/supplies.tcl $(FUNC_SDC) $(FLOW_COMMON),$(call place_and_route,flow/detailed_place.tcl,placement power_grid clocked),$(BUILD_DIR)/6_detailed_place.odb)
+	$(call stage,detailed_place,$(BUILD_DIR)/5_scan_stitch.odb flow/detailed_place.tcl flow/spare_cells.tcl flow/share_ties.tcl flow/supplies.tcl $(FUNC_SDC) $(FLOW_COMMON),$(call place_and_route,flow/detailed_place.tcl,placement power_grid clocked),$(BUILD_DIR)/6_detailed_place.odb)
 
 # constraints of both modes on the stitched design: every name matches, every endpoint is timed
 check-constraints: $(STAMPS)/scan_stitch

@@ -72,7 +72,7 @@ $(DRIFT_STAMPS)/scan_stitch: $(DRIFT_STAMPS)/global_place FORCE
 	$(call stage,scan_stitch,$(DRIFT_FLOW)/4_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route,flow/scan_stitch.tcl,),$(DRIFT_FLOW)/5_scan_stitch.odb)
 
 $(DRIFT_STAMPS)/detailed_place: $(DRIFT_STAMPS)/scan_stitch FORCE
-	$(call stage,detailed_place,$(DRIFT_FLOW)/5_scan_stitch.odb flow/detailed_place.tcl flow/spare_cells.tcl flow/supplies.tcl $(FUNC_SDC) $(FLOW_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route,flow/detailed_place.tcl,placement power_grid clocked),$(DRIFT_FLOW)/6_detailed_place.odb)
+	$(call stage,detailed_place,$(DRIFT_FLOW)/5_scan_stitch.odb flow/detailed_place.tcl flow/spare_cells.tcl flow/share_ties.tcl flow/supplies.tcl $(FUNC_SDC) $(FLOW_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route,flow/detailed_place.tcl,placement power_grid clocked),$(DRIFT_FLOW)/6_detailed_place.odb)
 
 # clock tree and routing
 $(DRIFT_STAMPS)/cts: $(DRIFT_STAMPS)/detailed_place FORCE

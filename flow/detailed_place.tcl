@@ -13,12 +13,16 @@ source flow/supplies.tcl
 # Design repair buffers the scan enable and the other wide nets before legalization.
 estimate_parasitics -placement
 repair_design
+source flow/share_ties.tcl
+
 # The read registers sit on their sites from global placement, and improve_placement would
-# otherwise slide them along their bands toward their loads.
+# otherwise slide them along their bands toward their loads. Tie cells that repair put into a
+# band stay free.
 set held {}
 foreach group [[ord::get_db_block] getGroups] {
   if {![string match read_* [$group getName]]} continue
   foreach inst [$group getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }

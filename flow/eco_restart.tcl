@@ -15,6 +15,7 @@ if {![dict size $supplies]} { error "eco restart: $base holds no supply nets" }
 # every connection.
 # The regions and groups belong to global placement, which makes them again.
 set removed 0
+foreach net [$block getNets] { $net setDoNotTouch 0 }
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     $inst setDoNotTouch 0

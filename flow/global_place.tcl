@@ -9,6 +9,19 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
+# Synthesis buffers wide nets for estimated wires. Placement starts without them, and design
+# repair buffers the nets again for the limits on placed wires. Buffers at ports stay, so that
+# each port keeps its own net.
+set buffers {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+  set nets [list [[$inst getFirstInput] getNet] [[$inst getFirstOutput] getNet]]
+  if {[llength [concat {*}[lmap net $nets {$net getBTerms}]]]} continue
+  lappend buffers [$inst getName]
+}
+if {[llength $buffers]} { remove_buffers {*}$buffers }
+puts "global place: [llength $buffers] buffers of synthesis removed"
+
 # SRAM read registers
 # The register behind each read data pin is held to a band of rows along the macro's pin edge,
 # just outside its keep-out, so the read has no wire to cross before it is captured. The band
@@ -147,9 +160,10 @@ if {$drift_growth > 0} {
   puts "global place: [llength $drift_cells] drift-unit cells padded by $sites sites a side"
 }
 
-# Timing-driven placement also buffers and sizes; the swapped scan flops are plain cells to it.
+# Timing weights the nets but adds no buffers. Buffers that placement plans while the cells are
+# still spread stay to the end, so design repair at detailed placement buffers the final wires.
 if {$timing_driven} {
-  global_placement -density $place_density -timing_driven
+  global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0
 } else {
   global_placement -density $place_density
 }

@@ -98,22 +98,18 @@ set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set length [expr {$base + ($chain < $extra)}]
   set members [lrange $order $start [expr {$start + $length - 1}]]
-  # Nor on an apb_clk flop, since scan_out is timed against core_clk in the functional mode. The
-  # chain's last core flop moves behind the apb_clk group instead.
+  # A chain ends on a core_clk flop, since scan_out is timed against core_clk in the functional
+  # mode, and not on a synchronizer's first stage, whose node may be metastable. The last flop
+  # that is neither moves to the end.
   set last [expr {[llength $members] - 1}]
-  if {[dict exists $apb_flops [[lindex $members $last] getName]]} {
-    for {set k $last} {$k >= 0 && [dict exists $apb_flops [[lindex $members $k] getName]]} {incr k -1} {}
-    if {$k < 0} { error "scan stitch: chain $chain holds apb_clk flops only" }
+  for {set k $last} {$k >= 0} {incr k -1} {
+    set name [[lindex $members $k] getName]
+    if {![dict exists $apb_flops $name] && ![string match *.u_stage1 $name]} break
+  }
+  if {$k < 0} { error "scan stitch: chain $chain has no flop to end on" }
+  if {$k != $last} {
     set moved [lindex $members $k]
     set members [linsert [lreplace $members $k $k] end $moved]
-  }
-  # A chain must not end on a synchronizer's first stage, or the scan-out port would read a
-  # possibly metastable node.
-  for {set k $last} {$k > 0 && [string match *.u_stage1 [[lindex $members $k] getName]]} {incr k -1} {}
-  if {$k != $last} {
-    set tail [lindex $members $k]
-    lset members $k [lindex $members $last]
-    lset members $last $tail
   }
   set tail [lindex $members end]
   if {[dict exists $apb_flops [$tail getName]] || [string match *.u_stage1 [$tail getName]]} {

@@ -52,6 +52,9 @@ set spare_mix {sg13g2_dfrbpq_1 sg13g2_dfrbpq_1 sg13g2_mux2_1 sg13g2_nand2_1 sg13
 set spare_tie sg13g2_tielo
 set spare_tie_fanout 8
 set place_density 0.60
+# SRAM pins that share one tie cell, and the stretch of pin edge that they span
+set tie_fanout 8
+set tie_span 50.0
 set timing_driven 1
 # The drift revision adds about 8% of the cell area to these units. A drift-size placement pads
 # their registers by that much; the base placement leaves drift_growth at 0.
