@@ -162,6 +162,20 @@ view-delays: $(STAMPS)/views $(DRIFT_STAMPS)/views
 cell-classes: $(STAMPS)/final $(DRIFT_STAMPS)/final
 	@python3 flow/cell_classes.py base $(BUILD_DIR)/final.def drift $(DRIFT_FLOW)/final.def
 
+# drift additions per unit, estimated in the plan (Area and utilization)
+AREA_ESTIMATES := u_estimator=46000 u_branch_metric=17200 u_ingest=3600 u_registers=2800
+
+# standard-cell area of both revisions by unit and by the step that added it, at synthesis,
+# placement and routed
+.PHONY: area-classes
+area-classes: $(STAMPS)/final $(DRIFT_STAMPS)/final
+	@python3 flow/area_classes.py $(foreach lef,$(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
+	  --revision base synthesis=$(BUILD_DIR)/1_floorplan.def placement=$(BUILD_DIR)/6_detailed_place.def \
+	  routed=$(BUILD_DIR)/final.def \
+	  --revision drift synthesis=$(DRIFT_FLOW)/1_floorplan.def placement=$(DRIFT_FLOW)/6_detailed_place.def \
+	  routed=$(DRIFT_FLOW)/final.def \
+	  --base base $(foreach estimate,$(AREA_ESTIMATES),--estimate $(estimate))
+
 .PHONY: drift-worst-paths
 drift-worst-paths: $(DRIFT_STAMPS)/final
 	@$(call worst_paths,$(DRIFT_FLOW)/final.odb,$(DRIFT_FLOW)/final_%s.spef,$(DRIFT_FLOW)/worst_paths,)
