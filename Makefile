@@ -113,18 +113,19 @@ ci-flow: $(STAMPS)/scan_stitch check-constraints
 capture-masks capture-masks-update test-capture-masks: $(STAMPS)/scan_stitch
 
 # Region densities at the drift revision's size: the base floorplan placed again with the drift
-# units' growth padded in, then stitched and checked like the base.
+# units' growth padded in, then taken through the base's placement stages and checked like the
+# base. Design repair adds its buffers at detailed placement, so the check reads that stage.
 DRIFT_DIR := $(BUILD)/drift
 .PHONY: drift-size
 drift-size: $(STAMPS)/pdn
 	@mkdir -p $(DRIFT_DIR) $(LOGS)
 	@cp $(BUILD_DIR)/3_pdn.odb $(DRIFT_DIR)/3_pdn.odb
-	@for stage in global_place scan_stitch; do \
+	@for stage in global_place eco_port_registers scan_stitch detailed_place; do \
 	  BUILD_DIR=$(DRIFT_DIR) FLOW_SETTINGS=flow/drift_size.tcl $(call place_and_route,flow/$$stage.tcl,) > $(LOGS)/drift_$$stage.log 2>&1 \
 	    || { tail -n 20 $(LOGS)/drift_$$stage.log; exit 1; }; \
 	done
 	@grep -E '^global place: .*drift|^worst slack max' $(LOGS)/drift_global_place.log
-	@BUILD_DIR=$(DRIFT_DIR) FLOW_SETTINGS=flow/drift_size.tcl CHECK_DB=$(DRIFT_DIR)/5_scan_stitch.odb CHECK_LEGALIZED=0 CHECK_REPORT=$(DRIFT_DIR)/check_floorplan.rpt \
+	@BUILD_DIR=$(DRIFT_DIR) FLOW_SETTINGS=flow/drift_size.tcl CHECK_DB=$(DRIFT_DIR)/6_detailed_place.odb CHECK_LEGALIZED=1 CHECK_REPORT=$(DRIFT_DIR)/check_floorplan.rpt \
 	  $(call place_and_route,flow/check_floorplan.tcl,) > $(LOGS)/drift_check.log 2>&1 \
 	  || { grep -E '^(FAIL|Error)' $(LOGS)/drift_check.log; exit 1; }
 	@sed -n '/^drift-size/,$$p' $(DRIFT_DIR)/check_floorplan.rpt
