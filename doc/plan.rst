@@ -769,10 +769,31 @@ the clock tree builder stops on a register that is kept.
      - Input ties
 
 Each revision has 51 clusters, 714 cells with their ties (1.6% of the base's
-routed cells) and 10,549 um2, which adds 0.8 points of utilization. The base
-places at 51.4%. The drift revision places at 57.1%, over its target of 55%
-+-1.5 points, because its logic is 11.9% over the base's against the planned
-8% (run 14, listed in ``signoff/pending``).
+routed cells) and 10,549 um2, which adds 0.8 points of utilization.
+
+Tie cells and placement buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every constant input gets its value from a tie cell, never from a supply
+net. Tied SRAM pins (the BIST inputs, unused write data and masks, ``A_DLY``
+and ``B_DLY``) share one tie cell among at most eight neighbouring pins on
+one pin edge, within 50 um of edge, which takes the 1,288 tie cells of one
+pin each down to 190. The shared nets are kept from later repair. The reset
+pins of flip-flops without a reset also share tie cells of at most eight
+loads, which design repair places among them. Eight is the kit's fanout
+limit. The tied nets carry no transitions, so only their load and wire count
+against the tie cell's limits.
+
+Synthesis buffers wide nets for estimated wires. Placement removes those
+buffers, other than the ones at ports, places the cells with timing-weighted
+nets and no buffering, and then buffers the nets once, for the kit's
+fanout, slew and load limits, on the spread placement before legalization.
+The widest nets are ``scan_en`` (6,301 scan enables), the reset pins of the
+5,903 flip-flops without a reset, and the outer SISO's ``parity_stage``
+registers (about 2,100 and 1,600 loads), all bound by the fanout limit.
+In release 1.3 timing-driven placement buffered the nets while the cells
+were still spread, and those buffers stayed to the end, 4.9% of the base's
+placed area (run 15).
 
 Power grid
 ----------
@@ -1616,3 +1637,17 @@ standard cells, 10.4% over the base's 578,777 um2, and placed at
 and placed at 777,472 um2, 56.2% (run 11). Its own placement put channels A
 and B at 62.3% and 62.4%, the strip beside alpha at 59.9%, the middle column
 at 57.9% and the bank channels at 66.3% and 65.7%.
+
+Measured by unit at synthesis (``make area-classes``, which counts a gate
+with the unit whose registers its output cone reaches), the drift RTL of
+release 1.2 adds 48,301 um2 to the estimator, 12,365 to the branch metric,
+6,403 to ingest and 2,128 to the APB registers, 69,127 um2 in all against
+the estimate of 69,600. The estimator and ingest are over their estimates
+by 2,301 and 2,803 um2 and the branch metric is 4,835 under. In release 1.3
+timing-driven placement buffered the nets while the cells were still spread,
+which put the drift revision at 57.1% with the spare cells. With the
+placement buffers of Floorplan (Tie cells and placement buffers), release 1.4
+places the base at 50.7% and the drift revision at 56.3%, spare cells
+included (run 15). Channels A and B are then at 62.1% and 63.3%, the strip
+beside alpha at 62.8%, the middle column at 59.2% and the bank channels at
+61.2% and 55.3%.

@@ -1,29 +1,29 @@
 name,figure,value
 ppmrx,bench_frame_cycles,17172
-ppmrx,cell_area_um2,744485
+ppmrx,cell_area_um2,727896
 ppmrx,core_area_um2,2.26631e+06
 ppmrx,die_area_um2,2.28822e+06
 ppmrx,excepted_endpoints,232
 ppmrx,exceptions,10
-ppmrx,hold_slack_ns,0.049578
+ppmrx,hold_slack_ns,0.037443
 ppmrx,max_delays_ns,8.7
 ppmrx,period_ns,8.7
-ppmrx,power_mw,52.2169
-ppmrx,setup_slack_ns,0.829875
+ppmrx,power_mw,52.2392
+ppmrx,setup_slack_ns,1.18881
 ppmrx,synth_cells,35371
 ppmrx,timed_endpoints,26986
-ppmrx,wire_length_um,2.37592e+06
+ppmrx,wire_length_um,2.22827e+06
 ppmrx_drift,bench_frame_cycles,17172
-ppmrx_drift,cell_area_um2,817218
+ppmrx_drift,cell_area_um2,819345
 ppmrx_drift,core_area_um2,2.26631e+06
 ppmrx_drift,die_area_um2,2.28822e+06
 ppmrx_drift,excepted_endpoints,286
 ppmrx_drift,exceptions,10
-ppmrx_drift,hold_slack_ns,0.057628
+ppmrx_drift,hold_slack_ns,0.038782
 ppmrx_drift,max_delays_ns,8.7
 ppmrx_drift,period_ns,8.7
-ppmrx_drift,power_mw,54.0654
-ppmrx_drift,setup_slack_ns,0.968804
+ppmrx_drift,power_mw,54.3343
+ppmrx_drift,setup_slack_ns,0.235643
 ppmrx_drift,synth_cells,40740
 ppmrx_drift,timed_endpoints,29058
-ppmrx_drift,wire_length_um,2.60207e+06
+ppmrx_drift,wire_length_um,2.69281e+06
