@@ -177,9 +177,12 @@ dict for {role box} $boxes {
   set macro_area [expr {$macro_area + ($urx - $llx) * ($ury - $lly)}]
 }
 set free_area [expr {($x1 - $x0) * ($y1 - $y0) - $macro_area}]
+# Before legalization design repair has not yet buffered the nets, so the target is not judged.
 set utilization [expr {$cell_area / $free_area}]
 set text [format "utilization %.1f%% (cells %.0f um2, core less macros %.0f um2), target %.0f%%" [expr {100 * $utilization}] $cell_area $free_area [expr {100 * $target_utilization}]]
-if {abs($utilization - $target_utilization) > 0.015} { fail $text } else { pass $text }
+if {!$legalized} {
+  lappend report "skip  $text, not judged before design repair and legalization"
+} elseif {abs($utilization - $target_utilization) > 0.015} { fail $text } else { pass $text }
 
 # pins on their edges
 set edges {
