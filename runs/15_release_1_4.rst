@@ -357,12 +357,56 @@ synthesized one with no open point.
 Release runs
 ------------
 
-To be recorded.
+``signoff run --release -j 4`` on each configuration, on the same layouts
+after the figures above were recorded, beside the clean build below (about
+35 and 45 minutes)::
+
+   PASS  drc          3 of 3 items passed, 1647 s
+   PASS  mutants      2 of 2 items passed, 1904 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS ppmrx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 1567 s
+   PASS  mutants      2 of 2 items passed, 2540 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS ppmrx_drift: 31 passed; not applicable: rebuilt, levels, faults
+
+The release bars ran without the kit's extra DRC rules, which the recorded
+runs above ran and passed. Coverage and the mutant survivors are those of
+the recorded runs.
 
 Clean make signoff
 ------------------
 
-To be recorded.
+Commit ``fb94614`` was cloned into an empty folder, and ``make signoff`` was
+run there with an empty ``HOME`` and no other environment than the kit and
+flow paths. It took 81 minutes, beside the release runs above. Both final
+DEFs equal those of the recorded runs (MD5
+``8c5e89ea06f2c6cbe5a52df41d8e4526`` for the base and
+``186172c971e73f74fc9dba11863be10c`` for the drift revision)::
+
+   SIGNOFF PASS ppmrx: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS ppmrx_drift: 30 passed; not applicable: lock, rebuilt, levels, faults
+   pass  utilization 50.7% (cells 701538 um2, core less macros 1382361 um2), target 51%
+   pass  utilization 56.3% (cells 778927 um2, core less macros 1382361 um2), target 55%
+   read registers: 262 within 50 um of their pins
+   compare: 7 classes, every one equal
+   BENCH FAIL 43574 ns drift_ramp: frame 0 reads a rate of -8, outside -6 .. 6
+   BENCH FAIL 43574 ns drift_rate_offset: frame 0 reads a rate of 6, outside -22 .. -5
+   drift_ramp_passes8: PASS
+   drift_rate_offset_passes8: PASS
+   drift scripts: failed: drift-bench-misses
+   signoff: failed: drift-scripts
+
+Every other project script passed on both revisions: the clock reports at
+every corner, the constraint and floorplan checks, every bad-input case, the
+scan shift and reset simulations of both routed netlists, the capture mask
+lists, the drift-size placement, the read-register checks and the database
+comparison. The command exits with an error for the listed two-pass drift
+runs alone (``drift:edge_first_frame``). The commit after the release record
+(``fb94614``) changed only the floorplan check, which no longer judges
+utilization on the stitched database before design repair; the test command
+(``.ci/run``) passed on it in another clean clone with an empty ``HOME`` in 9
+minutes.
 
 Not checked
 -----------

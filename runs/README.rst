@@ -37,7 +37,7 @@ run  record                        stage reached       WNS (ns)    TNS (ns)  hol
 14   :doc:`14_release_1_3`         sign-off and        +0.830      0         +0.050     597 edges  0    43,670  744,485 routed, 51.4% placed (base)
      (read registers, spare        release PASS,       +0.969      0         +0.058     46 edges   0    48,543  817,218 routed, 57.1% placed (drift)
      cells, relayout)              clean make signoff                        (fast)     over adj.
-15   :doc:`15_release_1_4`         sign-off PASS       +1.189      0         +0.037     177 edges  0    41,136  727,896 routed, 50.7% placed (base)
-     (area recovery at             (record)            +0.236      0         +0.039     718 edges  0    48,297  819,345 routed, 56.3% placed (drift)
-     placement)                                                              (fast)     over adj.
+15   :doc:`15_release_1_4`         sign-off and        +1.189      0         +0.037     177 edges  0    41,136  727,896 routed, 50.7% placed (base)
+     (area recovery at             release PASS,       +0.236      0         +0.039     718 edges  0    48,297  819,345 routed, 56.3% placed (drift)
+     placement)                    clean make signoff                        (fast)     over adj.
 ===  ============================  ==================  ==========  ========  =========  =========  ===  ======  ===============================
