@@ -321,3 +321,6 @@ signoff:
 
 # drift revision, built as an ECO on the base
 include eco/drift.mk
+
+# metal revision, a metal-only ECO of the base
+include eco/metal.mk
