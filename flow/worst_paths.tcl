@@ -33,6 +33,7 @@ set loaded_unannotated {}
 foreach line [split $annotation \n] {
   if {![regexp {^\s+(\S+)$} $line -> name]} continue
   set iterm [$block findITerm $name]
+  if {$iterm eq "NULL"} { set iterm [$block findBTerm $name] }
   if {$iterm eq "NULL"} { error "worst paths: unannotated driver $name not in the database" }
   set net [$iterm getNet]
   if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend loaded_unannotated $name }
@@ -157,6 +158,65 @@ if {$mode eq "func" && $check eq "max"} {
     lappend report [format "%-28s %-22s %5d %5d %9.2f  %-22s %-20s %s" $name $edge $followed [dict size $captured] $farthest $far_pin $far_at $far_register]
   }
   lappend report "pins: read data pins with a load; regs: registers reached; output edge: the SRAM edge that holds those pins"
+}
+
+# paths of an ECO
+# The worst path through each net that the ECO touched, found by the net's driver pin. A net
+# driven by a tie cell carries a constant and has no path.
+if {[info exists env(WORST_NETS)] && $env(WORST_NETS) ne ""} {
+  set channel [open $env(WORST_NETS)]
+  set eco_nets [split [string trim [read $channel]] \n]
+  close $channel
+  lappend report ""
+  lappend report "worst $check_name path through each net that the ECO touched ([file tail $env(WORST_NETS)])"
+  lappend report [format "%-40s %9s  %-14s %5s %5s %5s  %s" net "slack ns" check cells buf inv "startpoint -> endpoint"]
+  foreach name $eco_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "worst paths: ECO net $name not in the database" }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { error "worst paths: ECO net $name has no driver" }
+    if {[string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      lappend report [format "%-40s %9s" $name "tie"]
+      continue
+    }
+    set pin_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    if {![string match {*\\*} $pin_name]} { set pin_name [string map {[ \\[ ] \\]} $pin_name] }
+    set pin [get_pins $pin_name]
+    if {[llength $pin] != 1} { error "worst paths: driver $pin_name of ECO net $name not found" }
+    # clock nets belong to the clock report, and nets held by case analysis have no path here
+    if {[llength [get_property $pin clocks]]} {
+      lappend report [format "%-40s %9s" $name "clock"]
+      continue
+    }
+    set value [sta::pin_sim_logic_value $pin]
+    if {$value in {0 1}} {
+      lappend report [format "%-40s %9s" $name "at $value"]
+      continue
+    }
+    set ends [find_timing_paths -path_delay $check -sort_by_slack -group_path_count 1 -through $pin]
+    if {![llength $ends]} {
+      # a path that an exception takes out of this check only, such as a crossing's hold false path
+      set other [dict get {max min min max} $check]
+      set loose [find_timing_paths -path_delay $other -group_path_count 1 -through $pin]
+      if {[llength $loose]} {
+        set path_end [lindex $loose 0]
+        lappend report [format "%-40s %9s  %-14s %5s %5s %5s  %s -> %s" $name "none" "only $other" - - - \
+          [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+        continue
+      }
+      # in shift mode scan_en holds the functional data paths off at the scan muxes
+      if {$mode ne "shift"} { lappend empty "ECO net $name" }
+      lappend report [format "%-40s %9s" $name "no path"]
+      continue
+    }
+    set worst [lindex $ends 0]
+    lassign [path_depth $worst] cells buffers inverters
+    lappend report [format "%-40s %9.3f  %-14s %5d %5d %5d  %s -> %s" $name [get_property $worst slack] [$worst check_role] \
+      $cells $buffers $inverters [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+  }
 }
 
 lappend report ""
