@@ -139,13 +139,15 @@ early: $(STAMPS)/detailed_place
 	signoff run signoff/ppmrx.toml --early $(BUILD_DIR)/6_detailed_place.def --out $(BUILD)/signoff-early
 
 # The test command: the sign-off command's source checks with coverage and mutants, the drift
-# revision's source checks on its patched copy, the flow through placement with its own checks,
-# equivalence, and the early checks on the placed design.
+# and metal revisions' source checks on their patched copies, the flow through placement with its
+# own checks, equivalence, and the early checks on the placed design.
 .PHONY: ci
 ci:
 	signoff run signoff/ppmrx.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 	@$(MAKE) --no-print-directory drift-source
 	signoff run signoff/ppmrx_drift.toml --only lock,design,bench --out $(BUILD)/signoff-ci-drift
+	@$(MAKE) --no-print-directory metal-source
+	signoff run signoff/ppmrx_metal.toml --only lock,design,bench --out $(BUILD)/signoff-ci-metal
 	@$(MAKE) --no-print-directory ci-flow
 	@$(MAKE) --no-print-directory equivalence
 	@$(MAKE) --no-print-directory early
@@ -292,16 +294,17 @@ power-picture: $(STAMPS)/final
 	@$(PYTHON_EXE) flow/layout_image.py power $(BUILD_DIR)/final.def doc/ppmrx_power_grid.png 600 > $(LOGS)/power_picture.log 2>&1 || { tail -n 10 $(LOGS)/power_picture.log; exit 1; }
 	@tail -n 2 $(LOGS)/power_picture.log
 
-# Both revisions through the GDS and the views, the sign-off command on each, then the project's
-# own checks. The two sign-off runs take about 5 GB each and run side by side.
+# The three configurations through the GDS and the views, the sign-off command on each, then
+# the project's own checks. The sign-off runs take about 5 GB each and run side by side.
 # Each part runs even after an earlier one fails, and the target fails if any did.
 signoff:
-	@$(MAKE) --no-print-directory gds views drift-gds drift-views
+	@$(MAKE) --no-print-directory gds views drift-gds drift-views metal-gds metal-views
 	@failed=""; \
 	( signoff run signoff/ppmrx.toml > $(BUILD)/signoff_ppmrx.log 2>&1; echo $$? > $(BUILD)/signoff_ppmrx.rc ) & \
 	( signoff run signoff/ppmrx_drift.toml > $(BUILD)/signoff_ppmrx_drift.log 2>&1; echo $$? > $(BUILD)/signoff_ppmrx_drift.rc ) & \
+	( signoff run signoff/ppmrx_metal.toml > $(BUILD)/signoff_ppmrx_metal.log 2>&1; echo $$? > $(BUILD)/signoff_ppmrx_metal.rc ) & \
 	wait; \
-	for name in ppmrx ppmrx_drift; do \
+	for name in ppmrx ppmrx_drift ppmrx_metal; do \
 	  cat $(BUILD)/signoff_$$name.log; \
 	  [ "$$(cat $(BUILD)/signoff_$$name.rc 2>/dev/null)" = 0 ] || failed="$$failed signoff-$$name"; \
 	done; \
@@ -316,6 +319,7 @@ signoff:
 	$(MAKE) --no-print-directory read-registers || failed="$$failed read-registers"; \
 	$(MAKE) --no-print-directory drift-size || failed="$$failed drift-size"; \
 	$(MAKE) --no-print-directory drift-scripts || failed="$$failed drift-scripts"; \
+	$(MAKE) --no-print-directory metal-scripts || failed="$$failed metal-scripts"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 

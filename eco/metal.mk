@@ -83,7 +83,7 @@ metal-signoff-paths: $(METAL_STAMPS)/final
 	@cat $(METAL_FLOW)/worst_paths_signoff.rpt
 
 # the project's own scripts on the metal revision's routed design
-.PHONY: metal-clock-report metal-gate-scan metal-gate-reset metal-capture-masks metal-capture-masks-update metal-compare-databases
+.PHONY: metal-scripts metal-clock-report metal-gate-scan metal-gate-reset metal-capture-masks metal-capture-masks-update metal-compare-databases
 metal-clock-report: $(METAL_STAMPS)/final
 	@mkdir -p $(METAL_FLOW)/reports
 	@$(call clock_report,$(METAL_FLOW)/final.odb,$(METAL_FLOW)/final_%s.spef,$(METAL_FLOW)/reports/clock_final.rpt,) > $(METAL_LOGS)/clock_report_final.log 2>&1 \
@@ -116,3 +116,17 @@ metal-compare-databases: $(METAL_STAMPS)/final $(METAL_BASE_STAGE)
 	@$(call compare_databases,$(BASE_FLOW)/final.def,$(METAL_FLOW)/final.def,,$(METAL_FLOW)/reports/compare_databases.rpt) \
 	  > $(METAL_LOGS)/compare_databases.log 2>&1 || { grep -E '^(FAIL|compare|Error)' $(METAL_LOGS)/compare_databases.log; exit 1; }
 	@cat $(METAL_FLOW)/reports/compare_databases.rpt
+
+# every project script on the metal revision, each run even after another fails
+metal-scripts:
+	@failed=""; \
+	for target in metal-compare-databases changed-masks test-changed-masks metal-clock-report metal-gate-scan metal-gate-reset metal-capture-masks metal-worst-paths metal-signoff-paths; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "metal scripts: failed:$$failed"; exit 1; fi; \
+	echo "metal scripts: every one passed"
+
+# the clock-to-output delays of the metal revision's timing views (a report, not a check)
+.PHONY: metal-view-delays
+metal-view-delays: $(METAL_STAMPS)/views
+	@python3 flow/view_delays.py $(foreach c,slow typ fast,$(METAL_VIEWS)/ppmrx_$(c).lib)
