@@ -328,3 +328,6 @@ include eco/drift.mk
 
 # metal revision, a metal-only ECO of the base
 include eco/metal.mk
+
+# masks that differ between the base and the metal revision, and its picture
+include flow/changed_masks.mk

@@ -6,20 +6,26 @@ from collections import Counter, defaultdict
 import klayout.db as db
 import klayout.lay as lay
 
-# words: picture (units or power), DEF, output PNG, width in pixels; the LEF files come from the environment
+# words: picture (units, power or metal), DEF, output PNG, width in pixels, and for the metal
+# picture the base DEF; the LEF files come from the environment
 picture, def_file, png_file, width = sys.argv[1], sys.argv[2], sys.argv[3], int(sys.argv[4])
-if picture not in ("units", "power"):
+if picture not in ("units", "power", "metal"):
     sys.exit(f"layout_image: unknown picture {picture}")
-if not os.path.isfile(def_file):
-    sys.exit(f"layout_image: no DEF {def_file}")
-with open(def_file) as file:
-    text = file.read()
+texts = {}
+for path in [def_file] + sys.argv[5:6]:
+    if not os.path.isfile(path):
+        sys.exit(f"layout_image: no DEF {path}")
+    with open(path) as file:
+        texts[path] = file.read()
+text = texts[def_file]
+if picture == "metal" and len(sys.argv) < 6:
+    sys.exit("layout_image: the metal picture needs the base DEF")
 
 
-def section(name):
-    match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.M | re.S)
+def section(name, path=def_file):
+    match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", texts[path], re.M | re.S)
     if match is None:
-        sys.exit(f"layout_image: no {name} in {def_file}")
+        sys.exit(f"layout_image: no {name} in {path}")
     return match.group(1)
 
 
@@ -94,11 +100,11 @@ def write_text(string, x, y, align=db.HAlign.HAlignLeft, backing=None):
 
 # scale and frame: a margin for the pins, and a strip below the die for the key
 scale = (die[2] - die[0] + 40) / width
-key_rows = 3 if picture == "units" else 1
+key_rows = 1 if picture == "power" else 3
 frame = db.DBox(die[0] - 20, die[1] - 20 - (key_rows * 14 + 6) * scale, die[2] + 20, die[3] + 20)
 macro_shapes = layer(0xffffff)
 
-if picture == "units":
+if picture in ("units", "metal"):
     # Logic cells lost their unit in the flat synthesis, so each takes the unit that most of its
     # neighbours belong to, starting from the registers and nets that kept their names. Nets with
     # many pins (clock, reset, scan enable) would join every unit and are left out.
@@ -181,6 +187,39 @@ else:
     if missing:
         sys.exit("layout_image: no straps drawn on " + ", ".join(missing))
 
+if picture == "metal":
+    # A spare cell is used where its connections differ from the base, and a net is rewired where
+    # it is new or its routing differs. Wires are drawn wider than they are, so they show.
+    def wiring(path):
+        connections, routing = defaultdict(set), {}
+        for name, body in re.findall(r"^\s*- (\S+)(.*?) ;$", section("NETS", path), re.M | re.S):
+            for instance, pin in re.findall(r"\( (\S+) (\S+) \)", body.split(" + ")[0]):
+                if re.fullmatch(r"spare_\d+_\d+", instance):
+                    connections[instance].add((pin, name))
+            routing[name] = body.partition("+ ROUTED ")[2].split(" + ")[0]
+        return connections, routing
+
+    base_connections, base_routing = wiring(sys.argv[5])
+    metal_connections, metal_routing = wiring(def_file)
+    used = sorted(name for name in set(base_connections) | set(metal_connections) if base_connections[name] != metal_connections[name])
+    rewired = sorted(name for name, routing in metal_routing.items() if routing and base_routing.get(name) != routing)
+    eco_shapes = layer(0x00ff00, "metal ECO")
+    for name in used:
+        eco_shapes.insert(cells[name][1].enlarged(2 * scale, 2 * scale))
+    segments = 0
+    for name in rewired:
+        for part in metal_routing[name].split(" NEW "):
+            previous = None
+            for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", part):
+                point = (previous[0] if x == "*" else int(x) / microns, previous[1] if y == "*" else int(y) / microns)
+                if previous:
+                    eco_shapes.insert(db.DBox(*previous, *point).enlarged(0.75 * scale, 0.75 * scale))
+                    segments += 1
+                previous = point
+    print(f"layout_image: spare cells used {' '.join(used) or 'none'}; {len(rewired)} nets rewired, {segments} wire segments drawn")
+    if not used or not segments:
+        sys.exit(f"layout_image: no used spare cells or no new wires in {def_file}")
+
 # macros, labelled by their wrapper, die outline and colour key
 backing_shapes = layer(0xffffff)
 label_shapes = layer(0x000000)
@@ -191,7 +230,7 @@ for name, box in macros.items():
     wrapper = re.match(r"u_\w+?\\?[./]u_(\w+?)\\?[./]", name).group(1)
     write_text(wrapper, box.center().x, box.center().y, db.HAlign.HAlignCenter, backing_shapes)
 outline_shapes.insert(db.DBox(*die))
-entries = sorted([(number, name) for number, color, name, fill in layers if name], key=lambda entry: entry[1] in ("top level", "spare cells", "pins"))
+entries = sorted([(number, name) for number, color, name, fill in layers if name], key=lambda entry: entry[1] in ("top level", "spare cells", "pins", "metal ECO"))
 columns = -(-len(entries) // key_rows)
 widths = [(7.5 * max(len(name) for number, name in entries[column::columns]) + 12) * scale for column in range(columns)]
 spare = (frame.width() - 2 * scale - sum(widths)) / columns
