@@ -13,7 +13,9 @@ only the requirements and the changed sections. R45 and R46 came from the
 model study that followed release 1.2 (:doc:`model_study`, Rate study), and
 R47 from the eight-pass runs of run 13. The plan was corrected for every
 fault but R33 to R35, R38, R44, R46 and R47, which stay open; R45 is a
-candidate solve that was not taken.
+candidate solve that was not taken. R48 to R56 are the hazards of the metal
+revision of release 1.5, listed with its specification, and each is
+answered by a rule of :doc:`plan` or :doc:`interface`.
 
 The last column names the testbench run, RTL assertion or flow check that
 covers the fault. The testbench runs are ``workload``, ``rate``, ``stalls``,
@@ -32,7 +34,13 @@ drift revision with the bit clear, whose timing lines and figures were
 compared with the base's (R25). ``drift_ramp`` and ``drift_rate_offset`` fail
 (R33) and run outside the sign-off bench (``make drift-bench-misses``). R26
 is covered by the drift-size placement and by the drift revision's own
-placement (runs 6, 7, 9 and 11).
+placement (runs 6, 7, 9 and 11). The metal revision's testbench runs the base
+runs with ``HOLD_CORRECTION`` clear and adds ``hold``, ``hold_race`` and
+``hold_registers``. In its copy the ``registers`` run expects bit 3 of
+``CONTROL`` to read back what it wrote.
+Its layout checks are those of its own sign-off configuration,
+``ppmrx_metal``, and the project's scripts on its routed database, and their
+results are kept in its run record.
 
 .. list-table::
    :header-rows: 1
@@ -537,3 +545,111 @@ placement (runs 6, 7, 9 and 11).
      - ``python3 model/rate_study.py --passes 8``. The runs
        ``drift_ramp_passes8`` and ``drift_rate_offset_passes8``
        (``make drift-bench-passes8``) pass on their own seeds. Open.
+   * - R48
+     - high
+     - A held correction is lost if a frame start captured during the hold
+       clears the pending flag as the base does after a send. It is sent
+       twice if the send at the release leaves the flag set, and outside the
+       gap of R17 if the release itself sends it.
+     - While the bit is set a captured frame start neither sends nor clears
+       the pending correction. Only a captured frame start that finds the
+       bit clear in cycle ``t + 2`` (:doc:`interface`, Timing correction)
+       sends it and clears the flag, as in the base.
+     - Run ``hold``, with a correction held over several frame starts and
+       then released: nothing sent in the 200 cycles after the release, one
+       send at the next frame start and none at the one after, and the
+       buffers record the held code. The assertion on the correction timing
+       (R17).
+   * - R49
+     - medium
+     - A correction that becomes pending during a hold could be sent after
+       the older one, or lost behind it.
+     - The newer replaces the held one, which is never sent, as for any
+       pending correction.
+     - Runs ``hold`` (frame 4's correction replaces frame 3's while held)
+       and ``hold_registers`` (two corrections held, and only the newer one
+       sent at the release).
+   * - R50
+     - medium
+     - A write to the bit landing between the clear of the pending flag and
+       the send, if the two sampled the bit in different cycles, would lose
+       the correction or send it twice. A testbench that expects one order
+       for a write during a frame start fails on the other.
+     - Both decisions take the bit in the same cycle. A frame start captured
+       after the write's access completes sees the new value, and one
+       captured during the access uses the old or the new value (order
+       free, :doc:`interface`, Requests that meet).
+     - Run ``hold_race``, with the set and the release written at offsets
+       of -5 to +19 core cycles around a captured frame start over 52
+       frames: the old value for a start captured two or more cycles before
+       the access, the new one after ``apb_pready``, either in between, and
+       every correction sent exactly once.
+   * - R51
+     - medium
+     - A core reset during a hold that kept the pending correction would
+       send a correction measured before the reset. An APB reset that
+       cleared the bit would release the grid without a write.
+     - A core reset returns the bit to 0, loses the pending correction and
+       returns ``tt_correction`` to 0. An APB reset alone changes neither
+       the bit nor the pending correction.
+     - Runs ``hold`` (an APB reset alone during a hold keeps the bit and
+       the pending correction; a core reset during a hold returns
+       ``CONTROL`` to 7 and ``tt_correction`` to 0, and the next frame start
+       sends nothing) and ``hold_registers``, and the runs ``core_reset`` and
+       ``apb_reset`` on the metal revision.
+   * - R52
+     - low
+     - A write that sets or clears the hold also writes
+       ``PASSES_MINUS_ONE``, so firmware that writes only bit 3 sets the
+       pass count to 1. Base firmware that writes a 1 into bit 3 holds every
+       correction on the metal revision.
+     - Both fields are written together, each with its own meaning, and the
+       pass count is sampled when a frame is taken. The register description
+       tells software to write the pass count with the bit, and base software
+       to write bit 3 as 0.
+     - Run ``hold_registers``, with both fields written together and read
+       back, and a rewrite during decoding that applies only to the next
+       frame taken.
+   * - R53
+     - medium
+     - A spare flip-flop left out of scan is untested. Joined to one of the
+       longer chains, it leaves the chains two flip-flops apart against the
+       balance within one. Its data comes from the APB side's holding
+       register, so an unmasked capture can race as in R21.
+     - It joins one of the shorter chains through a spare ``mux2`` on
+       ``scan_en``, and it takes its place in the capture masks with the
+       other registers loaded from the holding register.
+     - The scan shift simulation of the routed metal netlist through all
+       eight chains, its chain lengths, sign-off's ``shift`` timing, and the
+       capture mask list derived from the metal netlist.
+   * - R54
+     - medium
+     - The new sink loads a leaf of the tree, which a metal-only change
+       cannot rebuffer, so the leaf's other flip-flops arrive later and
+       setup or hold can fail on their paths.
+     - The sink goes on a leaf of the register unit's gated clock with
+       fewer than eight sinks, and insertion and skew are measured again.
+     - The clock insertion and skew report of the routed metal revision at
+       every corner, and sign-off's setup and hold on ``ppmrx_metal`` in
+       both modes at every corner.
+   * - R55
+     - high
+     - A change that moved, resized or added a cell, or touched a base layer
+       or the top grid layers, would need new base masks and is not a
+       metal-only change.
+     - The revision is built on the base's routed database, and only Metal1
+       to Metal5 and Via1 to Via4 may change.
+     - Sign-off's frozen check on ``ppmrx_metal`` against the base's routed
+       database (placement, base layers, ports, pins, pin order, outline and
+       top grid layers), and the list of changed masks from a layer by layer
+       comparison of the two GDS files in the run record.
+   * - R56
+     - medium
+     - Spare cells connected by hand can implement another function than the
+       patched RTL, and with the bit clear the revision could differ from
+       the base.
+     - With the bit clear the metal revision equals the base in every cycle
+       (:doc:`plan`, Revisions, Metal revision).
+     - Equivalence of the metal revision's routed netlist with its RTL, the
+       base runs on the metal revision with the bit clear, and sign-off's
+       gate-level runs of ``ppmrx_metal``.

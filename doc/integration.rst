@@ -11,10 +11,11 @@ floorplan, clocking and budgets in :doc:`plan`.
 Revisions
 ---------
 
-Two revisions are delivered, built from the same floorplan database. They
+Three revisions are delivered, built from the same floorplan database. They
 share the outline (1,724.64 x 1,326.78 um), every pin's shape, layer and
-place, the SRAM placement and the power grid, which the comparison of the two
-routed databases shows (``make compare-databases``). Either drops into the
+place, the SRAM placement and the power grid, which the comparison of the
+routed databases shows (``make compare-databases``,
+``make metal-compare-databases``). Either drops into the
 same place on the chip without a change to the chip's floorplan, grid or
 routing.
 
@@ -33,10 +34,17 @@ routing.
        ``MIN_RATE_SIGNAL`` (:doc:`interface`). For high-velocity crosslinks
        once the Doppler-rate requirement is approved. With ``DRIFT`` clear,
        its reset value, it behaves at its ports exactly as the base.
+   * - Metal
+     - The base with ``HOLD_CORRECTION`` in ``CONTROL[3]``, which holds a
+       pending correction back until it is cleared (:doc:`interface`). Made
+       on the base's spare cells with metal and via layers only, so it
+       shares the base's placement and base layers. With the bit clear it
+       behaves at its ports exactly as the base.
 
-The clocks, resets, frame period, scan modes and power below hold for both.
-Their timing views differ, since the standard cells of each were placed and
-routed on their own.
+The clocks, resets, frame period, scan modes and power below hold for all
+three. The base's and the drift revision's timing views differ, since the
+standard cells of each were placed and routed on their own. The metal
+revision's views are those of the base with the new wires extracted.
 
 Clocks and resets
 -----------------
@@ -133,7 +141,10 @@ tree:
 These are 107 flip-flops in the base revision. The drift revision widens the
 read data to 32 bits and adds the core-side ``drift_register`` and
 ``min_rate_register``, 134 flip-flops in all, listed in
-``doc/capture_masks_drift.txt`` (``make drift-capture-masks``). The list is derived from the stitched netlist by
+``doc/capture_masks_drift.txt`` (``make drift-capture-masks``). The metal
+revision adds its ``HOLD_CORRECTION`` register, the spare flip-flop
+``spare_13_168``, 108 flip-flops in all, listed in
+``doc/capture_masks_metal.txt`` (``make metal-capture-masks``). The list is derived from the stitched netlist by
 ``make capture-masks``, which times every path from one tree to the other
 with the two clocks unrelated, ``scan_mode`` high and ``scan_en`` low. Its
 result is kept with the netlist names in ``doc/capture_masks.txt``, and the
@@ -250,7 +261,7 @@ No keep-out beyond the macros is needed for the block's function.
 Spare cells
 -----------
 
-Both revisions carry 51 clusters of spare cells on a 160 um grid for
+The base and the drift revision carry 51 clusters of spare cells on a 160 um grid for
 metal-only changes after tape-out (plan, Floorplan, Spare cells). Each
 cluster is named ``spare_<cluster>_<index>`` and holds two
 ``sg13g2_dfrbpq_1`` flip-flops, a ``sg13g2_mux2_1``, two each of
@@ -259,14 +270,17 @@ cluster is named ``spare_<cluster>_<index>`` and holds two
 input tied low by ``sg13g2_tielo`` cells. The flip-flops have clock, reset
 and data tied low, belong to no clock tree and no scan chain, and hold 0. A
 change that uses one must connect its clock to the tree and its reset, and
-leaves it outside the scan chains. The netlist delivered with each revision
-contains the spare cells; their outputs are unconnected.
+joins a scan chain through a spare ``sg13g2_mux2_1`` on ``scan_en`` where
+that can be routed with metal only. The netlist delivered with each revision
+contains the spare cells, and those that no change uses have unconnected
+outputs. The metal revision uses nine cells of clusters 13 and 7, and its
+flip-flop lengthens scan chain 7 from 785 to 786 flip-flops (run 16).
 
 Views delivered
 ---------------
 
-Both revisions, base and drift, are delivered in the same outline and with
-the same pins, macro placement and power grid.
+The three revisions are delivered in the same outline and with the same
+pins, macro placement and power grid.
 
 .. list-table::
    :header-rows: 1
@@ -292,5 +306,7 @@ the same pins, macro placement and power grid.
 
 The Makefile builds every view from the repository and the installed tools:
 ``make views`` for the base in ``build/flow/views`` and ``make drift-views``
-for the drift revision in ``build/drift_revision/flow/views``, with the GDS,
+for the drift revision in ``build/drift_revision/flow/views``, and
+``make metal-views`` for the metal revision in
+``build/metal_revision/flow/views``, with the GDS,
 netlist and SPEF of each beside them.

@@ -304,6 +304,19 @@ The time-tagger applies a new code, offset and rate together, from the next
 frame that it starts binning, and the buffer started by the next captured
 frame start records it.
 
+In the metal revision step 2 takes place only if ``HOLD_CORRECTION`` is 0 in
+cycle ``t + 2``. While the bit is 1, a captured frame start sends nothing.
+``tt_correction`` and ``tt_correction_valid`` do not change, and the pending
+correction stays pending. A newer correction still replaces it, and step 1
+is unchanged, so the buffers go on recording the code on ``tt_correction``.
+The first captured frame start that finds the bit clear sends the pending
+correction, which is the newest, as in step 2. Clearing the bit sends
+nothing by itself. The terminal sets the bit to hold the time-tagger's grid
+still while it calibrates the time-tagger or hands the link over, and clears
+it to release the grid with the newest estimate. The estimator goes on
+measuring the offset against the held code, within the range of a frame's
+residual (:doc:`plan`, Revisions, Metal revision).
+
 A correction becomes pending at the end of a frame's last pass, unless the
 frame is taken as dark (:doc:`plan`, Frames and the timing loop).
 
@@ -412,7 +425,9 @@ ignore writes. RW registers take a write in the core domain before
      - RW
      - ``[2:0]``
      - 7
-     - ``PASSES_MINUS_ONE``, the number of passes per frame less one
+     - ``PASSES_MINUS_ONE``, the number of passes per frame less one. In
+       the metal revision bit 3 is ``HOLD_CORRECTION`` (Metal revision
+       registers).
    * - ``0x008``
      - ``STATUS``
      - RO
@@ -523,8 +538,9 @@ revision does at the same address and bits.
 In the drift revision the offsets ``0x02C``, ``0x030`` and ``0x03C`` to
 ``0xFFC`` are unmapped, and an access to them fails as in the base. The
 arithmetic behind ``rho_abs`` and the two registers is in :doc:`plan`
-(Revisions). Software can tell the revisions apart by reading ``DRIFT``,
-which fails in the base revision. ``ID`` is the same in both.
+(Revisions). Software can tell the drift revision by reading ``DRIFT``,
+which fails in the base and metal revisions. ``ID`` is the same in every
+revision.
 
 ``DRIFT`` and ``MIN_RATE_SIGNAL`` are core-domain registers like the other
 configuration registers. A core reset alone returns them to their reset
@@ -538,6 +554,43 @@ in every pass, after that pass's ``S`` is solved. A write that reaches the
 core in the cycle of the comparison may or may not apply to that pass (order
 free). Set ``DRIFT_ENABLE`` only with a time-tagger that applies the rate
 field as specified in Timing correction.
+
+Metal revision registers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The metal revision adds one bit to ``CONTROL``. Every other register and
+address is as in the base, and the last column gives what the base and drift
+revisions do at the same bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 14 7 10 13 28 19
+
+   * - Offset
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Content
+     - Base and drift revisions
+   * - ``0x004``
+     - ``CONTROL``
+     - RW
+     - ``[3]``
+     - 0
+     - ``HOLD_CORRECTION``. While it is set, a captured frame start sends no
+       correction, and the pending one is kept (see Timing correction).
+       ``[2:0]`` are as above.
+     - The bit reads 0 and ignores writes.
+
+``HOLD_CORRECTION`` is a core-domain register like ``PASSES_MINUS_ONE``. A
+write to ``CONTROL`` writes bit 3 and bits 2 to 0 together, each with its own
+meaning, and a read returns both fields. Software that sets or clears the
+hold must therefore write the pass count it wants with it, and software
+written for the base must write bit 3 as 0. A core reset returns the bit to
+0, and an APB reset alone leaves it as it is (see Resets). Software can tell
+the metal revision from the base by setting the bit and reading it back, and
+should clear it again unless a hold is wanted.
 
 Requests that meet
 ------------------
@@ -578,6 +631,26 @@ listed.
        captured
      - It is sent at that frame start or at the next one (order free). The
        buffers record the code that was on ``tt_correction`` either way.
+   * - In the metal revision, a new pending correction while
+       ``HOLD_CORRECTION`` is set
+     - The newer replaces the held one, which is never sent. The first
+       captured frame start that finds the bit clear sends the newer.
+   * - In the metal revision, a write to ``HOLD_CORRECTION`` and a captured
+       frame start
+     - The write reaches the core register before its access completes
+       (``apb_pready``), and a frame start captured after that sees the new
+       value. A frame start captured during the access uses the old or the
+       new value (order free). On a release, the pending correction is then
+       sent at that frame start or at the next one, and on a set it is sent
+       at that frame start or held.
+   * - In the metal revision, a write to ``CONTROL`` that changes both
+       ``HOLD_CORRECTION`` and ``PASSES_MINUS_ONE``
+     - Each field takes its own meaning. The hold applies to frame starts
+       as above, and the pass count is sampled when a frame is taken.
+   * - In the metal revision, a reset while ``HOLD_CORRECTION`` is set
+     - A core reset returns the bit to 0, loses the pending correction and
+       returns ``tt_correction`` to 0, as any core reset does. An APB reset
+       alone changes neither the bit nor the pending correction.
    * - A frame start while both buffers are full
      - The frame is dropped whole (see Frames and count buffers).
    * - A frame start during a partial frame
@@ -622,8 +695,9 @@ reset ``apb_pready`` and ``apb_pslverr`` are low, and no transfer completes.
      - While it is low
      - After it
    * - ``core_rst_n`` alone
-     - Configuration registers return to their reset values, and the
-       counters and estimates to 0. Both count buffers, the frame being
+     - Configuration registers return to their reset values
+       (``HOLD_CORRECTION`` of the metal revision to 0), and the counters
+       and estimates to 0. Both count buffers, the frame being
        decoded and its remaining words, the seed and any pending correction
        are lost. A frame cut off in its output ends without ``dec_last``.
        ``tt_correction`` is 0. APB accesses fail, and a transfer waiting
@@ -634,7 +708,8 @@ reset ``apb_pready`` and ``apb_pslverr`` are low, and no transfer completes.
        until the core-in-reset flag clears.
    * - ``apb_rst_n`` alone
      - Nothing changes in the core domain. Decoding, the registers, the
-       counters and the correction go on. The APB port completes no
+       counters and the correction go on, and a correction held by
+       ``HOLD_CORRECTION`` stays pending. The APB port completes no
        transfer.
      - Transfers reach the registers as before.
 

@@ -732,15 +732,17 @@ flip-flop after a read register holds its scan input with the same margins.
 Spare cells
 ~~~~~~~~~~~
 
-Spare cells for metal-only changes are placed in both revisions, in clusters
-on a 160 um grid over the core, at every grid point more than 5 um clear of
-the macros, their keep-outs and the register bands. Each cluster holds the
-cells below, and its inputs are tied low by ``sg13g2_tielo`` cells with at
-most eight loads each. The flip-flops have their clock, reset and data tied
-low, so they hold 0 and belong to no clock and no scan chain. A change that
-uses a spare flip-flop joins it to a clock and leaves it out of scan. The
-gates and ties are kept from timing repair; the flip-flops are not, because
-the clock tree builder stops on a register that is kept.
+Spare cells for metal-only changes are placed in the base and the drift
+revision, in clusters on a 160 um grid over the core, at every grid point
+more than 5 um clear of the macros, their keep-outs and the register bands.
+Each cluster holds the cells below, and its inputs are tied low by
+``sg13g2_tielo`` cells with at most eight loads each. The flip-flops have
+their clock, reset and data tied low, so they hold 0 and belong to no clock
+and no scan chain. A change that uses a spare flip-flop joins it to a clock,
+and to a scan chain through a spare ``sg13g2_mux2_1`` on ``scan_en`` where
+that can be routed with metal only. The flip-flop is left out of scan only
+otherwise. The gates and ties are kept from timing repair; the flip-flops
+are not, because the clock tree builder stops on a register that is kept.
 
 .. list-table::
    :header-rows: 1
@@ -769,7 +771,10 @@ the clock tree builder stops on a register that is kept.
      - Input ties
 
 Each revision has 51 clusters, 714 cells with their ties (1.6% of the base's
-routed cells) and 10,549 um2, which adds 0.8 points of utilization.
+routed cells) and 10,549 um2, which adds 0.8 points of utilization. The
+metal revision uses a few cells of the clusters beside the logic that it
+changes, in the register unit and beside the captured frame start in
+ingest (Revisions, Metal revision).
 
 Tie cells and placement buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -878,20 +883,23 @@ project's own script (``make clock-report``), and the figures are recorded in
 Revisions
 ---------
 
-Two revisions are built, each with its own sign-off configuration and the
+Three revisions are built, each with its own sign-off configuration and the
 same limits. The base revision estimates one timing offset per frame and ties
 the rate field ``tt_correction[15:10]`` to zero. The drift revision also
 estimates a timing drift that is linear over the frame. It adds index-weighted
 early and late sums and a drift solve to the estimator, and four branch-metric
 tables chosen per symbol by the drifted offset, and it sends the drift rate in
-the rate field.
+the rate field. The metal revision is the base with one control bit,
+``HOLD_CORRECTION``, that holds back the correction, made on the base's
+spare cells with metal and via layers only.
 
 The drift RTL is kept as a patch against the base RTL, which make applies to a
 copy, so that the base sources and scripts stay as they are. The drift
 revision reuses the base floorplan database (outline, pins, macro placement
 and power grid), and only its standard cells are placed and routed again. A
 comparison of the two routed databases checks that the outline, pins, macros
-and grid are the same.
+and grid are the same. The metal revision is built on the base's routed
+database and moves no cell (see Metal revision).
 
 Drift revision
 ~~~~~~~~~~~~~~
@@ -1651,3 +1659,48 @@ places the base at 50.7% and the drift revision at 56.3%, spare cells
 included (run 15). Channels A and B are then at 62.1% and 63.3%, the strip
 beside alpha at 62.8%, the middle column at 59.2% and the bank channels at
 61.2% and 55.3%.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+The metal revision is the base revision with ``HOLD_CORRECTION`` added as
+bit 3 of ``CONTROL`` (:doc:`interface`, Timing correction and Metal revision
+registers). While the bit is set, a captured frame start neither sends nor
+clears the pending correction, and a newer correction still replaces it. The
+first captured frame start that finds the bit clear sends the pending
+correction as in the base. The drift revision does not take the change in
+this release, and its bit 3 reads 0 and ignores writes as in the base.
+
+With the bit clear the metal revision equals the base in every cycle, and
+every access has the base outcome as long as each write to ``CONTROL``
+carries 0 in bit 3. The loop is the base's (Frames and the timing loop).
+While the bit is set every buffer records the held code, so the offset
+estimate ``o = wrap10(c_buf + r)`` stays within 32 codes (half a slot) of
+that code, and the correction sent at the release moves the grid by at most
+that much. A hold is therefore meant to be short against the drift of the
+grid.
+
+The RTL change is kept as a patch against the base RTL, as the drift
+revision's is. The layout is the base's routed database with the spare cells
+connected. Every standard cell keeps its place, orientation and size, and no
+cell is added or removed, so the base layers (wells, implants, diffusion,
+poly and contacts), the outline, pins, SRAM placement, power grid and
+utilization are the base's. Only Metal1 to Metal5 and Via1 to Via4 may change.
+TopVia1, TopMetal1, TopVia2 and TopMetal2 carry only the power grid and stay
+as drawn. The revision has its own sign-off configuration, ``ppmrx_metal``,
+with the base's limits, which holds the placement, base layers, ports, pins,
+pin order, outline and top grid layers to the base's routed database.
+
+The new register is a spare ``sg13g2_dfrbpq_1`` on a leaf of the core clock
+tree behind the register unit's clock gate, reset by the core domain's
+synchronized reset. It takes its data from the APB side's holding register,
+as ``PASSES_MINUS_ONE`` does, so it joins the scan capture masks
+(:doc:`integration`). It joins one of the shorter scan chains through a
+spare ``sg13g2_mux2_1`` that selects the scan input while ``scan_en`` is
+high, so the eight chains stay balanced within one flip-flop. The write, the
+read of bit 3 and the hold of the pending correction use spare nand2, nor2,
+xor2, a21oi, inv_2 and mux2 cells. No tree buffer can be added or resized,
+so the new sink goes on a leaf with fewer than eight sinks, and clock
+insertion and skew are measured again on the routed metal revision. The
+cells used and every connection made are listed in the metal revision's run
+record.
