@@ -66,7 +66,8 @@ $(METAL_STAMPS)/views: $(METAL_STAMPS)/final FORCE
 # and on sign-off's. Sign-off's parasitics come from a 'signoff run --only slack' of the metal
 # revision into METAL_SIGNOFF_TIMING.
 METAL_SIGNOFF_TIMING ?= $(METAL_REVISION)/signoff-timing
-.PHONY: metal-worst-paths metal-signoff-paths
+BASE_SIGNOFF_TIMING ?= $(BUILD)/signoff-timing-base
+.PHONY: metal-worst-paths metal-signoff-paths base-signoff-paths
 metal-worst-paths: $(METAL_STAMPS)/final
 	@WORST_NETS=$(METAL_FLOW)/reports/metal_eco_nets.txt; export WORST_NETS; \
 	  $(call worst_paths,$(METAL_FLOW)/final.odb,$(METAL_FLOW)/final_%s.spef,$(METAL_FLOW)/worst_paths,)
@@ -130,3 +131,18 @@ metal-scripts:
 .PHONY: metal-view-delays
 metal-view-delays: $(METAL_STAMPS)/views
 	@python3 flow/view_delays.py $(foreach c,slow typ fast,$(METAL_VIEWS)/ppmrx_$(c).lib)
+
+# the connection table of the run record, from the connection list and both routed layouts
+.PHONY: metal-table
+metal-table: $(METAL_STAMPS)/final
+	@python3 flow/metal_table.py $(METAL_CONNECTIONS) $(BASE_FLOW)/final.def $(METAL_FLOW)/final.def runs/16_metal_connections.rst
+
+# the base's worst paths on sign-off's parasitics, to set beside the metal revision's
+base-signoff-paths: $(STAMPS)/final
+	@mkdir -p $(BUILD_DIR)/signoff_spef $(LOGS)
+	@signoff run signoff/ppmrx.toml --only slack --out $(BASE_SIGNOFF_TIMING) > $(LOGS)/signoff_timing.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/signoff_timing.log; exit 1; }
+	@ln -sf $(abspath $(BASE_SIGNOFF_TIMING))/parasitics/slow_1p08V_125C.spef $(BUILD_DIR)/signoff_spef/slow.spef
+	@ln -sf $(abspath $(BASE_SIGNOFF_TIMING))/parasitics/fast_1p32V_m40C.spef $(BUILD_DIR)/signoff_spef/fast.spef
+	@$(call worst_paths,$(BUILD_DIR)/final.odb,$(BUILD_DIR)/signoff_spef/%s.spef,$(BUILD_DIR)/worst_paths_signoff,)
+	@cat $(BUILD_DIR)/worst_paths_signoff.rpt
