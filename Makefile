@@ -298,7 +298,7 @@ power-picture: $(STAMPS)/final
 # the project's own checks. The sign-off runs take about 5 GB each and run side by side.
 # Each part runs even after an earlier one fails, and the target fails if any did.
 signoff:
-	@$(MAKE) --no-print-directory gds views drift-gds drift-views metal-gds metal-views
+	@$(MAKE) --no-print-directory gds views drift-gds drift-views metal-synth metal-gds metal-views
 	@failed=""; \
 	( signoff run signoff/ppmrx.toml > $(BUILD)/signoff_ppmrx.log 2>&1; echo $$? > $(BUILD)/signoff_ppmrx.rc ) & \
 	( signoff run signoff/ppmrx_drift.toml > $(BUILD)/signoff_ppmrx_drift.log 2>&1; echo $$? > $(BUILD)/signoff_ppmrx_drift.rc ) & \

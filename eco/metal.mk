@@ -121,7 +121,7 @@ metal-compare-databases: $(METAL_STAMPS)/final $(METAL_BASE_STAGE)
 # every project script on the metal revision, each run even after another fails
 metal-scripts:
 	@failed=""; \
-	for target in metal-compare-databases changed-masks test-changed-masks metal-clock-report metal-gate-scan metal-gate-reset metal-capture-masks metal-worst-paths metal-signoff-paths; do \
+	for target in metal-compare-databases changed-masks test-changed-masks metal-clock-report metal-gate-scan metal-gate-reset metal-capture-masks metal-worst-paths metal-signoff-paths base-signoff-paths; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "metal scripts: failed:$$failed"; exit 1; fi; \
