@@ -27,3 +27,17 @@ ppmrx_drift,setup_slack_ns,0.235643
 ppmrx_drift,synth_cells,40740
 ppmrx_drift,timed_endpoints,29058
 ppmrx_drift,wire_length_um,2.69281e+06
+ppmrx_metal,bench_frame_cycles,17172
+ppmrx_metal,cell_area_um2,727896
+ppmrx_metal,core_area_um2,2.26631e+06
+ppmrx_metal,die_area_um2,2.28822e+06
+ppmrx_metal,excepted_endpoints,234
+ppmrx_metal,exceptions,10
+ppmrx_metal,hold_slack_ns,0.037443
+ppmrx_metal,max_delays_ns,8.7
+ppmrx_metal,period_ns,8.7
+ppmrx_metal,power_mw,52.2394
+ppmrx_metal,setup_slack_ns,1.1888
+ppmrx_metal,synth_cells,35532
+ppmrx_metal,timed_endpoints,26990
+ppmrx_metal,wire_length_um,2.22912e+06
