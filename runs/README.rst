@@ -40,4 +40,7 @@ run  record                        stage reached       WNS (ns)    TNS (ns)  hol
 15   :doc:`15_release_1_4`         sign-off and        +1.189      0         +0.037     177 edges  0    41,136  727,896 routed, 50.7% placed (base)
      (area recovery at             release PASS,       +0.236      0         +0.039     718 edges  0    48,297  819,345 routed, 56.3% placed (drift)
      placement)                    clean make signoff                        (fast)     over adj.
+16   :doc:`16_release_1_5`         sign-off and        +1.189      0         +0.037     n/a (ECO)  0    41,136  727,896 routed (metal revision,
+     (metal-only ECO, metal        release PASS,                             (fast)                             the base's cells and places)
+     revision)                     clean make signoff
 ===  ============================  ==================  ==========  ========  =========  =========  ===  ======  ===============================
