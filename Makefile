@@ -196,7 +196,7 @@ export FAST_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach sram,$(SRAMS),$(SRAM_KIT)/lib/$(sram)_fast_1p32V_m55C.lib)
 export TYP_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach sram,$(SRAMS),$(SRAM_KIT)/lib/$(sram)_typ_1p20V_25C.lib)
-ROUTE_COMMON := $(FLOW_COMMON) flow/corners.tcl flow/supplies.tcl $(FUNC_SDC)
+ROUTE_COMMON := $(FLOW_COMMON) flow/corners.tcl flow/parasitics.tcl flow/supplies.tcl $(FUNC_SDC)
 
 .PHONY: cts repair_timing global_route detailed_route fill eco route final gds views clock-report signoff
 

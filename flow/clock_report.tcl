@@ -17,10 +17,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # parasitics: estimates behind the tree, the final SPEF of each corner once routed
 if {$env(CLOCK_PARASITICS) ne "estimated"} {
-  # The kit's RC rules are nominal only, so the flow extracts once and the typical corner
-  # reads the slow corner's file, which is the same as the fast one's.
+  # The kit's RC rules are nominal only. Where the flow wrote no typical file, the typical corner
+  # reads the slow corner's, which is then the same extraction as the fast one's.
   foreach corner {slow typ fast} {
-    read_spef -corner $corner [format $env(CLOCK_PARASITICS) [expr {$corner eq "typ" ? "slow" : $corner}]]
+    set spef [format $env(CLOCK_PARASITICS) $corner]
+    if {$corner eq "typ" && ![file exists $spef]} { set spef [format $env(CLOCK_PARASITICS) slow] }
+    read_spef -corner $corner $spef
   }
 } else {
   estimate_parasitics -placement
@@ -105,6 +107,71 @@ foreach corner {slow typ fast} {
   lappend report [format "%-6s %7d %9.3f %9.3f %9.3f %9.3f %6.3f-%6.3f  %s" $corner [expr {[llength $registers] + [llength $srams]}] $first $latest $mean $skew $lead $most_lead $result]
 }
 lappend report "insertion is the latest late arrival at any sink, at most $insertion_limit ns; skew spans the flip-flops, at most $skew_limit ns"
+
+# SRAM branches
+# For each SRAM, the clock tree levels from its clock pins and from its read registers up to the
+# first buffer that both paths pass, and the clock reconvergence pessimism that the timer removes
+# on the SRAM's worst path into its read registers at the slow corner.
+proc tree_path {iterm} {
+  set path {}
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} break
+    set driver {}
+    foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
+    if {$driver eq ""} break
+    set cell [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} break
+    lappend path [$cell getName]
+    set iterm [$cell findITerm A]
+  }
+  return $path
+}
+lappend report "" [format "%-9s %9s %15s %13s %9s %10s" SRAM registers "register levels" "SRAM levels" "CRPR (ns)" "slack (ns)"]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set clock_paths {}
+  set registers {}
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL"} continue
+    if {[string match {[AB]_CLK} $pin]} { lappend clock_paths [tree_path $iterm] }
+    if {[string match {[AB]_DOUT*} $pin]} {
+      foreach load [[$iterm getNet] getITerms] {
+        set cell [$load getInst]
+        if {[string match sg13g2_sdf* [[$cell getMaster] getName]] && [[$load getMTerm] getName] eq "D"} { lappend registers $cell }
+      }
+    }
+  }
+  if {![llength $registers]} { error "clock report: no read registers found for [$inst getName]" }
+  set register_levels {}
+  set sram_levels {}
+  foreach cell $registers {
+    set path [tree_path [$cell findITerm CLK]]
+    set best {}
+    foreach clock_path $clock_paths {
+      for {set up 0} {$up < [llength $path]} {incr up} {
+        set at [lsearch -exact $clock_path [lindex $path $up]]
+        if {$at >= 0} {
+          if {$best eq "" || $up < [lindex $best 0]} { set best [list $up $at] }
+          break
+        }
+      }
+    }
+    if {$best eq ""} { error "clock report: [$cell getName] shares no tree buffer with [$inst getName]" }
+    lappend register_levels [expr {[lindex $best 0] + 1}]
+    lappend sram_levels [expr {[lindex $best 1] + 1}]
+  }
+  set clock_pins [lmap iterm [$inst getITerms] { expr {[$iterm getNet] ne "NULL" && [string match {[AB]_CLK} [[$iterm getMTerm] getName]] ? "[$inst getName]/[[$iterm getMTerm] getName]" : [continue]} }]
+  with_output_to_variable path_text {report_checks -path_delay max -scenes slow -from [get_pins $clock_pins] -to [get_pins [lmap cell $registers {string cat [$cell getName] /D}]] -format full -digits 4}
+  if {![regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $path_text -> crpr]} { set crpr 0.0 }
+  if {![regexp {(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $path_text -> slack]} { error "clock report: no path from [$inst getName] to its read registers" }
+  set name [string range [lindex [split [$inst getName] .] end-1] 2 end]
+  lappend report [format "%-9s %9d %15s %13s %9.4f %10.4f" $name [llength $registers] \
+    "[tcl::mathfunc::min {*}$register_levels]-[tcl::mathfunc::max {*}$register_levels]" \
+    "[tcl::mathfunc::min {*}$sram_levels]-[tcl::mathfunc::max {*}$sram_levels]" $crpr $slack]
+}
+lappend report "levels count tree buffers from the sink up to the first one that the SRAM's clock pin and the read register share, 1 being the sink's own driver"
 
 set channel [open $env(CLOCK_REPORT) w]
 puts $channel [join $report \n]

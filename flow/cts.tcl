@@ -3,7 +3,7 @@ source flow/corners.tcl
 source flow/report.tcl
 read_db $env(BUILD_DIR)/6_detailed_place.odb
 read_sdc constraints/func.sdc
-source $env(PLATFORM)/setRC.tcl
+set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # early SRAM clocks
@@ -19,6 +19,74 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set_clock_latency [expr {-$sram_clock_lead}] [get_pins $sram_clocks]
 puts "cts: [llength $sram_clocks] SRAM clock pins lead by $sram_clock_lead ns"
+
+# SRAM clock branches
+# Each SRAM's clock pins and the registers that capture its read data hang on one buffer placed
+# beside the macro's pin edge, so that the two clock paths share all but the branch's own
+# levels and the read path keeps little clock pessimism.
+if {$sram_clock_branches} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set branch_master [[ord::get_db] findMaster $sram_branch_buffer]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set branches 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set clock_pins {}
+    set registers {}
+    set pin_xs {}
+    set pin_ys {}
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm getNet] eq "NULL"} continue
+      if {[string match {[AB]_CLK} $pin]} {
+        lappend clock_pins $iterm
+        set box [$iterm getBBox]
+        lappend pin_xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend pin_ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      } elseif {[string match {[AB]_DOUT*} $pin]} {
+        foreach load [[$iterm getNet] getITerms] {
+          set cell [$load getInst]
+          if {[string match sg13g2_sdf* [[$cell getMaster] getName]] && [[$load getMTerm] getName] eq "D"} {
+            lappend registers [$cell findITerm CLK]
+          }
+        }
+      }
+    }
+    if {![llength $clock_pins] || ![llength $registers]} { error "cts: [$inst getName] has no clock pin or no read register" }
+    set clock_net [[lindex $clock_pins 0] getNet]
+    foreach iterm [concat $clock_pins $registers] {
+      if {[$iterm getNet] ne $clock_net} { error "cts: [[$iterm getInst] getName] is not on the clock of [$inst getName]" }
+    }
+
+    set name [string range [lindex [split [$inst getName] .] end-1] 2 end]
+    set buffer [odb::dbInst_create $block $branch_master sram_clock_$name]
+    set net [odb::dbNet_create $block sram_clock_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm X] connect $net
+    foreach iterm [concat $clock_pins $registers] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+
+    # beyond the keep-out and the read band, level with the clock pin
+    set box [$inst getBBox]
+    set pin_x [expr {[tcl::mathop::+ {*}$pin_xs] / [llength $pin_xs]}]
+    set pin_y [expr {[tcl::mathop::+ {*}$pin_ys] / [llength $pin_ys]}]
+    set reach [expr {int($macro_halo_pins * $dbu) + ($read_register_rows + 1) * $row_height}]
+    set y [expr {[$box yMax] - $pin_y < $pin_y - [$box yMin] ? [$box yMax] + $reach : [$box yMin] - $reach - $row_height}]
+    $buffer setLocation [expr {$pin_x - [$branch_master getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+    incr branches
+  }
+  puts "cts: $branches SRAM clock branches"
+
+  # The branches are built first, so that the tree above them is balanced on their delay.
+  clock_tree_synthesis -root_buf $clock_root_buffer -distance_between_buffers $clock_buffer_distance \
+    -sink_clustering_size $clock_cluster_size -apply_ndr none {*}$env(TREE_OPTIONS) \
+    -clk_nets [lmap net [$block getNets] { expr {[string match sram_clock_* [$net getName]] ? [$net getName] : [continue]} }]
+}
 
 # clock trees
 clock_tree_synthesis -root_buf $clock_root_buffer -distance_between_buffers $clock_buffer_distance \

@@ -5,7 +5,7 @@ file mkdir $env(BUILD_DIR)/reports
 read_db $env(BUILD_DIR)/9_global_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-source $env(PLATFORM)/setRC.tcl
+set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The thread count is pinned, so that runs repeat on any machine.
@@ -16,7 +16,5 @@ check_antennas -report_file $env(BUILD_DIR)/reports/antennas_detailed_route.rpt
 write_db $env(BUILD_DIR)/10_detailed_route.odb
 write_def $env(BUILD_DIR)/10_detailed_route.def
 
-extract_parasitics -ext_model_file $env(PLATFORM)/IHP_rcx_patterns.rules
-write_spef $env(BUILD_DIR)/10_detailed_route.spef
-read_spef $env(BUILD_DIR)/10_detailed_route.spef
+extract_stage $env(BUILD_DIR)/10_detailed_route
 report_stage detailed_route

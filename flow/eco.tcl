@@ -5,13 +5,11 @@ file mkdir $env(BUILD_DIR)/reports
 read_db $env(BUILD_DIR)/11_fill.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-source $env(PLATFORM)/setRC.tcl
+set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # violations on the extracted design
-extract_parasitics -ext_model_file $env(PLATFORM)/IHP_rcx_patterns.rules
-write_spef $env(BUILD_DIR)/11_fill.spef
-read_spef $env(BUILD_DIR)/11_fill.spef
+extract_stage $env(BUILD_DIR)/11_fill
 report_stage eco_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set cells_before [llength [[ord::get_db_block] getInsts]]
@@ -23,7 +21,7 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 remove_fillers
 global_route -start_incremental
 repair_design -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 # hold buffers load the nets that they split
 repair_design -cap_margin $eco_cap_margin
@@ -42,8 +40,6 @@ puts "eco: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cel
 write_db $env(BUILD_DIR)/12_eco.odb
 write_def $env(BUILD_DIR)/12_eco.def
 
-extract_parasitics -ext_model_file $env(PLATFORM)/IHP_rcx_patterns.rules
-write_spef $env(BUILD_DIR)/12_eco.spef
-read_spef $env(BUILD_DIR)/12_eco.spef
+extract_stage $env(BUILD_DIR)/12_eco
 report_stage eco_after
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -5,7 +5,7 @@ file mkdir $env(BUILD_DIR)/reports
 read_db $env(BUILD_DIR)/8_repair_timing.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-source $env(PLATFORM)/setRC.tcl
+set_wire_parasitics
 
 # capacity
 # Lower metals keep room for pin access, which the detailed router needs most on Metal2.
@@ -24,7 +24,7 @@ check_antennas -report_file $env(BUILD_DIR)/reports/antennas_global_route.rpt
 # Repair moves cells, so their nets are routed again at the end of the incremental session.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only
 detailed_placement
 source flow/supplies.tcl

@@ -6,7 +6,7 @@ read_db $env(BUILD_DIR)/7_cts.odb
 # constraints again, with port budgets against the built tree
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-source $env(PLATFORM)/setRC.tcl
+set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 

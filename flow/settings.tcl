@@ -37,6 +37,9 @@ set signal_layers Metal2-Metal5
 set scan_chains 8
 set scan_flop sg13g2_sdfrbpq_1
 set lockup_latch sg13g2_dllrq_1
+# the buffers of synthesis that drove the tied scan-out ports go once the chains drive them; the
+# base keeps them
+set scan_out_buffers_removed 0
 
 # placement
 # width of the strip along the west edge that holds the time-tagger port registers
@@ -56,6 +59,13 @@ set place_density 0.60
 set tie_fanout 8
 set tie_span 50.0
 set timing_driven 1
+# parts of units held to a channel: name, register pattern, channel_a or channel_b
+set unit_regions {}
+# empty sites on each side of a unit's cells during global placement, by unit
+set unit_padding {}
+# width of the strip of the middle column beside count1 and the posterior that global placement
+# leaves to the wires between channels A and B
+set corridor_width 0
 # The drift revision adds about 8% of the cell area to these units. A drift-size placement pads
 # their registers by that much; the base placement leaves drift_growth at 0.
 set drift_units {u_estimator.* u_branch_metric.*}
@@ -63,8 +73,6 @@ set drift_growth 0.0
 # SRAM read register reach
 set read_register_distance 50.0
 
-# a test case may replace any of these
-if {[info exists env(FLOW_SETTINGS)] && $env(FLOW_SETTINGS) ne ""} { source $env(FLOW_SETTINGS) }
 
 # clock tree
 # The trunk rises to Metal4 and Metal5 at double width, so the far SRAM clocks arrive within the
@@ -75,9 +83,14 @@ set clock_buffer_distance 350
 set clock_cluster_size 8
 # SRAM clock pins lead the registers around them, for the read path and the input hold
 set sram_clock_lead 0.4
+# a buffer per SRAM for its clock pins and read registers; the base leaves them to the tree builder
+set sram_clock_branches 0
+set sram_branch_buffer sg13g2_buf_16
 
 # timing repair
 set setup_margin 0.05
+# setup slack that the repair on global routes aims for
+set route_setup_margin 0.05
 set hold_margin 0.1
 # Hold at global route came within 0.01 ns of the extracted figure, so a smaller margin serves there.
 set route_hold_margin 0.03
@@ -107,3 +120,12 @@ set eco_cap_margin 20
 
 # filler
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# parasitics
+# The base and the metal revision were closed with both corners on nominal wire values.
+set corner_parasitics 0
+# setup slack that the routed repair aims for
+set eco_setup_margin 0
+
+# a revision or a test case may replace any of these
+if {[info exists env(FLOW_SETTINGS)] && $env(FLOW_SETTINGS) ne ""} { source $env(FLOW_SETTINGS) }

@@ -10,9 +10,11 @@ read_db $env(BUILD_DIR)/final.odb
 # Constraints without the input drivers, so that no arc carries a driving cell.
 set ::clock_tree_built 1
 read_sdc $env(VIEW_SDC)
-# The flow extracts once (the kit's RC rules are nominal only), so the typical view reads the
-# slow corner's file.
-read_spef $env(BUILD_DIR)/final_[expr {$corner eq "typ" ? "slow" : $corner}].spef
+# The kit's RC rules are nominal only. A flow on nominal parasitics writes no typical file, and
+# the typical view then reads the slow corner's, which is the same extraction.
+set spef $env(BUILD_DIR)/final_$corner.spef
+if {$corner eq "typ" && ![file exists $spef]} { set spef $env(BUILD_DIR)/final_slow.spef }
+read_spef $spef
 
 file mkdir $env(BUILD_DIR)/views
 write_timing_model -library_name ppmrx_$corner -cell_name ppmrx $env(BUILD_DIR)/views/ppmrx_$corner.lib
