@@ -175,7 +175,7 @@ def connect(design, cells, synthesis):
         REPEATER.match(name) if node in design["added"] else name.startswith("sg13g2_buf"))}
 
 
-def attribute(design):
+def attribute(design, unit_of=lambda node: node.split(".")[0]):
     kinds, fanout = design["kinds"], design["fanout"]
     ends = {node for node, kind in kinds.items() if "." in node and kind in ("block", "sequential")}
     gates = [node for node, kind in kinds.items() if kind in ("gate", "sequential") and node not in ends]
@@ -203,7 +203,7 @@ def attribute(design):
                     else:
                         found |= reach.get(sink, frozenset())
                 reach[node] = frozenset(found)
-    units = {node: node.split(".")[0] for node in ends}
+    units = {node: unit_of(node) for node in ends}
     for gate in gates:
         votes = Counter(units[node] for node in reach[gate] if node != "PIN")
         if gate.startswith("spare_"):

@@ -144,6 +144,69 @@ set group [odb::dbGroup_create $region tagger_port]
 dict for {name entry} $port_registers { $group addInst [lindex $entry 0] }
 puts "global place: [dict size $port_registers] time-tagger port registers held beside their pins"
 
+# unit regions
+# Each part names a unit's registers by a pattern and takes a channel of the floorplan. Its gates
+# carry no unit name in the flat netlist, so each joins the part that holds most registers in its
+# forward cone (flow/unit_cells.py). The regions are inclusive, so other logic may share them.
+if {[llength $unit_regions]} {
+  proc band_of {name} {
+    global read_bands
+    set band [lsearch -inline -index 0 $read_bands $name]
+    if {$band eq ""} { error "global place: no read band of $name" }
+    lrange $band 1 4
+  }
+  set column_east [[[$block findInst u_ingest.u_count0.u_sram] getBBox] xMax]
+  set alpha_east [[[$block findInst u_inner.u_alpha.u_sram] getBBox] xMax]
+  set channels [dict create \
+    channel_a [list [list $strip_x1 [lindex [band_of count0] 3] $column_east [lindex [band_of count1] 1]]] \
+    channel_b [list [list [$core xMin] [lindex [band_of posterior] 3] $column_east [lindex [band_of alpha] 1]] \
+      [list $alpha_east [lindex [band_of alpha] 1] $column_east [$core yMax]]]]
+  set words {}
+  foreach {part pattern channel} $unit_regions {
+    if {![dict exists $channels $channel]} { error "global place: unknown channel $channel for $part" }
+    set region [odb::dbRegion_create $block $part]
+    foreach box [dict get $channels $channel] { odb::dbBox_create $region {*}$box }
+    $region setRegionType INCLUSIVE
+    odb::dbGroup_create $region $part
+    lappend words $part=$pattern
+  }
+  set held [dict create]
+  foreach line [split [exec python3 flow/unit_cells.py $env(BUILD_DIR)/3_pdn.def {*}$words] \n] {
+    lassign $line part name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst getGroup] ne "NULL"} continue
+    [$block findGroup $part] addInst $inst
+    dict incr held $part
+  }
+  dict for {part count} $held { puts "global place: $count cells of $part held in their region" }
+}
+
+# corridor between channels A and B
+# Every net between the two west channels runs up the middle column along the east edge of count1
+# and the posterior. A soft blockage keeps global placement's cells off a strip of it, so those
+# wires find room.
+if {$corridor_width > 0} {
+  set count1 [[$block findInst u_ingest.u_count1.u_sram] getBBox]
+  set posterior [[$block findInst u_inner.u_posterior.u_sram] getBBox]
+  set corridor [odb::dbBlockage_create $block [$count1 xMax] [$count1 yMin] \
+    [expr {[$count1 xMax] + int($corridor_width * $dbu)}] [$posterior yMax]]
+  $corridor setSoft
+  puts [format "global place: corridor of %.1f um kept clear beside count1 and the posterior" $corridor_width]
+}
+
+# unit padding
+# Units whose wiring is denser than their cells are given empty sites on each side during global
+# placement, so that their cells spread over more routing.
+dict for {unit sites} $unit_padding {
+  set padded {}
+  foreach line [split [exec python3 flow/unit_cells.py $env(BUILD_DIR)/3_pdn.def $unit=^$unit\\.] \n] {
+    set inst [$block findInst [lindex $line 1]]
+    if {$inst ne "NULL" && [$inst getGroup] eq "NULL"} { lappend padded $inst }
+  }
+  set_placement_padding -instances $padded -left $sites -right $sites
+  puts "global place: [llength $padded] cells of $unit padded by $sites sites a side"
+}
+
 # drift-size placement
 if {$drift_growth > 0} {
   set cell_area 0.0

@@ -162,7 +162,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous $inst
   }
 
-  # The scan-out port leaves its tie cell for the chain's last output.
+  # The scan-out port leaves its tie cell for the chain's last output. Where synthesis drove the
+  # tied port through a buffer, that buffer is left without a load, and tie repair would later give
+  # its input a tie cell of its own, so it goes too where the settings say so.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set old [$port getNet]
   $port disconnect
@@ -172,7 +174,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {[llength $loads] == 0} {
       foreach iterm [$old getITerms] {
         set driver [$iterm getInst]
-        if {[string match sg13g2_tie* [[$driver getMaster] getName]]} { odb::dbInst_destroy $driver }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master] || ($scan_out_buffers_removed && [string match sg13g2_buf_* $master])} {
+          odb::dbInst_destroy $driver
+        }
       }
       odb::dbNet_destroy $old
     }

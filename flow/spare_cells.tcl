@@ -22,6 +22,7 @@ foreach blockage [$block getBlockages] {
   lappend keepouts [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
 }
 foreach region [$block getRegions] {
+  if {[$region getRegionType] ne "EXCLUSIVE"} continue
   foreach b [$region getBoundaries] { lappend keepouts [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] }
 }
 
