@@ -66,7 +66,7 @@ $(DRIFT_STAMPS)/grid: $(DRIFT_STAMPS)/scan_swap FORCE
 # The base's global placement, then a legal site for each time-tagger port register near its pin
 # (flow/eco_port_registers.tcl), which the drift revision's six extra registers need.
 $(DRIFT_STAMPS)/global_place: $(DRIFT_STAMPS)/grid FORCE
-	$(call stage,global_place,$(DRIFT_FLOW)/3_pdn.odb flow/global_place.tcl flow/eco_port_registers.tcl $(FUNC_SDC) $(FLOW_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route,flow/global_place.tcl,clocked) && $(drift_env) $(call place_and_route,flow/eco_port_registers.tcl,),$(DRIFT_FLOW)/4_global_place.odb)
+	$(call stage,global_place,$(DRIFT_FLOW)/3_pdn.odb flow/global_place.tcl flow/unit_cells.py flow/area_classes.py flow/eco_port_registers.tcl $(FUNC_SDC) $(FLOW_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route,flow/global_place.tcl,clocked) && $(drift_env) $(call place_and_route,flow/eco_port_registers.tcl,),$(DRIFT_FLOW)/4_global_place.odb)
 
 $(DRIFT_STAMPS)/scan_stitch: $(DRIFT_STAMPS)/global_place FORCE
 	$(call stage,scan_stitch,$(DRIFT_FLOW)/4_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route,flow/scan_stitch.tcl,),$(DRIFT_FLOW)/5_scan_stitch.odb)
@@ -150,6 +150,23 @@ drift-clock-report: $(DRIFT_STAMPS)/final
 drift-picture: $(DRIFT_STAMPS)/final
 	@$(PYTHON_EXE) flow/layout_image.py units $(DRIFT_FLOW)/final.def doc/ppmrx_drift_layout.png 450 > $(DRIFT_LOGS)/picture.log 2>&1 || { tail -n 10 $(DRIFT_LOGS)/picture.log; exit 1; }
 	@tail -n 3 $(DRIFT_LOGS)/picture.log
+
+# global-route congestion of the drift revision: the gcell edges over the adjusted capacity on its
+# placement, by unit
+.PHONY: drift-congestion-picture
+drift-congestion-picture: $(DRIFT_STAMPS)/global_route
+	@$(PYTHON_EXE) flow/layout_image.py congestion $(DRIFT_FLOW)/9_global_route.def doc/ppmrx_drift_congestion.png 600 \
+	  $(DRIFT_FLOW)/reports/congestion.rpt > $(DRIFT_LOGS)/congestion_picture.log 2>&1 || { tail -n 10 $(DRIFT_LOGS)/congestion_picture.log; exit 1; }
+	@tail -n 2 $(DRIFT_LOGS)/congestion_picture.log
+
+# the flow's final timer against sign-off's timing on the same layout (a report, not a check)
+DRIFT_SIGNOFF_TIMING ?= $(DRIFT_REVISION)/signoff-timing
+.PHONY: drift-correlation
+drift-correlation: $(DRIFT_STAMPS)/final
+	@signoff run signoff/ppmrx_drift.toml --only timing --out $(DRIFT_SIGNOFF_TIMING) > $(DRIFT_LOGS)/signoff_timing.log 2>&1 \
+	  || { tail -n 20 $(DRIFT_LOGS)/signoff_timing.log; exit 1; }
+	@python3 flow/correlation.py $(DRIFT_FLOW)/reports/final_setup_slow.rpt $(DRIFT_FLOW)/reports/final_hold_fast.rpt \
+	  $(DRIFT_SIGNOFF_TIMING)/timing/func runs/17_correlation.rst
 
 # the clock-to-output delays of both revisions' timing views, one line a view (a report, not a check)
 .PHONY: view-delays

@@ -6,20 +6,21 @@ from collections import Counter, defaultdict
 import klayout.db as db
 import klayout.lay as lay
 
-# words: picture (units, power or metal), DEF, output PNG, width in pixels, and for the metal
-# picture the base DEF; the LEF files come from the environment
+# words: picture (units, power, metal or congestion), DEF, output PNG, width in pixels, and for
+# the metal picture the base DEF, for the congestion picture the global router's congestion
+# report; the LEF files come from the environment
 picture, def_file, png_file, width = sys.argv[1], sys.argv[2], sys.argv[3], int(sys.argv[4])
-if picture not in ("units", "power", "metal"):
+if picture not in ("units", "power", "metal", "congestion"):
     sys.exit(f"layout_image: unknown picture {picture}")
 texts = {}
 for path in [def_file] + sys.argv[5:6]:
     if not os.path.isfile(path):
-        sys.exit(f"layout_image: no DEF {path}")
+        sys.exit(f"layout_image: no file {path}")
     with open(path) as file:
         texts[path] = file.read()
 text = texts[def_file]
-if picture == "metal" and len(sys.argv) < 6:
-    sys.exit("layout_image: the metal picture needs the base DEF")
+if picture in ("metal", "congestion") and len(sys.argv) < 6:
+    sys.exit(f"layout_image: the {picture} picture needs its second file")
 
 
 def section(name, path=def_file):
@@ -104,7 +105,7 @@ key_rows = 1 if picture == "power" else 3
 frame = db.DBox(die[0] - 20, die[1] - 20 - (key_rows * 14 + 6) * scale, die[2] + 20, die[3] + 20)
 macro_shapes = layer(0xffffff)
 
-if picture in ("units", "metal"):
+if picture in ("units", "metal", "congestion"):
     # Logic cells lost their unit in the flat synthesis, so each takes the unit that most of its
     # neighbours belong to, starting from the registers and nets that kept their names. Nets with
     # many pins (clock, reset, scan enable) would join every unit and are left out.
@@ -220,6 +221,20 @@ if picture == "metal":
     if not used or not segments:
         sys.exit(f"layout_image: no used spare cells or no new wires in {def_file}")
 
+if picture == "congestion":
+    # Each gcell edge over the router's adjusted capacity is drawn as its gcell, darker where more
+    # tracks are missing.
+    report = texts[sys.argv[5]]
+    found = re.findall(r"congestion:(\d+)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", report)
+    if len(found) != report.count("violation type:"):
+        sys.exit(f"layout_image: {report.count('violation type:')} violations in {sys.argv[5]}, {len(found)} understood")
+    levels = [(1, 0xff9900, "1 track over"), (2, 0xff0000, "2 tracks over"), (3, 0x000000, "3 or more over")]
+    over_shapes = {level: layer(color, name) for level, color, name in levels}
+    for missing, *corners in found:
+        box = db.DBox(*map(float, corners))
+        over_shapes[min(int(missing), 3)].insert(box.enlarged(1.5 * scale, 1.5 * scale))
+    print(f"layout_image: {len(found)} gcell edges over the adjusted capacity drawn")
+
 # macros, labelled by their wrapper, die outline and colour key
 backing_shapes = layer(0xffffff)
 label_shapes = layer(0x000000)
@@ -230,7 +245,7 @@ for name, box in macros.items():
     wrapper = re.match(r"u_\w+?\\?[./]u_(\w+?)\\?[./]", name).group(1)
     write_text(wrapper, box.center().x, box.center().y, db.HAlign.HAlignCenter, backing_shapes)
 outline_shapes.insert(db.DBox(*die))
-entries = sorted([(number, name) for number, color, name, fill in layers if name], key=lambda entry: entry[1] in ("top level", "spare cells", "pins", "metal ECO"))
+entries = sorted([(number, name) for number, color, name, fill in layers if name], key=lambda entry: entry[1] in ("top level", "spare cells", "pins", "metal ECO") or "over" in entry[1])
 columns = -(-len(entries) // key_rows)
 widths = [(7.5 * max(len(name) for number, name in entries[column::columns]) + 12) * scale for column in range(columns)]
 spare = (frame.width() - 2 * scale - sum(widths)) / columns
