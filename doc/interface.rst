@@ -304,10 +304,10 @@ The time-tagger applies a new code, offset and rate together, from the next
 frame that it starts binning, and the buffer started by the next captured
 frame start records it.
 
-In the metal revision step 2 takes place only if ``HOLD_CORRECTION`` is 0 in
-cycle ``t + 2``. While the bit is 1, a captured frame start sends nothing.
-``tt_correction`` and ``tt_correction_valid`` do not change, and the pending
-correction stays pending. A newer correction still replaces it, and step 1
+In the metal and drift revisions step 2 takes place only if
+``HOLD_CORRECTION`` is 0 in cycle ``t + 2``. While the bit is 1, a captured
+frame start sends nothing. ``tt_correction`` and ``tt_correction_valid`` do
+not change, and the pending correction stays pending. A newer correction still replaces it, and step 1
 is unchanged, so the buffers go on recording the code on ``tt_correction``.
 The first captured frame start that finds the bit clear sends the pending
 correction, which is the newest, as in step 2. Clearing the bit sends
@@ -328,6 +328,93 @@ nonzero rate, step 2 above sends the record so moved at every captured frame
 start, whether or not it is pending, so that a rate in force keeps moving the
 code through dropped and dark frames. With a rate of 0 the drift revision
 sends only a pending correction, with the pending offset, as the base does.
+
+Held correction in the drift revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the correction record's rate is 0, ``HOLD_CORRECTION`` acts in the drift
+revision exactly as in the metal revision, cycle for cycle. The rate is 0
+from a core reset until a frame taken with ``DRIFT_ENABLE`` set makes a
+record, and again once a frame taken with the bit clear has replaced that
+record. With a nonzero rate in the record the hold works as follows:
+
+1. A captured frame start that finds the bit set in cycle ``t + 2`` sends
+   nothing, whether or not the record is pending. ``tt_correction`` keeps
+   the held code, so the centre of the time-tagger's grid stays where it
+   is. The time-tagger still applies the held code's rate as a ramp within
+   each frame, restarted at every frame start.
+2. The record's age counts every captured frame start, held or not, and a
+   newer record replaces the held one with its own offset, rate and age.
+3. The first captured frame start that finds the bit clear sends the
+   record moved to the frame that it first applies to, ``wrap10(o + L*rate)``
+   with its rate, pending or not, and clears the pending flag. ``L`` counts
+   the captured frame starts from the measured frame's own to that frame,
+   held ones included. Every later frame start sends as in step 2 of
+   Timing correction.
+
+Clearing the bit sends nothing by itself, as in the metal revision. The age
+saturates at 63, so a record older than 63 captured frame starts is moved by
+``64*rate`` only, which no allowed hold reaches.
+
+Frames that start while the bit is set are binned with the held code. With
+the true offset moving by ``R`` (1/64 slot) from one frame start to the next,
+the centre residual of the frame that starts ``j`` frame starts after the
+first one binned with the held code is about ``e + j*R``, where ``e`` is the
+residual of that first frame. After a hold of ``N`` captured frame starts,
+the frame started by the releasing frame start is the last one binned with
+the held code, at ``j = N``. The code sent at the release is formed from a
+frame measured against the held code, so it places the grid on the drift
+again from the next frame on.
+
+The estimator decodes these frames as any others. The seed and the start
+values are taken against the code that each frame's own buffer recorded,
+which is the held code, so neither assumes that a correction computed during
+the hold was sent. A frame taken with a seed starts from the seed's offset
+moved forward by ``rho_s`` for each captured frame start since the seed's
+frame, held ones included, so its first tables follow the growing residual,
+and its seed rate is about 0 because the held code carries the rate. The start
+values, used after a core reset or a dark frame, assume a residual of 0 and a
+rate of 0 against the held code, and the passes then measure the residual from
+there.
+
+The offset of a frame is measured within its range while every symbol's
+residual lies within -32 to 32. The longest hold ``N_max`` therefore keeps
+``N*|R|`` at 9 or less, which leaves 20 for ``e`` (a settled residual) and 3 for
+each end of the frame's own ramp (:doc:`plan`, Revisions, Held correction).
+Firmware takes ``R`` from the rate field of the code in force
+(``OFFSET[31:26]``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - ``|R|``
+     - Longest hold ``N_max`` (captured frame starts)
+   * - 0
+     - No limit from the drift (as in the metal revision)
+   * - 1
+     - 9
+   * - 2
+     - 4
+   * - 3
+     - 3
+   * - 4
+     - 2
+   * - 5 to 9
+     - 1
+   * - 10 to 31
+     - 0
+
+A hold beyond ``N_max`` can take a frame's residual past the slot edge, outside
+the range that the estimator measures and the branch-metric tables describe.
+The offset read then stops at 32 while the true one goes on, so the code sent
+at the release misses the drift by the excess. Once more of each pulse falls
+in the neighbouring slot than in its own, the posterior takes that slot for
+the pulse, the frame decodes wrongly, and the loop can settle on a grid a
+whole slot (64 codes) away. The block does not detect this, and its frames
+then decode wrongly until the terminal acquires the link again, for example
+after a core reset. This is reasoned from the count model and not simulated,
+because the model's channel stops at the slot edge.
 
 A frame that starts only a few cycles after the previous frame start (a
 partial frame shorter than the time-tagger's binning delay) can be recorded
@@ -426,8 +513,8 @@ ignore writes. RW registers take a write in the core domain before
      - ``[2:0]``
      - 7
      - ``PASSES_MINUS_ONE``, the number of passes per frame less one. In
-       the metal revision bit 3 is ``HOLD_CORRECTION`` (Metal revision
-       registers).
+       the metal and drift revisions bit 3 is ``HOLD_CORRECTION`` (Metal
+       revision registers).
    * - ``0x008``
      - ``STATUS``
      - RO
@@ -492,8 +579,9 @@ the estimate does not recover.
 Drift revision registers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The drift revision adds two registers and the rate fields of ``OFFSET``.
-Every other register is as above, and the last column gives what the base
+The drift revision adds two registers and the rate fields of ``OFFSET``, and
+has the metal revision's ``HOLD_CORRECTION`` in ``CONTROL[3]`` (Metal revision
+registers). Every other register is as above, and the last column gives what the base
 revision does at the same address and bits.
 
 .. list-table::
@@ -558,9 +646,10 @@ field as specified in Timing correction.
 Metal revision registers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The metal revision adds one bit to ``CONTROL``. Every other register and
-address is as in the base, and the last column gives what the base and drift
-revisions do at the same bit.
+The metal revision adds one bit to ``CONTROL``, and the drift revision has the
+same bit beside its own registers. Every other register and address of the
+metal revision is as in the base, and the last column gives what the base
+revision does at the same bit.
 
 .. list-table::
    :header-rows: 1
@@ -572,15 +661,15 @@ revisions do at the same bit.
      - Bits
      - Reset
      - Content
-     - Base and drift revisions
+     - Base revision
    * - ``0x004``
      - ``CONTROL``
      - RW
      - ``[3]``
      - 0
      - ``HOLD_CORRECTION``. While it is set, a captured frame start sends no
-       correction, and the pending one is kept (see Timing correction).
-       ``[2:0]`` are as above.
+       correction, and the pending one is kept (see Timing correction, and
+       Held correction in the drift revision). ``[2:0]`` are as above.
      - The bit reads 0 and ignores writes.
 
 ``HOLD_CORRECTION`` is a core-domain register like ``PASSES_MINUS_ONE``. A
@@ -631,26 +720,41 @@ listed.
        captured
      - It is sent at that frame start or at the next one (order free). The
        buffers record the code that was on ``tt_correction`` either way.
-   * - In the metal revision, a new pending correction while
+   * - In the metal and drift revisions, a new pending correction while
        ``HOLD_CORRECTION`` is set
      - The newer replaces the held one, which is never sent. The first
        captured frame start that finds the bit clear sends the newer.
-   * - In the metal revision, a write to ``HOLD_CORRECTION`` and a captured
-       frame start
+   * - In the metal and drift revisions, a write to ``HOLD_CORRECTION``
+       and a captured frame start
      - The write reaches the core register before its access completes
        (``apb_pready``), and a frame start captured after that sees the new
        value. A frame start captured during the access uses the old or the
        new value (order free). On a release, the pending correction is then
        sent at that frame start or at the next one, and on a set it is sent
-       at that frame start or held.
-   * - In the metal revision, a write to ``CONTROL`` that changes both
-       ``HOLD_CORRECTION`` and ``PASSES_MINUS_ONE``
+       at that frame start or held. In the drift revision the code sent is
+       moved to the frame that it first applies to either way, so ``L`` is
+       one larger when it leaves at the next frame start. The age counts the
+       frame start with either value.
+   * - In the metal and drift revisions, a write to ``CONTROL`` that
+       changes both ``HOLD_CORRECTION`` and ``PASSES_MINUS_ONE``
      - Each field takes its own meaning. The hold applies to frame starts
        as above, and the pass count is sampled when a frame is taken.
-   * - In the metal revision, a reset while ``HOLD_CORRECTION`` is set
+   * - In the metal and drift revisions, a reset while ``HOLD_CORRECTION``
+       is set
      - A core reset returns the bit to 0, loses the pending correction and
-       returns ``tt_correction`` to 0, as any core reset does. An APB reset
-       alone changes neither the bit nor the pending correction.
+       returns ``tt_correction`` to 0, as any core reset does. In the drift
+       revision it also loses the record's rate and age and returns the
+       rate field to 0, so the time-tagger's grid stops ramping from its
+       next frame start. An APB reset alone changes neither the bit nor the
+       record, which goes on counting frame starts.
+   * - In the drift revision, a write to ``DRIFT_ENABLE`` while
+       ``HOLD_CORRECTION`` is set
+     - The bit is sampled when a frame is taken, as at any time, and does
+       not change the hold. A frame taken with it clear makes a record with
+       rate 0, which replaces the held one. The release then sends that
+       record once, with rate 0, and later frame starts send nothing. A
+       frame taken with it set after that starts from the held rate, which
+       its buffer recorded.
    * - A frame start while both buffers are full
      - The frame is dropped whole (see Frames and count buffers).
    * - A frame start during a partial frame
@@ -696,7 +800,8 @@ reset ``apb_pready`` and ``apb_pslverr`` are low, and no transfer completes.
      - After it
    * - ``core_rst_n`` alone
      - Configuration registers return to their reset values
-       (``HOLD_CORRECTION`` of the metal revision to 0), and the counters
+       (``HOLD_CORRECTION`` of the metal and drift revisions to 0), and the
+       counters
        and estimates to 0. Both count buffers, the frame being
        decoded and its remaining words, the seed and any pending correction
        are lost. A frame cut off in its output ends without ``dec_last``.

@@ -906,10 +906,12 @@ Drift revision
 
 The drift revision is the base revision with the changes below. Drift
 estimation is switched on by ``DRIFT_ENABLE``, which is clear after reset.
+It also has the metal revision's ``HOLD_CORRECTION`` (see Held correction).
 From a core reset with ``DRIFT_ENABLE`` held clear, every table, estimate,
-correction, decoded word and register value equals the base revision's in the
-same cycle, and every access to an address other than ``0x034`` and ``0x038``
-has the base outcome. The estimate writes its table 42 cycles after the last
+correction, decoded word and register value equals the metal revision's in
+the same cycle, and every access to an address other than ``0x034`` and
+``0x038`` has the metal revision's outcome. With ``CONTROL[3]`` written 0 as
+well, both equal the base revision's. The estimate writes its table 42 cycles after the last
 count read request and the seed build 24 cycles after ``seed_start``, as in
 the base, whatever the value of ``DRIFT_ENABLE`` (see Estimate schedule).
 
@@ -1471,7 +1473,7 @@ its age are kept.
 
 A correction is sent just after a captured frame start when the record is
 pending, and also at every captured frame start while the record holds a
-nonzero rate. The code sent carries the record's rate and the record's offset
+nonzero rate, unless ``HOLD_CORRECTION`` is set (see Held correction). The code sent carries the record's rate and the record's offset
 moved forward to the frame it will first apply to:
 
 ::
@@ -1533,6 +1535,81 @@ symbol's offset past 511 or -512 (with ``c = 500`` and a rate of 31, symbol
 511 is binned at 515.5), and the time-tagger carries the symbol as it does
 for a wrapped code, so the frame shows no step. The rate saturates and never
 wraps.
+
+Held correction
+^^^^^^^^^^^^^^^
+
+The drift revision takes the metal revision's ``HOLD_CORRECTION`` whole: the
+register, its reset, its read-back and the gate on the pending flag
+(Metal revision). With a rate in force the bit also holds the moved record,
+which is sent at every captured frame start otherwise (:doc:`interface`, Held
+correction in the drift revision). In the cycle after a captured frame start
+(``t + 2`` at the pins) the record decides:
+
+::
+
+   send  = start and not HOLD_CORRECTION and (pending or rate != 0)
+   clear = start and not HOLD_CORRECTION                 the pending flag
+
+Both take the bit in the same cycle, as in the metal revision. The age counts
+the frame start whatever the bit, so ``L = age + 1`` at the release counts the
+held frame starts, and the code sent is moved to the frame that it first
+applies to, as at any other frame start. The bit reaches the record from the
+register unit's register through one gate into the send and pending
+registers, as in the metal revision and as ``PASSES_MINUS_ONE`` and
+``DRIFT_ENABLE`` reach their units. No register is added on the way, because
+one would sample the bit a cycle earlier than the metal revision does.
+
+The longest hold follows from the residuals of the frames binned with the held
+code. Let the last code sent before the hold leave at frame start ``s``, moved
+to frame ``s + 1``, and let the true centre offset move by ``R`` from one frame
+start to the next. A hold of ``N`` captured frame starts covers the starts of
+frames ``s + 1`` to ``s + N``, and the releasing frame start ``s + N + 1``
+still starts a frame binned with the held code, because a code applies only
+from the frame start after the one that sent it. Frame ``s + 1 + j`` therefore
+has the centre residual ``e + j*R`` for ``j`` from 0 to ``N``, where ``e`` is
+the residual that frame ``s + 1`` would have had without the hold. Within each
+frame the held rate ``rho`` leaves a ramp of ``(R - rho)*x(m)/1024``, at most
+``|R - rho|/2`` at the ends. Every symbol stays within the range in which the
+counts are modelled, the tables are built and ``r`` is read (-32 to 32) when
+
+::
+
+   |e| + N*|R| + |R - rho|/2 <= 32
+
+The settled residual is held within 20 by the drift runs (Timing loop), and
+the rate read within 6 of the drift (Error of the rate read), so
+
+::
+
+   N*|R| <= 32 - 20 - 3 = 9        N_max = floor(9/|R|)
+
+which gives 9 frame starts at ``|R| = 1``, 4 at 2, 3 at 3, 2 at 4, 1 from 5 to
+9 and none from 10 up. Both terms are statistical, as their sources say
+(R38, R46 and R47 of :doc:`design_review`), so the limit is as firm as the
+loop's claims. A hold started with the residual near its mean (within 8) has
+about 12 codes more, which the limit does not count on. With ``R = 0`` the
+limit is the metal revision's: the grid's own drift against the held code.
+Within ``N_max`` the age reaches at most 10, far from its saturation at 63.
+
+The seed and the start values are taken against each buffer's own code, so a
+correction computed during the hold but not sent changes neither. The first
+tables of a frame ``G`` binned with the held code are built from
+``r0 = sat(wrap10(o + d*rho_s - c_buf), -32, 32)``, where ``d`` counts the
+held frame starts since the seed's frame, so ``r0`` is the seed's prediction of
+G's residual, ``e + j*R``, and grows with the hold. ``rho_seed = rho_s - rho_buf``
+is about ``R - rho``, near 0. A frame that follows a dark frame or a core reset
+starts from ``r0 = 0`` and ``rho_seed = 0``, that is from the held grid, and
+its passes find the residual from there. Near the slot edge such a frame reads
+its rate as poorly as the first frames of R33.
+
+Beyond ``N_max`` a frame's residual can pass 32. The read of ``r`` saturates at
+32 and the tables stop at it, so the record falls behind the true offset by
+the excess and the code sent at the release carries it forward. Once a pulse
+lies more in the neighbouring slot than in its own, the decoder takes that
+slot for it and the loop can lock a whole slot away (:doc:`interface`, Held
+correction in the drift revision). This is reasoned from the count model, whose
+channel stops at the slot edge. It is not simulated.
 
 Resets, dark and faint frames
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1668,8 +1745,8 @@ bit 3 of ``CONTROL`` (:doc:`interface`, Timing correction and Metal revision
 registers). While the bit is set, a captured frame start neither sends nor
 clears the pending correction, and a newer correction still replaces it. The
 first captured frame start that finds the bit clear sends the pending
-correction as in the base. The drift revision does not take the change in
-this release, and its bit 3 reads 0 and ignores writes as in the base.
+correction as in the base. The drift revision has the same bit, which also
+holds a record with a rate in force (Drift revision, Held correction).
 
 With the bit clear the metal revision equals the base in every cycle, and
 every access has the base outcome as long as each write to ``CONTROL``
