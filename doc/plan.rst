@@ -893,8 +893,11 @@ the rate field. The metal revision is the base with one control bit,
 ``HOLD_CORRECTION``, that holds back the correction, made on the base's
 spare cells with metal and via layers only.
 
-The drift RTL is kept as a patch against the base RTL, which make applies to a
-copy, so that the base sources and scripts stay as they are. The drift
+The metal revision's RTL, bench and model are kept as a patch against the
+base's, and the drift revision's as a patch against the metal revision's.
+Make copies the base sources and applies the metal patch, and for the drift
+revision the drift patch after it, so that the base sources and scripts stay
+as they are and ``HOLD_CORRECTION`` has one source in both revisions. The drift
 revision reuses the base floorplan database (outline, pins, macro placement
 and power grid), and only its standard cells are placed and routed again. A
 comparison of the two routed databases checks that the outline, pins, macros
@@ -1560,6 +1563,17 @@ registers, as in the metal revision and as ``PASSES_MINUS_ONE`` and
 ``DRIFT_ENABLE`` reach their units. No register is added on the way, because
 one would sample the bit a cycle earlier than the metal revision does.
 
+The testbench runs the metal revision's ``hold``, ``hold_race`` and
+``hold_registers`` on the drift revision with ``DRIFT`` clear. Its runs
+``drift_hold`` and ``drift_hold_longest`` hold the correction with a rate in
+force over three frame starts, the first with a dark frame among them and
+one pass a frame, the second with frames back to back at a drift of 3, the
+longest hold that drift allows. Both check the code sent at the release, with
+its ``L``, against the model, and hold the frames after it to the timing
+loop's bounds (a residual read within 20, its mean within 8, and a rate read
+within 6 of the drift). ``drift_hold`` then sets the bit again with a rate in
+force and applies an APB reset and a core reset while it is set.
+
 The longest hold follows from the residuals of the frames binned with the held
 code. Let the last code sent before the hold leave at frame start ``s``, moved
 to frame ``s + 1``, and let the true centre offset move by ``R`` from one frame
@@ -1757,8 +1771,8 @@ that code, and the correction sent at the release moves the grid by at most
 that much. A hold is therefore meant to be short against the drift of the
 grid.
 
-The RTL change is kept as a patch against the base RTL, as the drift
-revision's is. The layout is the base's routed database with the spare cells
+The RTL change is kept as a patch against the base RTL, and the drift
+revision's patch applies after it (Revisions). The layout is the base's routed database with the spare cells
 connected. Every standard cell keeps its place, orientation and size, and no
 cell is added or removed, so the base layers (wells, implants, diffusion,
 poly and contacts), the outline, pins, SRAM placement, power grid and

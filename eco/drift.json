@@ -74,10 +74,10 @@
       "+test=drift_reset",
       "+test=drift_toggle",
       "+test=drift_extremes",
-      "+test=workload",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=drift_uneven"
+      "+test=drift_uneven",
+      "+test=hold",
+      "+test=hold_race",
+      "+test=drift_hold"
     ]
   },
   "spec": "doc/plan.rst",

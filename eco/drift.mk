@@ -1,6 +1,6 @@
-# Drift revision: the base RTL with eco/drift.patch applied, synthesized as the base is, and its
-# standard cells placed, clocked and routed again on the base's routed floorplan. Outline, pins,
-# macros and the power grid come from the base's database; the later stages are the base's own
+# Drift revision: the metal revision's sources with eco/drift.patch applied, synthesized as the base
+# is, and its standard cells placed, clocked and routed again on the base's routed floorplan. Outline,
+# pins, macros and the power grid come from the base's database; the later stages are the base's own
 # scripts and settings.
 
 DRIFT_PATCH ?= eco/drift.patch
@@ -40,12 +40,16 @@ drift-final: $(DRIFT_STAMPS)/final
 drift-gds: $(DRIFT_STAMPS)/gds
 drift-views: $(DRIFT_STAMPS)/views
 
-# sources: a copy of rtl/ and tb/ with the patch applied; an empty DRIFT_PATCH copies them unchanged
-drift_apply = rm -rf $(DRIFT_SOURCE) && mkdir -p $(DRIFT_SOURCE) && cp -a rtl tb $(DRIFT_SOURCE)/ \
-  $(if $(DRIFT_PATCH),&& patch -p1 --batch --forward --remove-empty-files --no-backup-if-mismatch -d $(DRIFT_SOURCE) < $(DRIFT_PATCH),&& echo "drift source: no patch given; base RTL copied")
+# Sources: a copy of rtl/, tb/ and model/ with the metal revision's patch applied, then the drift
+# patch, so that HOLD_CORRECTION has one source in both revisions. An empty DRIFT_PATCH leaves the
+# metal revision's sources.
+drift_apply = rm -rf $(DRIFT_SOURCE) && mkdir -p $(DRIFT_SOURCE) && cp -a rtl tb model $(DRIFT_SOURCE)/ \
+  && patch -p1 --batch --forward --no-backup-if-mismatch -d $(DRIFT_SOURCE) < $(METAL_PATCH) \
+  $(if $(DRIFT_PATCH),&& patch -p1 --batch --forward --remove-empty-files --no-backup-if-mismatch -d $(DRIFT_SOURCE) < $(DRIFT_PATCH),&& echo "drift source: no patch given; metal revision's sources copied")
 $(DRIFT_STAMPS)/source: FORCE
+	@if [ ! -f "$(METAL_PATCH)" ]; then echo "drift source: $(METAL_PATCH) is missing"; exit 1; fi
 	@if [ -n "$(DRIFT_PATCH)" ] && [ ! -f "$(DRIFT_PATCH)" ]; then echo "drift source: $(DRIFT_PATCH) is missing"; exit 1; fi
-	$(call stage,source,$(RTL) $(wildcard tb/*) $(DRIFT_PATCH),$(drift_apply),$(DRIFT_SOURCE)/rtl/ppmrx.v)
+	$(call stage,source,$(RTL) $(wildcard tb/*) $(wildcard model/*.py) $(METAL_PATCH) $(DRIFT_PATCH),$(drift_apply),$(DRIFT_SOURCE)/rtl/ppmrx.v)
 
 $(DRIFT_STAMPS)/synth: $(DRIFT_STAMPS)/source FORCE
 	@mkdir -p $(DRIFT_SYNTH)

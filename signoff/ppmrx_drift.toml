@@ -96,6 +96,13 @@ top = "ppmrx_tb"
 files = ["build/drift_revision/src/tb/ppmrx_protocol.sv", "build/drift_revision/src/tb/ppmrx_tb.sv"]
 plusargs = ["+test=rate", "+test=first_frame", "+test=buffers_full", "+test=dark", "+test=short", "+test=threshold", "+test=stalls", "+test=registers", "+test=wrap"]
 
+# The main list holds twelve runs, so the base runs with DRIFT clear that the drift runs cover most
+# nearly, and the register run of HOLD_CORRECTION, run here.
+[[extra_bench]]
+top = "ppmrx_tb"
+files = ["build/drift_revision/src/tb/ppmrx_protocol.sv", "build/drift_revision/src/tb/ppmrx_tb.sv"]
+plusargs = ["+test=workload", "+test=core_reset", "+test=apb_reset", "+test=hold_registers"]
+
 # activity and the frame figure from the workload with drift estimation on
 [power]
 workload = "test=drift_workload"
