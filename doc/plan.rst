@@ -1564,15 +1564,16 @@ registers, as in the metal revision and as ``PASSES_MINUS_ONE`` and
 one would sample the bit a cycle earlier than the metal revision does.
 
 The testbench runs the metal revision's ``hold``, ``hold_race`` and
-``hold_registers`` on the drift revision with ``DRIFT`` clear. Its runs
-``drift_hold`` and ``drift_hold_longest`` hold the correction with a rate in
-force over three frame starts, the first with a dark frame among them and
-one pass a frame, the second with frames back to back at a drift of 3, the
-longest hold that drift allows. Both check the code sent at the release, with
-its ``L``, against the model, and hold the frames after it to the timing
-loop's bounds (a residual read within 20, its mean within 8, and a rate read
-within 6 of the drift). ``drift_hold`` then sets the bit again with a rate in
-force and applies an APB reset and a core reset while it is set.
+``hold_registers`` on the drift revision with ``DRIFT`` clear. Its run
+``drift_hold`` holds the correction with a rate in force over three frame
+starts in two cases. In ``drift_hold`` (one pass a frame, a drift of 2) a
+dark frame is among them, and after the release the bit is set again with a
+rate in force through an APB reset and a core reset. In
+``drift_hold_longest`` frames come back to back at a drift of 3, and three
+frame starts are the longest hold that drift allows. Both cases check the code
+sent at the release, with its ``L``, against the model, and hold the frames
+after it to the timing loop's bounds (a residual read within 20, its mean
+within 8, and a rate read within 6 of the drift).
 
 The longest hold follows from the residuals of the frames binned with the held
 code. Let the last code sent before the hold leave at frame start ``s``, moved
