@@ -17,13 +17,16 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[$iterm getNet] ne "NULL" && [string match {[AB]_CLK} $name]} { lappend sram_clocks [$inst getName]/$name }
   }
 }
-set_clock_latency [expr {-$sram_clock_lead}] [get_pins $sram_clocks]
-puts "cts: [llength $sram_clocks] SRAM clock pins lead by $sram_clock_lead ns"
+if {!$sram_clock_branches} {
+  set_clock_latency [expr {-$sram_clock_lead}] [get_pins $sram_clocks]
+  puts "cts: [llength $sram_clocks] SRAM clock pins lead by $sram_clock_lead ns"
+}
 
 # SRAM clock branches
 # Each SRAM's clock pins and the registers that capture its read data hang on one buffer placed
 # beside the macro's pin edge, so that the two clock paths share all but the branch's own
-# levels and the read path keeps little clock pessimism.
+# levels and the read path keeps little clock pessimism. The clock pins take the branch buffer's
+# output and the read registers a second buffer and the tree below it.
 if {$sram_clock_branches} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -65,9 +68,18 @@ if {$sram_clock_branches} {
     $net setSigType CLOCK
     [$buffer findITerm A] connect $clock_net
     [$buffer findITerm X] connect $net
-    foreach iterm [concat $clock_pins $registers] {
+    foreach iterm $clock_pins {
       $iterm disconnect
       $iterm connect $net
+    }
+    set read_buffer [odb::dbInst_create $block $branch_master sram_read_clock_$name]
+    set read_net [odb::dbNet_create $block sram_read_clock_$name]
+    $read_net setSigType CLOCK
+    [$read_buffer findITerm A] connect $net
+    [$read_buffer findITerm X] connect $read_net
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect $read_net
     }
 
     # beyond the keep-out and the read band, level with the clock pin
@@ -76,8 +88,10 @@ if {$sram_clock_branches} {
     set pin_y [expr {[tcl::mathop::+ {*}$pin_ys] / [llength $pin_ys]}]
     set reach [expr {int($macro_halo_pins * $dbu) + ($read_register_rows + 1) * $row_height}]
     set y [expr {[$box yMax] - $pin_y < $pin_y - [$box yMin] ? [$box yMax] + $reach : [$box yMin] - $reach - $row_height}]
-    $buffer setLocation [expr {$pin_x - [$branch_master getWidth] / 2}] $y
-    $buffer setPlacementStatus PLACED
+    foreach cell [list $buffer $read_buffer] offset {-1 1} {
+      $cell setLocation [expr {$pin_x + $offset * [$branch_master getWidth] - [$branch_master getWidth] / 2}] $y
+      $cell setPlacementStatus PLACED
+    }
     incr branches
   }
   puts "cts: $branches SRAM clock branches"
@@ -85,12 +99,41 @@ if {$sram_clock_branches} {
   # The branches are built first, so that the tree above them is balanced on their delay.
   clock_tree_synthesis -root_buf $clock_root_buffer -distance_between_buffers $clock_buffer_distance \
     -sink_clustering_size $clock_cluster_size -apply_ndr none {*}$env(TREE_OPTIONS) \
-    -clk_nets [lmap net [$block getNets] { expr {[string match sram_clock_* [$net getName]] ? [$net getName] : [continue]} }]
+    -clk_nets [lmap net [$block getNets] { expr {[string match sram_read_clock_* [$net getName]] ? [$net getName] : [continue]} }]
 }
 
 # clock trees
 clock_tree_synthesis -root_buf $clock_root_buffer -distance_between_buffers $clock_buffer_distance \
   -sink_clustering_size $clock_cluster_size -apply_ndr none {*}$env(TREE_OPTIONS)
+
+# The tree builder evens the SRAM clock pins out against the read registers below them. Each
+# pin goes back onto its branch buffer, so that the macro leads its read registers by the levels of
+# their own tree, and the buffers left without a load go.
+if {$sram_clock_branches} {
+  set rejoined 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [string range [lindex [split [$inst getName] .] end-1] 2 end]
+    set branch_net [$block findNet sram_clock_$name]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![string match {[AB]_CLK} [[$iterm getMTerm] getName]] || $net eq "NULL" || $net eq $branch_net} continue
+      $iterm disconnect
+      $iterm connect $branch_net
+      incr rejoined
+      while {$net ne $branch_net && ![llength [lmap load [$net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]]} {
+        set driver [lindex [lmap pin [$net getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
+        if {$driver eq ""} break
+        set cell [$driver getInst]
+        set above [[$cell findITerm A] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+        set net $above
+      }
+    }
+  }
+  puts "cts: $rejoined SRAM clock pins back on their branch buffers"
+}
 
 # trunk rule
 # Nets that drive only tree buffers form the trunk. Double width and spacing keep the delay of

@@ -225,11 +225,10 @@ if {$drift_growth > 0} {
 
 # Timing weights the nets but adds no buffers. Buffers that placement plans while the cells are
 # still spread stay to the end, so design repair at detailed placement buffers the final wires.
-if {$timing_driven} {
-  global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0
-} else {
-  global_placement -density $place_density
-}
+set placement_options {}
+if {$timing_driven} { lappend placement_options -timing_driven -keep_resize_below_overflow 0 }
+if {$routability_driven} { lappend placement_options -routability_driven }
+global_placement -density $place_density {*}$placement_options
 
 # Each port register then moves level with its own pin, and legalization finds it a site nearby.
 dict for {name entry} $port_registers {

@@ -59,6 +59,8 @@ set place_density 0.60
 set tie_fanout 8
 set tie_span 50.0
 set timing_driven 1
+# cells inflated where the placer's own routing estimate is crowded
+set routability_driven 0
 # parts of units held to a channel: name, register pattern, channel_a or channel_b
 set unit_regions {}
 # empty sites on each side of a unit's cells during global placement, by unit
