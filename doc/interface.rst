@@ -311,9 +311,15 @@ not change, and the pending correction stays pending. A newer correction still r
 is unchanged, so the buffers go on recording the code on ``tt_correction``.
 The first captured frame start that finds the bit clear sends the pending
 correction, which is the newest, as in step 2. Clearing the bit sends
-nothing by itself. The terminal sets the bit to hold the time-tagger's grid
-still while it calibrates the time-tagger or hands the link over, and clears
-it to release the grid with the newest estimate. The estimator goes on
+nothing by itself. The terminal sets the bit to hold the code on
+``tt_correction`` while it calibrates the time-tagger or hands the link
+over, and clears it to release the grid with the newest estimate. With a
+rate of 0 in force the held grid is still. With a rate ``rho`` in force the
+time-tagger goes on applying it, so the held grid moves by ``rho/2`` either
+side of the held offset in every frame and steps back by ``rho`` at every
+frame start (3/64 slot at the largest rate that allows a hold, 31/64 slot at
+a rate of 31). Calibration that needs a grid that does not move must
+therefore hold a code with rate 0. The estimator goes on
 measuring the offset against the held code, within the range of a frame's
 residual (:doc:`plan`, Revisions, Metal revision).
 
@@ -362,9 +368,11 @@ the centre residual of the frame that starts ``j`` frame starts after the
 first one binned with the held code is about ``e + j*R``, where ``e`` is the
 residual of that first frame. After a hold of ``N`` captured frame starts,
 the frame started by the releasing frame start is the last one binned with
-the held code, at ``j = N``. The code sent at the release is formed from a
-frame measured against the held code, so it places the grid on the drift
-again from the next frame on.
+the held code, at ``j = N``. The code sent at the release is the newest
+record moved by ``L``. Its frame may have been binned with the held code or,
+after a short hold or dark held frames, with a code sent before the hold.
+Because the record's offset is absolute, the code places the grid on the
+drift again from the next frame on either way.
 
 The estimator decodes these frames as any others. The seed and the start
 values are taken against the code that each frame's own buffer recorded,
@@ -378,34 +386,57 @@ rate of 0 against the held code, and the passes then measure the residual from
 there.
 
 The offset of a frame is measured within its range while every symbol's
-residual lies within -32 to 32. The longest hold ``N_max`` therefore keeps
-``N*|R|`` at 9 or less, which leaves 20 for ``e`` (a settled residual) and 3 for
-each end of the frame's own ramp (:doc:`plan`, Revisions, Held correction).
-Firmware takes ``R`` from the rate field of the code in force
-(``OFFSET[31:26]``).
+residual lies within -32 to 32. A hold of ``N`` starts therefore needs
+``N*|R|`` of 9 or less, which leaves 20 for ``e`` (a settled residual) and 3
+for each end of the frame's own ramp (:doc:`plan`, Revisions, Held
+correction). Firmware cannot read ``R``. It reads the rate field of the code
+in force, ``rho`` (``OFFSET[31:26]``), and the true drift can lie up to 6
+beyond it, because a rate read with a drift is held within 6 of it. The
+longest hold is therefore keyed on ``rho``, ``N_max = floor(9/(|rho| + 6))``:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - ``|R|``
+   * - ``|rho|`` (``OFFSET[31:26]``)
      - Longest hold ``N_max`` (captured frame starts)
    * - 0
-     - No limit from the drift (as in the metal revision)
-   * - 1
-     - 9
-   * - 2
-     - 4
-   * - 3
-     - 3
-   * - 4
-     - 2
-   * - 5 to 9
+     - With ``DRIFT_ENABLE`` set, no hold. A field of 0 does not show that
+       a rate has been measured, because it reads 0 from a core reset until
+       the first code with a rate is sent, and after a code made from a
+       frame taken with ``DRIFT_ENABLE`` clear. With ``DRIFT_ENABLE`` clear,
+       the metal revision's rule applies (:doc:`plan`, Metal revision).
+   * - 1 to 3
      - 1
-   * - 10 to 31
-     - 0
+   * - 4 to 31
+     - 0 (no hold)
 
-A hold beyond ``N_max`` can take a frame's residual past the slot edge, outside
+Firmware reads ``OFFSET[31:26]`` before it sets the bit, and the code in
+force cannot change while the bit is set. The limit is met in time, because
+no register counts captured frame starts and a frame start captured during
+either write may or may not be held (Requests that meet). From the start of
+the setup phase of the write that sets the bit to ``apb_pready`` of the write
+that clears it, less than ``N_max`` periods of the time-tagger's frame starts
+may pass. Every held frame start lies in that window, and it holds at most
+``N_max`` of them, so a hold of one start must be released within one frame
+period of being set.
+
+The block does not bound the hold. The bit stays set until a write clears
+it or a core reset, it takes effect at every ``|rho|``, and it stays set
+through an APB reset, during which no write can clear it. Firmware must
+therefore:
+
+- set the bit with a rate in force only where the table gives ``N_max`` of
+  1 or more, and clear it within the time above;
+- clear the bit before it resets the APB domain, and never let an APB reset
+  fall inside a hold with a rate in force;
+- after an APB reset, read ``CONTROL`` back before it relies on the bit,
+  because a write cut off by the reset may have been lost;
+- after a hold with a rate in force that outlasted the window, for any
+  reason, clear the bit and acquire the link again (a core reset), because
+  the block cannot tell whether a frame has left the slot.
+
+A hold beyond the limit can take a frame's residual past the slot edge, outside
 the range that the estimator measures and the branch-metric tables describe.
 The offset read then stops at 32 while the true one goes on, so the code sent
 at the release misses the drift by the excess. Once more of each pulse falls
@@ -746,15 +777,22 @@ listed.
        revision it also loses the record's rate and age and returns the
        rate field to 0, so the time-tagger's grid stops ramping from its
        next frame start. An APB reset alone changes neither the bit nor the
-       record, which goes on counting frame starts.
+       record, which goes on counting frame starts. The hold then lasts at
+       least until the APB side has left reset and a write clears the bit,
+       and every frame start captured meanwhile is held. In the drift
+       revision with a rate in force this lengthens the hold past the
+       firmware's limit, which the block neither prevents nor reports
+       (Held correction in the drift revision).
    * - In the drift revision, a write to ``DRIFT_ENABLE`` while
        ``HOLD_CORRECTION`` is set
      - The bit is sampled when a frame is taken, as at any time, and does
        not change the hold. A frame taken with it clear makes a record with
        rate 0, which replaces the held one. The release then sends that
-       record once, with rate 0, and later frame starts send nothing. A
-       frame taken with it set after that starts from the held rate, which
-       its buffer recorded.
+       record once, with rate 0, and later frame starts send nothing until
+       a new record becomes pending. A frame taken with it set after that
+       starts from the seed's rate, which a frame taken with the bit clear
+       sets to the rate its own grid was binned with. Where that frame was
+       binned while held, this is the held rate.
    * - A frame start while both buffers are full
      - The frame is dropped whole (see Frames and count buffers).
    * - A frame start during a partial frame
@@ -772,7 +810,9 @@ listed.
    * - A transfer in progress when ``apb_rst_n`` falls
      - The transfer never completes at the port. If its request had reached
        the core, a write takes effect whole, otherwise not at all (order
-       free). A partly applied write cannot occur.
+       free). A partly applied write cannot occur. A write to ``CONTROL``
+       cut off so may leave ``HOLD_CORRECTION`` set or clear, and only a
+       read shows which.
 
 Resets
 ------
@@ -814,7 +854,8 @@ reset ``apb_pready`` and ``apb_pslverr`` are low, and no transfer completes.
    * - ``apb_rst_n`` alone
      - Nothing changes in the core domain. Decoding, the registers, the
        counters and the correction go on, and a correction held by
-       ``HOLD_CORRECTION`` stays pending. The APB port completes no
+       ``HOLD_CORRECTION`` stays pending. The bit stays set, so frame starts
+       captured during the reset are held. The APB port completes no
        transfer.
      - Transfers reach the registers as before.
 

@@ -1556,8 +1556,11 @@ correction in the drift revision). In the cycle after a captured frame start
 
 Both take the bit in the same cycle, as in the metal revision. The age counts
 the frame start whatever the bit, so ``L = age + 1`` at the release counts the
-held frame starts, and the code sent is moved to the frame that it first
-applies to, as at any other frame start. The bit reaches the record from the
+captured frame starts from the measured frame's own to the frame that the code
+first applies to, held ones included, and the code sent is moved to that
+frame, as at any other frame start. ``L`` grows with the hold only while no
+newer record is made. With frames decoded during the hold the record is
+renewed every frame, and ``L`` is 3 at a loop delay of 3 whatever the hold. The bit reaches the record from the
 register unit's register through one gate into the send and pending
 registers, as in the metal revision and as ``PASSES_MINUS_ONE`` and
 ``DRIFT_ENABLE`` reach their units. No register is added on the way, because
@@ -1565,14 +1568,20 @@ one would sample the bit a cycle earlier than the metal revision does.
 
 The testbench runs the metal revision's ``hold``, ``hold_race`` and
 ``hold_registers`` on the drift revision with ``DRIFT`` clear. Its run
-``drift_hold`` holds the correction with a rate in force over three frame
-starts in two cases. In ``drift_hold`` (one pass a frame, a drift of 2) a
-dark frame is among them, and after the release the bit is set again with a
-rate in force through an APB reset and a core reset. In
-``drift_hold_longest`` frames come back to back at a drift of 3, and three
-frame starts are the longest hold that drift allows. Both cases check the code
-sent at the release, with its ``L``, against the model, and hold the frames
-after it to the timing loop's bounds (a residual read within 20, its mean
+``drift_hold`` holds the correction with a rate in force in two cases. In
+``drift_hold`` (one pass a frame, a drift of 2) the bit is held over three
+frame starts, a dark frame among them, which is longer than the firmware
+limit allows at its rate field of -2 and checks the block's function only.
+After the release the bit is set again with a rate in force, kept through an
+APB reset that spans a frame start, and cleared by a core reset. In
+``drift_hold_longest`` frames come back to back at a drift of 5, and the bit
+is held for the limit that the held code's rate field of -1 gives, one frame
+start. The hold starts from a residual of 19 with the held rate six codes off
+the drift, so its two frames binned with the held code reach 24 at the centre
+and 27 at a frame end. Both cases check the code sent at the release, with
+its ``L``, against the model, check that every frame binned with the held
+code reads its residual inside the slot, and hold the frames after the
+release to the timing loop's bounds (a residual read within 20, its mean
 within 8, and a rate read within 6 of the drift).
 
 The longest hold follows from the residuals of the frames binned with the held
@@ -1597,15 +1606,42 @@ the rate read within 6 of the drift (Error of the rate read), so
 
 ::
 
-   N*|R| <= 32 - 20 - 3 = 9        N_max = floor(9/|R|)
+   N*|R| <= 32 - 20 - 3 = 9
 
-which gives 9 frame starts at ``|R| = 1``, 4 at 2, 3 at 3, 2 at 4, 1 from 5 to
-9 and none from 10 up. Both terms are statistical, as their sources say
-(R38, R46 and R47 of :doc:`design_review`), so the limit is as firm as the
-loop's claims. A hold started with the residual near its mean (within 8) has
-about 12 codes more, which the limit does not count on. With ``R = 0`` the
-limit is the metal revision's: the grid's own drift against the held code.
-Within ``N_max`` the age reaches at most 10, far from its saturation at 63.
+Firmware does not know ``R``. It reads ``rho``, the rate of the code in force,
+and by the same bound ``|R| <= |rho| + 6``, so the limit is
+
+::
+
+   N_max = floor(9/(|rho| + 6))
+
+which is one frame start for ``|rho|`` from 1 to 3 and none from 4 up
+(:doc:`interface`, Held correction in the drift revision). A field of 0 shows
+no measured rate after a core reset or after a code from a frame taken with
+``DRIFT_ENABLE`` clear, so no hold is allowed on it with ``DRIFT_ENABLE`` set.
+A limit keyed on ``R`` itself (``floor(9/|R|)``, 9 starts at ``|R| = 1``) would
+be longer, but a rate field that misses ``R`` by a few codes changes it
+several times over. Both terms are statistical, as their sources say (R38,
+R46 and R47 of :doc:`design_review`), so the limit is as firm as the loop's
+claims. A hold started with the residual near its mean (within 8) has about
+12 codes more, which the limit does not count on. With a rate of 0 and
+``DRIFT_ENABLE`` clear the limit is the metal revision's, the grid's own drift
+against the held code.
+
+The limit counts captured frame starts, which firmware cannot see, and a
+start captured during the write that sets or clears the bit may or may not
+be held. Firmware therefore keeps the time from the setup phase of the set to
+``apb_pready`` of the clear below ``N_max`` frame periods. The block does not
+end a hold by itself, so an APB reset during a hold, or a lost write,
+lengthens it. The interface states the firmware's rules for both. A
+held-start counter that ends the hold at the limit was considered and not
+taken, because it would change the drift revision's RTL while its layout is
+being relaid, and the rules cover the cases.
+
+The age at the release is ``N`` more than without the hold only while no
+newer record is made. With every held frame dark it reaches ``N + 3`` at a
+loop delay of 3, so ``L = N + 4`` (``N + 3`` at a delay of 2), 5 within the
+limit and 13 for nine held starts, far from the saturation at 63.
 
 The seed and the start values are taken against each buffer's own code, so a
 correction computed during the hold but not sent changes neither. The first
@@ -1618,7 +1654,7 @@ starts from ``r0 = 0`` and ``rho_seed = 0``, that is from the held grid, and
 its passes find the residual from there. Near the slot edge such a frame reads
 its rate as poorly as the first frames of R33.
 
-Beyond ``N_max`` a frame's residual can pass 32. The read of ``r`` saturates at
+Beyond the limit a frame's residual can pass 32. The read of ``r`` saturates at
 32 and the tables stop at it, so the record falls behind the true offset by
 the excess and the code sent at the release carries it forward. Once a pulse
 lies more in the neighbouring slot than in its own, the decoder takes that
