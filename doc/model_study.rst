@@ -399,3 +399,40 @@ W = 4                  8               8              8              1
 
 No blend holds the claim at a rate of 31, where frames still leave the slot.
 
+
+Hold with a rate in force
+-------------------------
+
+The drift revision's copy of the study (``make drift-source``, then
+``python3 build/drift_revision/src/model/rate_study.py --hold``) holds the
+correction in links at drifts of 1 to 9 with frames back to back, two passes
+a frame and seeds 500 to 531, with the bit set from the start of frame 8. A
+link leaves the slot where the channel meets a residual past 32. The held
+starts come from three rules: the true drift (``floor(9/|R|)``), the rate
+field of the held code by the interface's rule (``floor(9/(|rho| + 6))``,
+none at a field of 0), and the same rule with one start more. The rule
+before the design review's R57, ``floor(9/|rho|)`` with no limit at a field
+of 0 (run as 20 starts), is run for the record. The script first recomputes
+the limits from ``|e| + N*|R| + |R - rho|/2 <= 32`` at ``e = 20`` and checks
+that one start more breaks each of them, and it fails if a link held by the
+interface's rule leaves the slot. It takes about 90 seconds on 8 processes.
+
+=====  ==========  ==============  ==============  ================  ============
+Drift  Rate field  From the drift  From the field  One start more    Old rule
+=====  ==========  ==============  ==============  ================  ============
+1      -3 to 6     9, 0 left       0 or 1, 0 left  1 or 2, 0 left    0 left
+2      -4 to 7     4, 0 left       0 or 1, 0 left  1 or 2, 0 left    4 left
+3      -3 to 6     3, 0 left       0 or 1, 0 left  1 or 2, 0 left    11 left
+4      -2 to 10    2, 0 left       0 or 1, 0 left  1 or 2, 0 left    6 left
+5      1 to 9      1, 0 left       0 or 1, 0 left  1 or 2, 0 left    4 left
+6      1 to 9      1, 0 left       0 or 1, 0 left  1 or 2, 0 left    3 left
+7      3 to 12     1, 0 left       0 or 1, 0 left  1 or 2, 0 left    4 left
+8      3 to 11     1, 0 left       0 or 1, 0 left  1 or 2, 1 left    1 left
+9      5 to 12     1, 0 left       0, 0 left       1, 0 left         0 left
+=====  ==========  ==============  ==============  ================  ============
+
+Of the 287 links that are in the slot when the hold starts, none leaves by
+the interface's rule, 1 leaves with one start more and 33 leave by the old
+rule. The largest centre residual of a held frame is 24 by the interface's
+rule and 29 from the drift. One link (drift 6, seed 517) leaves the slot
+before the hold, with no hold, which is the loop's own scatter of R46.
