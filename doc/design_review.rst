@@ -15,7 +15,11 @@ R47 from the eight-pass runs of run 13. The plan was corrected for every
 fault but R33 to R35, R38, R44, R46 and R47, which stay open; R45 is a
 candidate solve that was not taken. R48 to R56 are the hazards of the metal
 revision of release 1.5, listed with its specification, and each is
-answered by a rule of :doc:`plan` or :doc:`interface`.
+answered by a rule of :doc:`plan` or :doc:`interface`. R57 to R62 came from a
+review of the drift revision's ``HOLD_CORRECTION`` against the timing loop,
+made on its specification with model runs, and are answered by rules of
+:doc:`interface` (Held correction in the drift revision) and by corrected
+text. The block itself still does not bound a hold (R58).
 
 The last column names the testbench run, RTL assertion or flow check that
 covers the fault. The testbench runs are ``workload``, ``rate``, ``stalls``,
@@ -653,3 +657,113 @@ results are kept in its run record.
      - Equivalence of the metal revision's routed netlist with its RTL, the
        base runs on the metal revision with the bit clear, and sign-off's
        gate-level runs of ``ppmrx_metal``.
+   * - R57
+     - high
+     - The longest hold was keyed on the true drift ``R`` (``floor(9/|R|)``),
+       but firmware was told to read it from the rate field of the code in
+       force, which may miss ``R`` by 6. In ``drift_hold_longest`` as first
+       drawn (drift 3, seed 267) the held code's rate is 1, so the table gave
+       9 starts against a true limit of 3, and with 9 held starts the
+       release frame's centre residual is 34 and the link leaves the slot.
+       Over drifts 1 to 9 and 32 seeds, with the hold from frame 8, 33 of
+       288 links leave the slot with ``N`` from the field, and none with
+       ``N`` from the drift. Before the first code with a rate (field 0,
+       "no limit") a drift of 20 held over two starts after a core reset
+       leaves the slot on 8 of 8 seeds.
+     - The limit is keyed on the field, ``N_max = floor(9/(|rho| + 6))``,
+       one start for ``|rho|`` of 1 to 3 and none above. With
+       ``DRIFT_ENABLE`` set no hold is allowed on a field of 0.
+     - ``rate_study.py --hold`` in the drift revision's sources (32 seeds,
+       drifts 1 to 9): 0 of 287 links leave the slot by the rule, 33 by the
+       old one, and the table is recomputed from the bound with one start
+       more breaking it. Run ``drift_hold`` (``drift_hold_longest`` holds
+       for the rule's limit at a field of -1).
+   * - R58
+     - high
+     - Only a write or a core reset ends a hold, and the bit survives an
+       APB reset, so a controller that resets the APB domain for 1 ms
+       (about 9 frame periods) while held at a drift of 5 stretches a hold
+       of 1 to 9 starts. The residual reaches ``e + 45``, and 32 of 32 links
+       leave the slot (4 of 32 at 4 starts). The bit also takes effect where
+       the limit is 0: one held start at a drift of 31 puts 32 of 32 links
+       out of the slot. A write cut off by an APB reset may be lost. The
+       block does not detect any of this.
+     - None in the block. A held-start counter that ends the hold at the
+       limit, or a clear of the bit by an APB reset while a rate is in
+       force, would change the drift revision's RTL and its crossings while
+       its layout is relaid, and the second needs the APB reset carried
+       into the core domain. The interface states what the block does (the
+       bit and the hold last through an APB reset, and every frame start
+       meanwhile is held) and the firmware's rules: no hold where the limit
+       is 0, the bit cleared before an APB reset, ``CONTROL`` read back
+       after one, and the link acquired again after an overlong hold.
+     - Run ``drift_hold``, whose APB reset while held with a rate in force
+       spans a frame start, at which nothing may be sent, and leaves the bit
+       set. No run ends a hold in the block, because the block does not.
+       Open as a weakness of the block.
+   * - R59
+     - medium
+     - The limit was counted in captured frame starts, which no register
+       shows, and a start captured during the set's or the clear's access
+       may or may not be held. At a drift of 9 (limit 1) a clear one frame
+       period after the set whose access spans the next start holds two
+       starts, and the frame at ``j = 2`` reaches ``e + 18``, 41 for ``e = 20``
+       and a ramp of 3. In the model 4 of 32 links leave the slot with two
+       held starts and none with one.
+     - The limit is stated in time, with the races counted: from the setup
+       phase of the set to ``apb_pready`` of the clear, less than ``N_max``
+       frame periods. That window holds every held start and at most
+       ``N_max`` of them.
+     - ``rate_study.py --hold``, whose column of one start over the rule
+       shows 1 of 287 links leaving the slot (drift 8). Run ``hold_race``
+       for the order-free race itself, on the drift revision with ``DRIFT``
+       clear. No run races the bit with a rate in force.
+   * - R60
+     - medium
+     - ``drift_hold_longest`` did not exercise the limit that it was said to
+       cover. It started from a residual of 7, not 20, its held frames
+       reached 16, the same link stays in the slot up to 8 held starts, and
+       its held rate (1) was within 2 of the drift (3). ``drift_hold`` runs one
+       pass a frame, where the bounds of 6 and 20 were not derived.
+     - The case is drawn again: a drift of 5, seed 400, held for the rule's
+       one start at a field of -1, from a residual of 19, so its frames
+       binned with the held code reach 24 at the centre and 27 at a frame
+       end. The testbench checks that each of them reads its residual
+       inside the slot. The model study recomputes the table from
+       ``|e| + N*|R| + |R - rho|/2 <= 32``.
+     - Run ``drift_hold`` (two passes a frame in ``drift_hold_longest``).
+       The same case at eight passes is not run.
+   * - R61
+     - low
+     - Five sentences were wrong. The age within the limit was said to
+       reach at most 10, but with dark held frames ``L`` is ``N + 4`` (13 for
+       nine starts). ``L`` was said to count the held starts, but it counts
+       from the measured frame and stays 3 when frames are decoded during
+       the hold. The release code was said to come from a frame measured
+       against the held code, which a short hold or dark frames do not give.
+       The bit was said to hold the grid still, but a held rate ramps it
+       by ``rho/2`` either side and steps it back by ``rho`` at every frame
+       start. A later frame with ``DRIFT_ENABLE`` set was said to start from
+       the rate its buffer recorded, but it starts from the seed's rate, and
+       "later frame starts send nothing" holds only until the next pending
+       record.
+     - Each sentence corrected in :doc:`plan` (Held correction) and
+       :doc:`interface` (Timing correction, Held correction in the drift
+       revision, Requests that meet). A calibration that needs a still grid
+       holds a code with rate 0.
+     - Not applicable.
+   * - R62
+     - high
+     - The hold as a whole in the timing loop: a settled loop at a drift
+       ``R``, the bit set for ``N`` captured starts, a dark frame among them,
+       then the release. The release code must be the newest record moved
+       by ``L``, no frame may be binned with the held code outside
+       ``j = 0 .. N``, every held frame's residual must stay within 32, and
+       the frames after the release must return within 20 and 8. Before
+       R57 to R60 the cases checked the codes but none approached the limit.
+     - The limit and the firmware rules of R57 to R59.
+     - ``rate_study.py --hold`` over drifts 1 to 9 and 32 seeds. Run
+       ``drift_hold``: the gate, ``L`` over a dark frame and the resets in
+       ``drift_hold``, and the limit from a residual of 19 in
+       ``drift_hold_longest``, each release code against the model and the
+       frames after it against the loop's bounds.
