@@ -412,17 +412,17 @@ longest hold is therefore keyed on ``rho``, ``N_max = floor(9/(|rho| + 6))``:
      - 0 (no hold)
 
 Firmware reads ``OFFSET[31:26]`` before it sets the bit, and the code in
-force cannot change while the bit is set. The limit is met in time, because
-no register counts captured frame starts and a frame start captured during
-either write may or may not be held (Requests that meet). From the start of
+force cannot change while the bit is set. Firmware meets the limit in time,
+because no register counts captured frame starts and a frame start captured
+during either write may or may not be held (Requests that meet). From the start of
 the setup phase of the write that sets the bit to ``apb_pready`` of the write
 that clears it, less than ``N_max`` periods of the time-tagger's frame starts
 may pass. Every held frame start lies in that window, and it holds at most
 ``N_max`` of them, so a hold of one start must be released within one frame
 period of being set.
 
-The block does not bound the hold. The bit stays set until a write clears
-it or a core reset, it takes effect at every ``|rho|``, and it stays set
+The block does not bound the hold. The bit stays set until a write or a core
+reset clears it, it takes effect at every ``|rho|``, and it stays set
 through an APB reset, during which no write can clear it. Firmware must
 therefore:
 
