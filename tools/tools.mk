@@ -25,6 +25,10 @@ TOOL_COMMANDS := gatesyn laypnr eqcheck poppy
 # Options of the tree builder beyond OpenROAD's: a bound on skew, which it would otherwise spend
 # on timing, and pin latencies built in as skew (the SRAM clock lead).
 TREE_OPTIONS := -max_skew 0.15 -latency_as_skew
+# Options of the repair on global routes beyond OpenROAD's, for the drift revision: it changes
+# only the cells of failing paths, where by default it sizes cells across the design for area,
+# which moves cells that the router then routes again.
+DRIFT_ROUTE_REPAIR := -few_cells
 # With both corners loaded the end-of-run checks name no corner and take the slow one. The
 # flow's own reports name each corner.
 CORNER_MESSAGES := STA-1556
