@@ -86,7 +86,7 @@ $(DRIFT_STAMPS)/repair_timing: $(DRIFT_STAMPS)/cts FORCE
 	$(call stage,repair_timing,$(DRIFT_FLOW)/7_cts.odb flow/repair_timing.tcl $(ROUTE_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route_allowing,flow/repair_timing.tcl,placement power_grid clocked,$(CORNER_MESSAGES)),$(DRIFT_FLOW)/8_repair_timing.odb)
 
 $(DRIFT_STAMPS)/global_route: $(DRIFT_STAMPS)/repair_timing FORCE
-	$(call stage,global_route,$(DRIFT_FLOW)/8_repair_timing.odb flow/global_route.tcl $(ROUTE_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route_allowing,flow/global_route.tcl,placement power_grid clocked,$(CORNER_MESSAGES)),$(DRIFT_FLOW)/9_global_route.odb)
+	$(call stage,global_route,$(DRIFT_FLOW)/8_repair_timing.odb flow/global_route.tcl $(ROUTE_COMMON) $(DRIFT_SETTINGS),$(drift_env) ROUTE_REPAIR_OPTIONS='$(DRIFT_ROUTE_REPAIR)' $(call place_and_route_allowing,flow/global_route.tcl,placement power_grid clocked,$(CORNER_MESSAGES)),$(DRIFT_FLOW)/9_global_route.odb)
 
 $(DRIFT_STAMPS)/detailed_route: $(DRIFT_STAMPS)/global_route FORCE
 	$(call stage,detailed_route,$(DRIFT_FLOW)/9_global_route.odb flow/detailed_route.tcl $(ROUTE_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route_allowing,flow/detailed_route.tcl,placement power_grid clocked routed,$(ROUTE_MESSAGES)),$(DRIFT_FLOW)/10_detailed_route.odb)

@@ -111,8 +111,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -distance_between_buffers $clo
 # their own tree, and the buffers left without a load go.
 if {$sram_clock_branches} {
   set rejoined 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+  set srams [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+  foreach inst $srams {
     set name [string range [lindex [split [$inst getName] .] end-1] 2 end]
     set branch_net [$block findNet sram_clock_$name]
     foreach iterm [$inst getITerms] {

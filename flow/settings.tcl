@@ -107,6 +107,8 @@ set max_wire_length 350
 # global routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
+# the die's margin west of count1 and the posterior closed to signal wires
+set west_margin_obstructed 0
 
 # detailed routing
 set route_threads 8
