@@ -33,13 +33,22 @@ routing.
        ``tt_correction[15:10]`` and the registers ``DRIFT`` and
        ``MIN_RATE_SIGNAL`` (:doc:`interface`). For high-velocity crosslinks
        once the Doppler-rate requirement is approved. With ``DRIFT`` clear,
-       its reset value, it behaves at its ports exactly as the base.
+       its reset value, it behaves at its ports exactly as the base. From
+       release 1.6 it also has the metal revision's ``HOLD_CORRECTION``;
+       with ``DRIFT`` and ``CONTROL[3]`` clear it behaves as the base.
    * - Metal
      - The base with ``HOLD_CORRECTION`` in ``CONTROL[3]``, which holds a
        pending correction back until it is cleared (:doc:`interface`). Made
        on the base's spare cells with metal and via layers only, so it
        shares the base's placement and base layers. With the bit clear it
        behaves at its ports exactly as the base.
+
+In the drift revision a hold with a rate in force moves the time-tagger's
+grid away from the drift, and the block neither bounds nor reports it.
+Firmware keys the hold on the rate field that it reads, releases it within
+the time that the interface gives, clears the bit before an APB reset and
+reads ``CONTROL`` back after one (:doc:`interface`, Held correction in the
+drift revision).
 
 The clocks, resets, frame period, scan modes and power below hold for all
 three. The base's and the drift revision's timing views differ, since the

@@ -587,7 +587,9 @@ vertical under the Metal5 straps, and the pins face the logic that uses them.
        with count1, channel B, alpha (down) in the north-west corner
      - Channel A: time-tagger port registers, ingest, count read registers,
        branch metric toward its east mouth. Channel B and the strip east of
-       alpha: estimator, posterior and alpha read registers, APB slave.
+       alpha: estimator, posterior and alpha read registers, APB slave. In
+       the drift revision the estimator's front end lies in channel A
+       (Drift revision, Layout of release 1.6).
    * - East column, flush with the east edge
      - bank0 (up), channel C1, bank1 (down), bank2 (up) back to back with
        bank1, channel C2, bank3 (down)
@@ -1787,6 +1789,76 @@ places the base at 50.7% and the drift revision at 56.3%, spare cells
 included (run 15). Channels A and B are then at 62.1% and 63.3%, the strip
 beside alpha at 62.8%, the middle column at 59.2% and the bank channels at
 61.2% and 55.3%.
+
+Layout of release 1.6
+^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.6 places, clocks and routes the drift revision's standard cells
+again with settings of its own (``eco/drift_settings.tcl``). The base and the
+metal revision were closed with the older settings, which stay the flow's
+defaults, so their layouts do not change.
+
+*Parasitics.* From the clock tree on, each corner is timed and repaired on
+the parasitics that sign-off uses for it: the kit's extraction rules, the cut
+resistance that the technology LEF states (20 ohms a cut on Via1 to Via4,
+where the platform's estimate values take 2), and the capacitance scaled by
+1.12 at the slow corner and 0.88 at the fast one. Estimates take the
+platform's wire values with the same scale. The repairs at placement and on
+global routes aim low (0.1 ns and 0) and the repair on global routes changes
+only the cells of failing paths, so that few cells move before detailed
+routing. The routed repair aims at 0.55 ns, so that sign-off's slow corner
+keeps 0.5 ns. The flow's extractor reads about 4% more wire capacitance than
+sign-off's from the same rules, so the flow's final slack stays somewhat
+below sign-off's (``runs/17_correlation.rst``).
+
+*Estimator.* Its data flow splits it in two. The front end (the count and
+weight registers and the per-symbol sums, about 71,000 um2) takes 64 bits of
+counts each cycle from the count read registers in channel A and 64 bits of
+posteriors from the posterior's band in channel B, and reduces them to
+per-symbol sums. The back end (the accumulators, the solve and the table
+generator, about 123,000 um2) takes those sums and sends the 79-bit table
+parameters to the branch metric. Channel B and the strip east of alpha have
+264,000 um2 free, which the whole estimator and the APB slave would fill to
+about 80%. Placement regions that held the whole estimator there, with a
+slice of the middle column, raised the first global route to 15,575 edges
+over the adjusted capacity, and a region for the back end alone to 5,250,
+because the placer keeps all other logic out of a region. The drift revision
+therefore places the front end in channel A beside the count reads and the
+back end in channel B and the strip, as the data flow pulls them, without a
+region (93% and 92% of their area, ``make drift-unit-places``). The posterior
+data and the per-symbol sums cross between the two channels in the middle
+column beside count1 and the posterior. Releases 1.3 and 1.4 split the
+estimator at no fixed line, with parts of the back end and the table in
+channel A and the middle column, which doubled the nets across the split.
+
+*Congestion.* The branch metric's table and lookup wiring is the densest in
+the block, and it sits at the east mouth of channel A, where the nets
+between the two west channels also pass. Its cells get one empty site on
+each side during global placement. The die's west margin beside count1 and
+the posterior, between the core and the die edge, is one routing cell wide,
+and the nets between the ingest unit's record logic in channel B and its
+port registers in channel A overflowed it. It is closed to signal wires,
+2 um clear of the time-tagger pins, so those nets take the middle column.
+
+*SRAM clock branches.* Each SRAM's clock pins hang on a buffer placed beside
+the macro's pin edge, and its read registers on a second buffer below it.
+The tree builder builds the read registers' tree first and then the tree
+above the branch buffers, which it balances on their delay, and the clock
+pins then go back onto their branch buffer where the builder put a buffer of
+its own in front of them. The two clock paths of each SRAM meet at the
+branch buffer, one level above the clock pin and two to four above the read
+registers, so the timer removes 0.21 to 0.23 ns of pessimism on every read
+path (run 17). The macro then leads its read registers by the levels of
+their own tree, 0.07 to 0.27 ns at the slow corner, where the base leads by
+the planned 0.4 ns. Timing repair makes up the hold that the smaller lead
+leaves at the SRAM inputs (273 hold buffers, against 165 in release 1.4).
+
+*Tie cells.* Synthesis drives each tied scan-out port through a buffer from
+the constant net. The scan stitch gives the port to the chain's last
+flip-flop, which left those eight buffers without a load, and design repair
+later gave their inputs a tie cell of their own, which holds nothing else.
+In the drift revision the stitch removes the buffers too. The base and the
+metal revision keep the nine cells (65 um2).
 
 Metal revision
 ~~~~~~~~~~~~~~

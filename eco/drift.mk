@@ -163,6 +163,15 @@ drift-congestion-picture: $(DRIFT_STAMPS)/global_route
 	  $(DRIFT_FLOW)/reports/congestion.rpt > $(DRIFT_LOGS)/congestion_picture.log 2>&1 || { tail -n 10 $(DRIFT_LOGS)/congestion_picture.log; exit 1; }
 	@tail -n 2 $(DRIFT_LOGS)/congestion_picture.log
 
+# where the estimator's front end and back end, the branch metric and ingest lie, by channel of
+# the floorplan, in both routed revisions (a report, not a check)
+UNIT_PARTS := 'estimator front=^u_estimator\.(counts|weights|beat_|symbol_|count_sum|count_read)' \
+  'estimator back=^u_estimator\.' 'branch metric=^u_branch_metric\.' 'ingest=^u_ingest\.'
+.PHONY: drift-unit-places
+drift-unit-places: $(STAMPS)/final $(DRIFT_STAMPS)/final
+	@python3 flow/unit_places.py $(BUILD_DIR)/final.def $(UNIT_PARTS)
+	@python3 flow/unit_places.py $(DRIFT_FLOW)/final.def $(UNIT_PARTS)
+
 # the flow's final timer against sign-off's timing on the same layout (a report, not a check)
 DRIFT_SIGNOFF_TIMING ?= $(DRIFT_REVISION)/signoff-timing
 .PHONY: drift-correlation
@@ -254,7 +263,7 @@ drift-bench-passes8: $(DRIFT_STAMPS)/source
 # every project script on the drift revision, each run even after another fails
 drift-scripts:
 	@failed=""; \
-	for target in drift-check-floorplan compare-databases test-compare drift-clock-report drift-gate-scan drift-gate-reset drift-capture-masks drift-bench-misses drift-bench-passes8; do \
+	for target in drift-check-floorplan compare-databases test-compare drift-clock-report drift-gate-scan drift-gate-reset drift-capture-masks drift-correlation drift-bench-misses drift-bench-passes8; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "drift scripts: failed:$$failed"; exit 1; fi; \

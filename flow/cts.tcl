@@ -62,8 +62,9 @@ if {$sram_clock_branches} {
       if {[$iterm getNet] ne $clock_net} { error "cts: [[$iterm getInst] getName] is not on the clock of [$inst getName]" }
     }
 
+    # A buffer's name differs from its net's, because a parasitics file gives both one name space.
     set name [string range [lindex [split [$inst getName] .] end-1] 2 end]
-    set buffer [odb::dbInst_create $block $branch_master sram_clock_$name]
+    set buffer [odb::dbInst_create $block $branch_master sram_clock_buffer_$name]
     set net [odb::dbNet_create $block sram_clock_$name]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $clock_net
@@ -72,7 +73,7 @@ if {$sram_clock_branches} {
       $iterm disconnect
       $iterm connect $net
     }
-    set read_buffer [odb::dbInst_create $block $branch_master sram_read_clock_$name]
+    set read_buffer [odb::dbInst_create $block $branch_master sram_read_buffer_$name]
     set read_net [odb::dbNet_create $block sram_read_clock_$name]
     $read_net setSigType CLOCK
     [$read_buffer findITerm A] connect $net
