@@ -1807,7 +1807,7 @@ platform's wire values with the same scale. The repairs at placement and on
 global routes aim low (0.1 ns and 0) and the repair on global routes changes
 only the cells of failing paths, so that few cells move before detailed
 routing. The routed repair aims at 0.55 ns, so that sign-off's slow corner
-keeps 0.5 ns. The flow's extractor reads about 4% more wire capacitance than
+keeps 0.5 ns. The flow's extractor reads about 3% more wire capacitance than
 sign-off's from the same rules, so the flow's final slack stays somewhat
 below sign-off's (``runs/17_correlation.rst``).
 

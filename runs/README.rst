@@ -43,4 +43,7 @@ run  record                        stage reached       WNS (ns)    TNS (ns)  hol
 16   :doc:`16_release_1_5`         sign-off and        +1.189      0         +0.037     n/a (ECO)  0    41,136  727,896 routed (metal revision,
      (metal-only ECO, metal        release PASS,                             (fast)                             the base's cells and places)
      revision)                     clean make signoff
+17   :doc:`17_release_1_6`         sign-off and        +0.660      0         +0.049     116 edges  0    47,295  809,518 routed, 56.4% placed
+     (drift revision relaid,       release PASS,                             (fast)     over adj.                (drift revision)
+     HOLD_CORRECTION)              clean make signoff
 ===  ============================  ==================  ==========  ========  =========  =========  ===  ======  ===============================
