@@ -60,7 +60,7 @@ the last row are those of ``eco/drift_settings.tcl``.
 Attempt                                             First route   After repair  Setup (ns)
 ==================================================  ============  ============  ============
 Release 1.4 (run 15)                                366           718           +0.343
-Sign-off parasitics, repair margin 0.3 before      350           706           +0.298
+Sign-off parasitics, repair margin 0.3 before       350           706           +0.298
 routing
 Whole estimator held to channel B, the strip and    15,575        15,344        -3.732
 a 210 um slice of the middle column
@@ -225,6 +225,30 @@ the spare cells are release 1.3's 51 clusters on the same grid, each
 cell within 49 um of its place in release 1.4 (median 7.6 um); and the
 floorplan check passes (8 chains of 844 and 845 flip-flops). The 72-cycle bound is asserted
 in every bench run, as before.
+
+Clean build
+-----------
+
+``signoff run signoff/ppmrx_drift.toml --release`` on ``e475e17`` ended
+``SIGNOFF PASS``, 31 checks. ``make signoff`` from a clean clone of
+``e475e17`` with an empty ``HOME`` rebuilt the three final DEFs with the MD5
+sums above and gave ``SIGNOFF PASS`` on all three, but failed
+``make drift-capture-masks``: the drift revision's list lacked
+``u_registers.hold_correction_register``, which captures on ``core_clk`` from
+the APB side's tree as in the metal revision. ``make
+drift-capture-masks-update`` added it (commit ``30bf00d``). ``make signoff``
+from a clean clone of ``30bf00d`` with an empty ``HOME`` took 43 minutes::
+
+   SIGNOFF PASS ppmrx: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS ppmrx_drift: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS ppmrx_metal: 30 passed; not applicable: lock, rebuilt, levels, faults
+   correlation: 24 rows, 8 gaps over 0.10 ns, written to runs/17_correlation.rst
+   drift scripts: failed: drift-bench-misses
+   metal scripts: every one passed
+   signoff: failed: drift-scripts
+
+Every other project script passed; only the listed two-pass drift runs fail,
+with the figures of release 1.4.
 
 Not checked
 -----------
