@@ -11,7 +11,7 @@ foreach corner {slow typ fast} {
 read_db $env(CLOCK_DB)
 if {[info exists env(CLOCK_MUTATION)] && $env(CLOCK_MUTATION) ne ""} { source $env(CLOCK_MUTATION) }
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 source $env(PLATFORM)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

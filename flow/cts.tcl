@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/corners.tcl
 source flow/report.tcl
 read_db $env(BUILD_DIR)/6_detailed_place.odb
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -160,7 +160,7 @@ check_placement
 
 # port budgets against the built tree
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 
 estimate_parasitics -placement
 report_clock_skew

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 read_db $env(BUILD_DIR)/5_scan_stitch.odb
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 source $env(PLATFORM)/setRC.tcl
 set_routing_layers -signal $signal_layers
 

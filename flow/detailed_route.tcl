@@ -4,7 +4,7 @@ source flow/report.tcl
 file mkdir $env(BUILD_DIR)/reports
 read_db $env(BUILD_DIR)/9_global_route.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -61,7 +61,7 @@ ord::clear
 source flow/libraries.tcl
 read_verilog $env(NETLIST)
 link_design ppmrx
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 set block [ord::get_db_block]
 dict for {name type} $supplies {
   set net [odb::dbNet_create $block $name]

@@ -3,7 +3,7 @@ source flow/corners.tcl
 source flow/report.tcl
 read_db $env(BUILD_DIR)/12_eco.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 set_wire_parasitics
 
 # database, layout and netlist, written before extraction

@@ -3,7 +3,7 @@ source flow/libraries.tcl
 
 read_verilog $env(NETLIST)
 link_design ppmrx
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -4,7 +4,7 @@ source flow/report.tcl
 file mkdir $env(BUILD_DIR)/reports
 read_db $env(BUILD_DIR)/8_repair_timing.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 set_wire_parasitics
 
 # capacity

@@ -4,7 +4,7 @@ source flow/report.tcl
 file mkdir $env(BUILD_DIR)/reports
 read_db $env(ECO_BASE_DB)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 source $env(PLATFORM)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }

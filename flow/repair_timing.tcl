@@ -5,7 +5,7 @@ read_db $env(BUILD_DIR)/7_cts.odb
 
 # constraints again, with port budgets against the built tree
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
@@ -29,8 +29,10 @@ foreach port [get_ports -filter "direction == input"] {
     }
   }
 }
-# scan_mode is under case analysis, which the port buffering skips
-if {[llength [get_pins -of_objects [get_nets scan_mode]]] > 1} { insert_buffer -buffer_cell sg13g2_buf_4 -net scan_mode }
+# ports under case analysis, which the port buffering skips
+foreach port $case_port_buffers {
+  if {[llength [get_pins -of_objects [get_nets $port]]] > 1} { insert_buffer -buffer_cell sg13g2_buf_4 -net $port }
+}
 
 # slew and load, then setup and hold at both corners
 # Hold repair keeps a margin at every end, since the SRAM inputs need it at the slow corner.

@@ -1,3 +1,6 @@
+# functional-mode constraints
+set func_sdc constraints/func.sdc
+
 # floorplan
 set target_utilization 0.51
 set aspect_ratio 1.3
@@ -90,6 +93,8 @@ set sram_clock_branches 0
 set sram_branch_buffer sg13g2_buf_16
 
 # timing repair
+# ports under case analysis that get a buffer ahead of their loads
+set case_port_buffers {scan_mode}
 set setup_margin 0.05
 # setup slack that the repair on global routes aims for
 set route_setup_margin 0.05

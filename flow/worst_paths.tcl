@@ -1,3 +1,5 @@
+source flow/settings.tcl
+
 # One corner a session, as sign-off times them: slow for setup, fast for hold.
 set corner $env(WORST_CORNER)
 set mode $env(WORST_MODE)
@@ -12,7 +14,7 @@ foreach library $env([string toupper $corner]_LIBS) { read_liberty $library }
 read_db $env(WORST_DB)
 if {[info exists env(WORST_MUTATION)] && $env(WORST_MUTATION) ne ""} { source $env(WORST_MUTATION) }
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc [dict get [list func $func_sdc shift constraints/shift.sdc] $mode]
 
 # parasitics
 # The flow extracts once and writes the same file under each corner's name, so each corner reads
