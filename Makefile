@@ -329,5 +329,11 @@ include eco/drift.mk
 # metal revision, a metal-only ECO of the base
 include eco/metal.mk
 
+# speed grade at 135 MHz, relaid as the drift revision is
+include eco/fast.mk
+
+# the stages of the relaid revisions, read once every revision has named its stamp folder
+include flow/relaid.mk
+
 # masks that differ between the base and the metal revision, and its picture
 include flow/changed_masks.mk

@@ -22,10 +22,20 @@ DRIFT_BASE_STAGE ?= $(STAMPS)/final
 # Every drift stage runs the base's command in the drift revision's folders. The stamps and logs
 # are private, so that the base stage that a drift stage waits for keeps its own. Make exports
 # no private pattern value, so the folders reach the scripts on each command line.
-$(DRIFT_STAMPS)/%: private STAMPS := $(DRIFT_STAMPS)
-$(DRIFT_STAMPS)/%: private LOGS := $(DRIFT_LOGS)
 DRIFT_SETTINGS := eco/drift_settings.tcl
 drift_env = BUILD_DIR=$(DRIFT_FLOW) NETLIST=$(DRIFT_NETLIST) FLOW_SETTINGS=$(DRIFT_SETTINGS)
+$(DRIFT_STAMPS)/%: private STAMPS := $(DRIFT_STAMPS)
+$(DRIFT_STAMPS)/%: private LOGS := $(DRIFT_LOGS)
+$(DRIFT_STAMPS)/%: private R_FLOW := $(DRIFT_FLOW)
+$(DRIFT_STAMPS)/%: private R_NETLIST := $(DRIFT_NETLIST)
+$(DRIFT_STAMPS)/%: private R_SYNTH := $(DRIFT_SYNTH)
+$(DRIFT_STAMPS)/%: private R_RTL = $(DRIFT_RTL)
+$(DRIFT_STAMPS)/%: private R_SDC := $(FUNC_SDC)
+$(DRIFT_STAMPS)/%: private R_SETTINGS := $(DRIFT_SETTINGS)
+$(DRIFT_STAMPS)/%: private R_BASE_DB := $(DRIFT_BASE_DB)
+$(DRIFT_STAMPS)/%: private R_ENV = $(drift_env)
+$(DRIFT_STAMPS)/%: private R_ROUTE_REPAIR := $(DRIFT_ROUTE_REPAIR)
+RELAID_STAMPS += $(DRIFT_STAMPS)
 
 .PHONY: drift-source drift-synth drift-restart drift-place drift-cts drift-route drift-final
 .PHONY: drift-gds drift-views compare-databases test-compare drift-check-floorplan
@@ -51,66 +61,9 @@ $(DRIFT_STAMPS)/source: FORCE
 	@if [ -n "$(DRIFT_PATCH)" ] && [ ! -f "$(DRIFT_PATCH)" ]; then echo "drift source: $(DRIFT_PATCH) is missing"; exit 1; fi
 	$(call stage,source,$(RTL) $(wildcard tb/*) $(wildcard model/*.py) $(METAL_PATCH) $(DRIFT_PATCH),$(drift_apply),$(DRIFT_SOURCE)/rtl/ppmrx.v)
 
-$(DRIFT_STAMPS)/synth: $(DRIFT_STAMPS)/source FORCE
-	@mkdir -p $(DRIFT_SYNTH)
-	$(call stage,synth,$(DRIFT_RTL) $(FUNC_SDC) $(SYNTH_SCRIPT),$(call synthesize,$(DRIFT_NETLIST),$(DRIFT_SYNTH)/stages,$(FUNC_SDC),$(DRIFT_RTL)),$(DRIFT_NETLIST))
-	@grep -E '^synthesis:' $(LOGS)/synth.log
-
-# floorplan and grid from the base; the scan swap runs between them, as in the base
-$(DRIFT_STAMPS)/restart: $(DRIFT_STAMPS)/synth $(DRIFT_BASE_STAGE) FORCE
-	$(call stage,restart,$(DRIFT_NETLIST) $(DRIFT_BASE_DB) flow/eco_restart.tcl flow/supplies.tcl $(FUNC_SDC) $(FLOW_COMMON) $(DRIFT_SETTINGS),ECO_BASE_DB=$(DRIFT_BASE_DB) $(drift_env) $(call place_and_route,flow/eco_restart.tcl,power_grid),$(DRIFT_FLOW)/1_floorplan.odb)
-
-$(DRIFT_STAMPS)/scan_swap: $(DRIFT_STAMPS)/restart FORCE
-	$(call stage,scan_swap,$(DRIFT_FLOW)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route,flow/scan_swap.tcl,),$(DRIFT_FLOW)/2_scan_swap.odb)
-
-$(DRIFT_STAMPS)/grid: $(DRIFT_STAMPS)/scan_swap FORCE
-	$(call stage,grid,$(DRIFT_FLOW)/2_scan_swap.odb flow/eco_grid.tcl flow/supplies.tcl $(FLOW_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route,flow/eco_grid.tcl,power_grid),$(DRIFT_FLOW)/3_pdn.odb)
-
-# placement
-# The base's global placement, then a legal site for each time-tagger port register near its pin
-# (flow/eco_port_registers.tcl), which the drift revision's six extra registers need.
-$(DRIFT_STAMPS)/global_place: $(DRIFT_STAMPS)/grid FORCE
-	$(call stage,global_place,$(DRIFT_FLOW)/3_pdn.odb flow/global_place.tcl flow/unit_cells.py flow/area_classes.py flow/eco_port_registers.tcl $(FUNC_SDC) $(FLOW_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route,flow/global_place.tcl,clocked) && $(drift_env) $(call place_and_route,flow/eco_port_registers.tcl,),$(DRIFT_FLOW)/4_global_place.odb)
-
-$(DRIFT_STAMPS)/scan_stitch: $(DRIFT_STAMPS)/global_place FORCE
-	$(call stage,scan_stitch,$(DRIFT_FLOW)/4_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route,flow/scan_stitch.tcl,),$(DRIFT_FLOW)/5_scan_stitch.odb)
-
-$(DRIFT_STAMPS)/detailed_place: $(DRIFT_STAMPS)/scan_stitch FORCE
-	$(call stage,detailed_place,$(DRIFT_FLOW)/5_scan_stitch.odb flow/detailed_place.tcl flow/spare_cells.tcl flow/share_ties.tcl flow/supplies.tcl $(FUNC_SDC) $(FLOW_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route,flow/detailed_place.tcl,placement power_grid clocked),$(DRIFT_FLOW)/6_detailed_place.odb)
-
-# clock tree and routing
-$(DRIFT_STAMPS)/cts: $(DRIFT_STAMPS)/detailed_place FORCE
-	$(call stage,cts,$(DRIFT_FLOW)/6_detailed_place.odb flow/cts.tcl $(ROUTE_COMMON) $(DRIFT_SETTINGS),$(drift_env) TREE_OPTIONS='$(TREE_OPTIONS)' $(call place_and_route_allowing,flow/cts.tcl,placement power_grid clocked,$(TREE_MESSAGES)),$(DRIFT_FLOW)/7_cts.odb)
-
-$(DRIFT_STAMPS)/repair_timing: $(DRIFT_STAMPS)/cts FORCE
-	$(call stage,repair_timing,$(DRIFT_FLOW)/7_cts.odb flow/repair_timing.tcl $(ROUTE_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route_allowing,flow/repair_timing.tcl,placement power_grid clocked,$(CORNER_MESSAGES)),$(DRIFT_FLOW)/8_repair_timing.odb)
-
-$(DRIFT_STAMPS)/global_route: $(DRIFT_STAMPS)/repair_timing FORCE
-	$(call stage,global_route,$(DRIFT_FLOW)/8_repair_timing.odb flow/global_route.tcl $(ROUTE_COMMON) $(DRIFT_SETTINGS),$(drift_env) ROUTE_REPAIR_OPTIONS='$(DRIFT_ROUTE_REPAIR)' $(call place_and_route_allowing,flow/global_route.tcl,placement power_grid clocked,$(CORNER_MESSAGES)),$(DRIFT_FLOW)/9_global_route.odb)
-
-$(DRIFT_STAMPS)/detailed_route: $(DRIFT_STAMPS)/global_route FORCE
-	$(call stage,detailed_route,$(DRIFT_FLOW)/9_global_route.odb flow/detailed_route.tcl $(ROUTE_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route_allowing,flow/detailed_route.tcl,placement power_grid clocked routed,$(ROUTE_MESSAGES)),$(DRIFT_FLOW)/10_detailed_route.odb)
-
-$(DRIFT_STAMPS)/fill: $(DRIFT_STAMPS)/detailed_route FORCE
-	$(call stage,fill,$(DRIFT_FLOW)/10_detailed_route.odb flow/fill.tcl $(ROUTE_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route_allowing,flow/fill.tcl,placement power_grid routed,$(ROUTE_MESSAGES)),$(DRIFT_FLOW)/11_fill.odb)
-
-$(DRIFT_STAMPS)/eco: $(DRIFT_STAMPS)/fill FORCE
-	$(call stage,eco,$(DRIFT_FLOW)/11_fill.odb flow/eco.tcl $(ROUTE_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route_allowing,flow/eco.tcl,placement power_grid clocked routed route_violations antennas,$(ROUTE_MESSAGES)),$(DRIFT_FLOW)/12_eco.odb)
-
-$(DRIFT_STAMPS)/final: $(DRIFT_STAMPS)/eco FORCE
-	$(call stage,final,$(DRIFT_FLOW)/12_eco.odb flow/final.tcl $(ROUTE_COMMON) $(DRIFT_SETTINGS),$(drift_env) $(call place_and_route_allowing,flow/final.tcl,placement power_grid clocked routed route_violations antennas limits,$(ROUTE_MESSAGES)),$(DRIFT_FLOW)/final.def)
-
-# layout stream and hand-off views
-$(DRIFT_STAMPS)/gds: $(DRIFT_STAMPS)/final FORCE
-	$(call stage,gds,$(DRIFT_FLOW)/final.def flow/gds.py,CELL_GDS='$(CELL_GDS)' $(PYTHON_EXE) flow/gds.py $(DRIFT_FLOW)/final.def $(DRIFT_FLOW)/final.gds,$(DRIFT_FLOW)/final.gds)
-
+# synthesis, floorplan and the later stages as flow/relaid.mk gives them
+$(DRIFT_STAMPS)/restart: $(DRIFT_BASE_STAGE)
 DRIFT_VIEWS := $(DRIFT_FLOW)/views
-DRIFT_VIEW_SDC := $(DRIFT_VIEWS)/ppmrx.sdc
-$(DRIFT_STAMPS)/views: $(DRIFT_STAMPS)/final FORCE
-	@mkdir -p $(DRIFT_VIEWS)
-	@grep -v '^set_driving_cell' $(FUNC_SDC) > $(DRIFT_VIEW_SDC)
-	$(call stage,views,$(DRIFT_FLOW)/final.odb $(DRIFT_FLOW)/final_slow.spef flow/views.tcl $(DRIFT_VIEW_SDC) $(FLOW_COMMON) $(DRIFT_SETTINGS),for corner in slow typ fast; do $(drift_env) VIEW_CORNER=$$corner VIEW_SDC=$(DRIFT_VIEW_SDC) $(call place_and_route_allowing,flow/views.tcl,,$(VIEW_MESSAGES)) || exit 1; done,$(DRIFT_VIEWS)/ppmrx_fast.lib)
-	@ls $(DRIFT_VIEWS)
 
 # Outline, core and rows, tracks, pins, macros and the grid's special wiring of the two routed
 # revisions, which must be equal.
