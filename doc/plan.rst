@@ -893,7 +893,9 @@ early and late sums and a drift solve to the estimator, and four branch-metric
 tables chosen per symbol by the drifted offset, and it sends the drift rate in
 the rate field. The metal revision is the base with one control bit,
 ``HOLD_CORRECTION``, that holds back the correction, made on the base's
-spare cells with metal and via layers only.
+spare cells with metal and via layers only. A fourth configuration,
+``ppmrx_fast``, is a speed grade of the metal revision's function at 135 MHz
+(see Speed grade at 135 MHz).
 
 The metal revision's RTL, bench and model are kept as a patch against the
 base's, and the drift revision's as a patch against the metal revision's.
@@ -1904,3 +1906,226 @@ so the new sink goes on a leaf with fewer than eight sinks, and clock
 insertion and skew are measured again on the routed metal revision. The
 cells used and every connection made are listed in the metal revision's run
 record.
+
+Speed grade at 135 MHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+The speed grade ``ppmrx_fast`` has the metal revision's function, with
+``HOLD_CORRECTION``, and runs ``core_clk`` at 7.40 ns (135 MHz) instead of
+8.70 ns. Its constraints are the base's with the period, the time-tagger port
+and the bounds scaled to 7.40 ns (``constraints/func_fast.sdc``). The
+time-tagger port keeps 65% of the period outside the block, 4.81 ns of input
+and output delay. The decoded stream keeps 3.9 ns, APB keeps 8.0 ns of its
+20 ns, and scan shift stays at 25 MHz. The scan pins take half a period
+(3.70 ns), and the crossing and reset bounds one period. The limits, the
+frame period of at most 17,600 cycles (130.2 us at 7.40 ns), the cells, IR
+drop, layers, SRAM area and die area are the base's. The grade has its own
+sign-off configuration with these limits.
+
+The outline, pins, SRAM placement and power grid are the base's, and its
+standard cells are synthesized, placed, clocked and routed anew, as the drift
+revision's are (``eco/fast_settings.tcl``).
+
+Period and the SRAM read
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The SRAM read sets the shortest period. In the kit's slow Liberty files
+(1.08 V, 125 C) the 512-deep macros give read data after the rising clock
+edge as below. The first point is the smallest clock slew and load of the
+tables. The second is 0.107 ns of clock slew and 5.1 fF, which covers a
+clock pin on a branch buffer and a read register less than 30 um away.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Macro
+     - First point (ns)
+     - 0.107 ns, 5.1 fF (ns)
+     - With 5% derate (ns)
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 6.42
+     - 6.47
+     - 6.79
+   * - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 6.38
+     - 6.43
+     - 6.75
+   * - ``RM_IHPSG13_2P_512x16_c2_bm_bist``
+     - 6.36
+     - 6.41
+     - 6.73
+
+These are the rising outputs, which are about 0.11 ns slower than the
+falling ones. The constraints derate cell delays by 1.05 late. The read
+register (``sg13g2_sdfrbpq_1``) needs 0.32 to 0.34 ns of setup on D at the
+slow corner at the tables' first point, and about 0.35 ns with the 0.06 to
+0.08 ns transition that the macro drives. With 0.26 ns of setup uncertainty,
+the count and posterior read at 7.40 ns leaves
+
+7.40 - 0.26 - 6.79 - 0.35 = 0.00 ns
+
+for the wire and the clock, against 1.30 ns at 8.70 ns. At the tables' first
+point it is 0.05 ns (6.42 x 1.05 = 6.74 ns), and the alpha and bank reads have
+0.04 and 0.06 ns more. The period is therefore held by the macro's access
+time, and the read closes only with a clock that reaches the macro ahead of
+its read registers (Clock plan).
+
+The base shows how close this is. Run 15 read the group "SRAM outputs to
+registers" at +1.645 ns at 8.70 ns, with the SRAM clocks about 0.4 ns ahead,
+and sign-off read the worst register-to-register path at +1.216 ns. The same
+layout would give about +0.35 and -0.08 ns at 7.40 ns, since every path
+between registers loses 1.30 ns. The read path closes at 7.40 ns with the base's lead, and the
+register paths need about 0.1 ns from synthesis, placement and sizing at the
+shorter period.
+
+Budgets at 7.40 ns
+^^^^^^^^^^^^^^^^^^
+
+All budgets are at the slow corner with the 5% derate and 0.26 ns of setup
+uncertainty. A register's clock-to-output is about 0.45 ns at the slow
+corner (0.47 ns derated), so a path between two registers has
+7.40 - 0.26 - 0.47 - 0.35 = 6.32 ns for its logic and wire, against 7.62 ns
+in the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Path class
+     - Budget
+   * - SRAM read to its register
+     - 0.00 ns without a lead (above). The lead of at least 0.40 ns gives the
+       read path about 0.40 ns for less than 30 um of wire and margin.
+   * - Register to SRAM input, setup
+     - The base planned about 5 ns of slack on address, data and enables
+       after its 0.4 ns lead, which is about 3.7 ns at 7.40 ns. Run 15's
+       worst such path read +2.862 ns at 8.70 ns, so about +1.56 ns at
+       7.40 ns. A lead of 0.40 ns is therefore affordable, and every 0.1 ns
+       more comes off these figures.
+   * - Register to SRAM input, hold
+     - Slow corner: 0.76 to 0.99 ns of macro hold on address and data at
+       0.107 ns slews, plus 0.05 ns of hold uncertainty, less 0.43 ns of
+       clock-to-output (0.45 x 0.95) and 0.38 ns of lead (0.40 less the
+       derate), leaves up to 0.23 ns for wire and delay cells. Fast corner:
+       0.25 to 0.37 ns of hold plus 0.05 ns, less 0.19 ns of clock-to-output
+       and 0.17 ns of lead, leaves up to 0.06 ns.
+   * - Inner state recursion
+     - 6.32 ns for one two-way add-compare-select with its normalization.
+       The recursion advances one symbol a cycle, which the architecture
+       fixes.
+   * - Table to the 16 slot lookups
+     - 6.32 ns for the buffer tree from the table registers to the sixteen
+       lookups and the lookup itself.
+   * - Extrinsic maxima into the message banks
+     - 6.32 ns for each of the two max-tree stages. The extrinsic registers
+       drive the bank data inputs within the SRAM input budget.
+   * - Interleaved addresses to the outer SISO
+     - 6.32 ns from the address generators to the address registers, which
+       drive the bank address pins within the SRAM input budget. Bank read
+       data has 6.32 ns from its read registers into the outer SISO.
+   * - Estimator's weighted sums
+     - 6.32 ns from the count and weight registers to
+       ``beat_early_weighted`` and ``beat_late_weighted``, which sum sixteen
+       slots of a 2-bit count times an 8-bit weight in one cycle, and from
+       those into the accumulators ``early_weighted`` and
+       ``late_weighted``.
+   * - Time-tagger input to port register
+     - 7.40 - 4.81 - 0.26 = 2.33 ns, less the port register's clock deviation
+       from the mean arrival (at most 0.3 ns) and its setup (0.35 ns), leaves
+       1.68 ns for buffer and wire. Hold: 0.3 ns of minimum input delay.
+   * - Port register to time-tagger output
+     - 2.33 ns, less the same deviation and 0.47 ns of clock-to-output,
+       leaves 1.56 ns for buffer and wire.
+   * - Decoded stream
+     - 7.40 - 3.9 - 0.26 = 3.24 ns inside the block, for the output
+       registers' clock-to-output and wire, and for ``dec_ready`` to its
+       first register.
+   * - APB
+     - 20 - 8.0 - 0.26 = 11.74 ns, as in the base.
+   * - Clock-domain crossings
+     - 7.40 ns on the wire between the domains, in both directions.
+   * - Reset pins
+     - 7.40 ns from ``core_rst_n`` and ``apb_rst_n`` to their loads.
+   * - Other register-to-register paths
+     - 6.32 ns.
+   * - Clock insertion and skew
+     - At most 2.7 ns of insertion and 0.6 ns of skew at every corner.
+
+The budgets are checked on the placed database and after global routing by
+the path-class report (``flow/path_classes.tcl``). It prints, for each class,
+the worst setup slack at the slow corner, the worst hold slack at the fast
+corner where the class has a hold budget, the endpoint and the budget, and it
+fails when a class matches no path. Insertion and skew are measured by the
+clock report, as in the base.
+
+Clock plan
+^^^^^^^^^^
+
+The grade keeps the SRAM clock branches of release 1.6 (Layout of release
+1.6). Each SRAM's clock pins hang on a branch buffer beside its pin edge, and
+its read registers on a second buffer below it, so the two clock paths meet
+one level above the clock pin and the timer removes the pessimism of the
+tree above. In release 1.6 the macros led their read registers only by the
+levels of the read registers' own tree, 0.07 to 0.27 ns at the slow corner
+(run 17), which is too little at 7.40 ns.
+
+Each macro's clock pin must lead its read registers by at least 0.40 ns at
+the slow corner, after the timer's pessimism removal, which keeps the read
+path about 0.40 ns of slack. The lead is made by taking the macro's clock pins
+from the tree above its branch buffer, as many levels up as the lead needs,
+while the read registers keep their place in the balanced tree. The two clock
+paths then meet that many levels higher, and the derate on those levels (5%
+of about 0.4 ns) is pessimism that the timer no longer removes. The read
+registers are not delayed instead, because the release 1.6 tree kept only
+11 ps of insertion to the 2.7 ns limit on the flow's parasitics (run 17) and
+the read registers count in the insertion. An early macro clock leaves the
+flip-flops' skew as it is, because the skew spans the flip-flops. The macro
+then leads the registers
+that drive its inputs by about the same amount, which costs the input paths
+0.40 ns of their setup slack, about 3.7 ns in the plan and about 1.56 ns in
+the scaled run 15 layout, and gives their hold 0.38 ns at the slow corner and
+0.17 ns at the fast one. The lead at the fast corner follows from the tree's
+mean arrival, which was 0.42 times the slow corner's in run 17
+(1.009 ns against 2.414 ns).
+
+The time-tagger port budgets are referenced to the mean clock arrival at the
+block's registers (``at_mean_arrival`` in the constraints), which the chip's
+clock tree balances against the time-tagger (:doc:`integration`). Only the
+port registers' deviation from the mean is charged to the block, and the
+budgets above allow at most 0.3 ns of it, where the base allowed 0.5 ns.
+An early port register costs its input paths, and a late one its output
+paths. In run 17 the earliest flip-flop arrived 0.07 ns before the mean and
+the latest sink 0.28 ns after it at the slow corner. Insertion stays at most 2.7 ns and skew at
+most 0.6 ns at every corner, measured by the clock report after clock tree
+synthesis and on the routed database.
+
+Synthesis and floorplan
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The grade's sources are the base's with the metal revision's patch. They are
+synthesized by the same synthesis script as the base, with
+``constraints/func_fast.sdc``, so that synthesis sizes and restructures for
+7.40 ns. The floorplan is taken from the base's routed database: outline, pins,
+pin order, SRAM placement and orientation, keep-outs and power grid are the
+base's, and a comparison of the two routed databases checks them. The core
+leaves 1,382,361 um2 for standard cells, and the base placed 702,331 um2
+(50.8%). The grade is allowed up to 55% (760,300 um2), the room that the
+drift revision used, for the larger cells and the buffering of the shorter
+period. The read register bands, the time-tagger port strip and the spare
+cells are placed as in the base. Unit regions, padding and the split of the
+estimator may be planned anew from the grade's own placement, as the drift
+revision's were.
+
+RTL changes
+^^^^^^^^^^^
+
+The grade's RTL is the metal revision's. A change is made only where a
+report shows that placement, sizing and the clock plan cannot close a path,
+and it is kept as a patch applied after the metal revision's patch, so the
+base sources stay as they are. With any such patch the locked bench still
+passes, the frame stays within 17,600 cycles, the inner recursion still
+advances one symbol a cycle, and the estimate still reaches the table within
+72 cycles of the pass's last count read, with the bench's assertion of that
+bound unchanged. Mutants that sign-off places on the changed lines are caught
+by the bench or listed with the survivors.
