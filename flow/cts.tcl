@@ -6,6 +6,9 @@ read_sdc $func_sdc
 set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# cells the builder may use; by default its own choice
+set tree_cells [expr {[llength $clock_tree_cells] ? [list -buf_list $clock_tree_cells] : {}}]
+
 # early SRAM clocks
 # The tree builds this pin latency in as real skew, so each macro's clock leads the registers
 # around it, which shortens the read path and gives the address and data inputs hold.
@@ -99,13 +102,62 @@ if {$sram_clock_branches} {
 
   # The branches are built first, so that the tree above them is balanced on their delay.
   clock_tree_synthesis -root_buf $clock_root_buffer -distance_between_buffers $clock_buffer_distance \
-    -sink_clustering_size $clock_cluster_size -apply_ndr none {*}$env(TREE_OPTIONS) \
+    -sink_clustering_size $clock_cluster_size -apply_ndr none {*}$tree_cells {*}$env(TREE_OPTIONS) \
     -clk_nets [lmap net [$block getNets] { expr {[string match sram_read_clock_* [$net getName]] ? [$net getName] : [continue]} }]
+
+  # A macro's lead over its read registers is the delay of their own branch. Shallow branches get
+  # buffers ahead of their read buffer, so that every branch has the same number of levels.
+  if {$sram_read_levels_even} {
+    set depths {}
+    foreach read_buffer [lmap inst [$block getInsts] { expr {[string match sram_read_buffer_* [$inst getName]] ? $inst : [continue]} }] {
+      set depth 0
+      set nets [list [[$read_buffer findITerm X] getNet]]
+      while {[llength $nets]} {
+        incr depth
+        set below {}
+        foreach net $nets {
+          foreach iterm [$net getITerms] {
+            set cell [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} continue
+            set output [$cell findITerm X]
+            if {$output eq "NULL"} { set output [$cell findITerm Y] }
+            lappend below [$output getNet]
+          }
+        }
+        set nets $below
+      }
+      dict set depths $read_buffer $depth
+    }
+    set deepest [tcl::mathfunc::max {*}[dict values $depths]]
+    set lead_master [[ord::get_db] findMaster $sram_lead_buffer]
+    set added 0
+    dict for {read_buffer depth} $depths {
+      set name [string range [$read_buffer getName] [string length sram_read_buffer_] end]
+      set input [$read_buffer findITerm A]
+      set location [$read_buffer getLocation]
+      for {set level $depth} {$level < $deepest} {incr level} {
+        set buffer [odb::dbInst_create $block $lead_master sram_lead_buffer_${name}_$level]
+        set net [odb::dbNet_create $block sram_lead_clock_${name}_$level]
+        $net setSigType CLOCK
+        set above [$input getNet]
+        $input disconnect
+        $input connect $net
+        [$buffer findITerm A] connect $above
+        [$buffer findITerm X] connect $net
+        $buffer setLocation [expr {[lindex $location 0] + ($level - $depth + 2) * [$branch_master getWidth]}] [lindex $location 1]
+        $buffer setPlacementStatus PLACED
+        set input [$buffer findITerm A]
+        incr added
+      }
+    }
+    puts "cts: read branch levels [lmap {cell depth} $depths { list [string range [$cell getName] [string length sram_read_buffer_] end] $depth }]"
+    puts "cts: read branches of $deepest levels, $added buffers added ahead of shallow ones"
+  }
 }
 
 # clock trees
 clock_tree_synthesis -root_buf $clock_root_buffer -distance_between_buffers $clock_buffer_distance \
-  -sink_clustering_size $clock_cluster_size -apply_ndr none {*}$env(TREE_OPTIONS)
+  -sink_clustering_size $clock_cluster_size -apply_ndr none {*}$tree_cells {*}$env(TREE_OPTIONS)
 
 # The tree builder evens the SRAM clock pins out against the read registers below them. Each
 # pin goes back onto its branch buffer, so that the macro leads its read registers by the levels of

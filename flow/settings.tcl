@@ -86,11 +86,16 @@ set clock_layers Metal4-Metal5
 set clock_root_buffer sg13g2_buf_16
 set clock_buffer_distance 350
 set clock_cluster_size 8
+# buffers and inverters that the tree builder may use; empty leaves the choice to it
+set clock_tree_cells {}
 # SRAM clock pins lead the registers around them, for the read path and the input hold
 set sram_clock_lead 0.4
 # a buffer per SRAM for its clock pins and read registers; the base leaves them to the tree builder
 set sram_clock_branches 0
 set sram_branch_buffer sg13g2_buf_16
+# read branches padded to the deepest one's levels, so that every macro gets the same lead
+set sram_read_levels_even 0
+set sram_lead_buffer sg13g2_buf_4
 
 # timing repair
 # ports under case analysis that get a buffer ahead of their loads
