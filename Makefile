@@ -138,9 +138,9 @@ equivalence: $(STAMPS)/scan_stitch
 early: $(STAMPS)/detailed_place
 	signoff run signoff/ppmrx.toml --early $(BUILD_DIR)/6_detailed_place.def --out $(BUILD)/signoff-early
 
-# The test command: the sign-off command's source checks with coverage and mutants, the drift
-# and metal revisions' source checks on their patched copies, the flow through placement with its
-# own checks, equivalence, and the early checks on the placed design.
+# The test command: the sign-off command's source checks with coverage and mutants, the drift and
+# metal revisions' and the speed grade's source checks on their patched copies, the flow through
+# placement with its own checks, equivalence, and the early checks on the placed design.
 .PHONY: ci
 ci:
 	signoff run signoff/ppmrx.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
@@ -148,6 +148,8 @@ ci:
 	signoff run signoff/ppmrx_drift.toml --only lock,design,bench --out $(BUILD)/signoff-ci-drift
 	@$(MAKE) --no-print-directory metal-source
 	signoff run signoff/ppmrx_metal.toml --only lock,design,bench --out $(BUILD)/signoff-ci-metal
+	@$(MAKE) --no-print-directory fast-source
+	signoff run signoff/ppmrx_fast.toml --only lock,design,bench --out $(BUILD)/signoff-ci-fast
 	@$(MAKE) --no-print-directory ci-flow
 	@$(MAKE) --no-print-directory equivalence
 	@$(MAKE) --no-print-directory early
@@ -248,6 +250,15 @@ clock-report: $(STAMPS)/cts
 	  cat $(BUILD_DIR)/reports/clock_final.rpt; \
 	fi
 
+# levels, cells and stage delays of core_clk's tree to its earliest and latest flip-flop and to each
+# SRAM clock pin (a report, not a check)
+clock_levels = CLOCK_DB=$(1) CLOCK_PARASITICS=$(2) CLOCK_REPORT=$(3) $(call place_and_route,flow/clock_levels.tcl,)
+.PHONY: clock-levels
+clock-levels: $(STAMPS)/final
+	@$(call clock_levels,$(BUILD_DIR)/final.odb,$(BUILD_DIR)/final_%s.spef,$(BUILD_DIR)/reports/clock_levels.rpt) > $(LOGS)/clock_levels.log 2>&1 \
+	  || { grep -E '^Error|clock levels' $(LOGS)/clock_levels.log; exit 1; }
+	@cat $(BUILD_DIR)/reports/clock_levels.rpt
+
 # worst path of each group, setup at the slow corner and hold at the fast one, in both modes, on
 # the routed design: one session a mode and corner, then one report
 WORST_SESSIONS := func_slow func_fast shift_slow shift_fast
@@ -294,17 +305,18 @@ power-picture: $(STAMPS)/final
 	@$(PYTHON_EXE) flow/layout_image.py power $(BUILD_DIR)/final.def doc/ppmrx_power_grid.png 600 > $(LOGS)/power_picture.log 2>&1 || { tail -n 10 $(LOGS)/power_picture.log; exit 1; }
 	@tail -n 2 $(LOGS)/power_picture.log
 
-# The three configurations through the GDS and the views, the sign-off command on each, then
+# The four configurations through the GDS and the views, the sign-off command on each, then
 # the project's own checks. The sign-off runs take about 5 GB each and run side by side.
 # Each part runs even after an earlier one fails, and the target fails if any did.
 signoff:
-	@$(MAKE) --no-print-directory gds views drift-gds drift-views metal-synth metal-gds metal-views
+	@$(MAKE) --no-print-directory gds views drift-gds drift-views metal-synth metal-gds metal-views fast-gds fast-views
 	@failed=""; \
 	( signoff run signoff/ppmrx.toml > $(BUILD)/signoff_ppmrx.log 2>&1; echo $$? > $(BUILD)/signoff_ppmrx.rc ) & \
 	( signoff run signoff/ppmrx_drift.toml > $(BUILD)/signoff_ppmrx_drift.log 2>&1; echo $$? > $(BUILD)/signoff_ppmrx_drift.rc ) & \
 	( signoff run signoff/ppmrx_metal.toml > $(BUILD)/signoff_ppmrx_metal.log 2>&1; echo $$? > $(BUILD)/signoff_ppmrx_metal.rc ) & \
+	( signoff run signoff/ppmrx_fast.toml > $(BUILD)/signoff_ppmrx_fast.log 2>&1; echo $$? > $(BUILD)/signoff_ppmrx_fast.rc ) & \
 	wait; \
-	for name in ppmrx ppmrx_drift ppmrx_metal; do \
+	for name in ppmrx ppmrx_drift ppmrx_metal ppmrx_fast; do \
 	  cat $(BUILD)/signoff_$$name.log; \
 	  [ "$$(cat $(BUILD)/signoff_$$name.rc 2>/dev/null)" = 0 ] || failed="$$failed signoff-$$name"; \
 	done; \
@@ -320,6 +332,7 @@ signoff:
 	$(MAKE) --no-print-directory drift-size || failed="$$failed drift-size"; \
 	$(MAKE) --no-print-directory drift-scripts || failed="$$failed drift-scripts"; \
 	$(MAKE) --no-print-directory metal-scripts || failed="$$failed metal-scripts"; \
+	$(MAKE) --no-print-directory fast-scripts || failed="$$failed fast-scripts"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 

@@ -97,6 +97,13 @@ drift-check-floorplan: $(DRIFT_STAMPS)/detailed_place
 
 # the project's own scripts on the drift revision's routed design
 .PHONY: drift-clock-report drift-gate-scan drift-gate-reset drift-capture-masks drift-capture-masks-update drift-scripts
+# levels and stage delays of the drift revision's tree (a report, not a check)
+.PHONY: drift-clock-levels
+drift-clock-levels: $(DRIFT_STAMPS)/final
+	@FLOW_SETTINGS=$(DRIFT_SETTINGS) $(call clock_levels,$(DRIFT_FLOW)/final.odb,$(DRIFT_FLOW)/final_%s.spef,$(DRIFT_FLOW)/reports/clock_levels.rpt) > $(DRIFT_LOGS)/clock_levels.log 2>&1 \
+	  || { grep -E '^Error|clock levels' $(DRIFT_LOGS)/clock_levels.log; exit 1; }
+	@cat $(DRIFT_FLOW)/reports/clock_levels.rpt
+
 drift-clock-report: $(DRIFT_STAMPS)/final
 	@mkdir -p $(DRIFT_FLOW)/reports
 	@$(call clock_report,$(DRIFT_FLOW)/final.odb,$(DRIFT_FLOW)/final_%s.spef,$(DRIFT_FLOW)/reports/clock_final.rpt,) > $(DRIFT_LOGS)/clock_report_final.log 2>&1 \

@@ -60,6 +60,7 @@ $(FAST_STAMPS)/restart: $(FAST_BASE_STAGE)
 .PHONY: fast-check-floorplan fast-compare-databases fast-clock-report fast-read-registers fast-worst-paths
 .PHONY: fast-gate-scan fast-gate-reset fast-capture-masks fast-capture-masks-update fast-correlation
 .PHONY: fast-picture fast-congestion-picture fast-view-delays fast-cell-classes fast-scripts
+.PHONY: fast-clock-levels fast-path-classes test-path-classes
 
 fast-check-floorplan: $(FAST_STAMPS)/detailed_place
 	@mkdir -p $(FAST_LOGS)
@@ -130,8 +131,32 @@ fast-cell-classes: $(STAMPS)/final $(FAST_STAMPS)/final
 # every project script on the grade, each run even after another fails
 fast-scripts:
 	@failed=""; \
-	for target in fast-check-floorplan fast-compare-databases fast-clock-report fast-read-registers fast-worst-paths fast-gate-scan fast-gate-reset fast-capture-masks fast-correlation; do \
+	for target in fast-check-floorplan fast-compare-databases fast-clock-report fast-clock-levels fast-path-classes test-path-classes fast-read-registers fast-worst-paths fast-gate-scan fast-gate-reset fast-capture-masks fast-correlation; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "fast scripts: failed:$$failed"; exit 1; fi; \
 	echo "fast scripts: every one passed"
+
+# clock tree levels, cells and stage delays, and the worst slack of each budget class of the plan,
+# on the grade's routed design (reports, not checks)
+fast-clock-levels: $(FAST_STAMPS)/final
+	@FLOW_SETTINGS=$(FAST_SETTINGS) $(call clock_levels,$(FAST_FLOW)/final.odb,$(FAST_FLOW)/final_%s.spef,$(FAST_FLOW)/reports/clock_levels.rpt) > $(FAST_LOGS)/clock_levels.log 2>&1 \
+	  || { grep -E '^Error|clock levels' $(FAST_LOGS)/clock_levels.log; exit 1; }
+	@cat $(FAST_FLOW)/reports/clock_levels.rpt
+
+# words: database, 'estimated' or parasitics with %s for the corner, report without .rpt, mutation
+path_classes = rm -f $(3).rpt; for corner in slow fast; do \
+    FLOW_SETTINGS=$(FAST_SETTINGS) CLASSES_DB=$(1) CLASSES_PARASITICS=$(2) CLASSES_CORNER=$$corner \
+      CLASSES_REPORT=$(3)_$$corner.rpt CLASSES_MUTATION=$(4) $(call place_and_route,flow/path_classes.tcl,) > $(3)_$$corner.log 2>&1 \
+      || { grep -E '^Error|path classes' $(3)_$$corner.log | tail -n 5; exit 1; }; \
+  done; cat $(3)_slow.rpt $(3)_fast.rpt > $(3).rpt
+fast-path-classes: $(FAST_STAMPS)/final
+	@mkdir -p $(FAST_FLOW)/reports
+	@$(call path_classes,$(FAST_FLOW)/6_detailed_place.odb,estimated,$(FAST_FLOW)/reports/path_classes_place,)
+	@$(call path_classes,$(FAST_FLOW)/final.odb,$(FAST_FLOW)/final_%s.spef,$(FAST_FLOW)/reports/path_classes_final,)
+	@cat $(FAST_FLOW)/reports/path_classes_place.rpt $(FAST_FLOW)/reports/path_classes_final.rpt
+
+# a class that matches nothing stops the report
+test-path-classes: $(FAST_STAMPS)/detailed_place
+	@mkdir -p $(FAST_FLOW)/cases $(LOGS)
+	$(call expect_failure,renamed_recursion,$(call path_classes,$(FAST_FLOW)/6_detailed_place.odb,estimated,$(FAST_FLOW)/cases/classes,$(CASES)/renamed_recursion.tcl),path classes: nothing matches registers u_inner.state_metric)

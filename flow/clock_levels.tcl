@@ -15,7 +15,7 @@ foreach corner {slow typ fast} {
 }
 read_db $env(CLOCK_DB)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 source flow/parasitics.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
