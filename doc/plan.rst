@@ -1995,21 +1995,20 @@ in the base.
    * - Path class
      - Budget
    * - SRAM read to its register
-     - 0.00 ns without a lead (above). The lead of at least 0.40 ns gives the
-       read path about 0.40 ns for less than 30 um of wire and margin.
+     - 0.00 ns without a lead (above). The lead of at least 0.20 ns gives the
+       read path about 0.20 ns for less than 30 um of wire and margin.
    * - Register to SRAM input, setup
      - The base planned about 5 ns of slack on address, data and enables
        after its 0.4 ns lead, which is about 3.7 ns at 7.40 ns. Run 15's
        worst such path read +2.862 ns at 8.70 ns, so about +1.56 ns at
-       7.40 ns. A lead of 0.40 ns is therefore affordable, and every 0.1 ns
-       more comes off these figures.
+       7.40 ns. A lead of 0.2 to 0.4 ns is therefore affordable.
    * - Register to SRAM input, hold
      - Slow corner: 0.76 to 0.99 ns of macro hold on address and data at
        0.107 ns slews, plus 0.05 ns of hold uncertainty, less 0.43 ns of
-       clock-to-output (0.45 x 0.95) and 0.38 ns of lead (0.40 less the
-       derate), leaves up to 0.23 ns for wire and delay cells. Fast corner:
-       0.25 to 0.37 ns of hold plus 0.05 ns, less 0.19 ns of clock-to-output
-       and 0.17 ns of lead, leaves up to 0.06 ns.
+       clock-to-output (0.45 x 0.95) and the lead (0.19 ns for 0.20 ns, after
+       the derate), leaves up to 0.42 ns for wire and delay cells. Fast
+       corner: 0.25 to 0.37 ns of hold plus 0.05 ns, less 0.19 ns of
+       clock-to-output and about 0.08 ns of lead, leaves up to 0.15 ns.
    * - Inner state recursion
      - 6.32 ns for one two-way add-compare-select with its normalization.
        The recursion advances one symbol a cycle, which the architecture
@@ -2070,24 +2069,29 @@ tree above. In release 1.6 the macros led their read registers only by the
 levels of the read registers' own tree, 0.07 to 0.27 ns at the slow corner
 (run 17), which is too little at 7.40 ns.
 
-Each macro's clock pin must lead its read registers by at least 0.40 ns at
+Each macro's clock pin must lead its read registers by at least 0.20 ns at
 the slow corner, after the timer's pessimism removal, which keeps the read
-path about 0.40 ns of slack. The lead is made by taking the macro's clock pins
-from the tree above its branch buffer, as many levels up as the lead needs,
-while the read registers keep their place in the balanced tree. The two clock
-paths then meet that many levels higher, and the derate on those levels (5%
-of about 0.4 ns) is pessimism that the timer no longer removes. The read
-registers are not delayed instead, because the release 1.6 tree kept only
-11 ps of insertion to the 2.7 ns limit on the flow's parasitics (run 17) and
-the read registers count in the insertion. An early macro clock leaves the
-flip-flops' skew as it is, because the skew spans the flip-flops. The macro
-then leads the registers
-that drive its inputs by about the same amount, which costs the input paths
-0.40 ns of their setup slack, about 3.7 ns in the plan and about 1.56 ns in
-the scaled run 15 layout, and gives their hold 0.38 ns at the slow corner and
-0.17 ns at the fast one. The lead at the fast corner follows from the tree's
-mean arrival, which was 0.42 times the slow corner's in run 17
-(1.009 ns against 2.414 ns).
+path at least 0.20 ns of slack. The lead is the delay of the read registers'
+own branch below the point where it leaves the macro's clock pins, so it grows
+with that branch's levels. The count and posterior buffers read into 64
+registers and get four levels, while alpha and the banks read into 12 to 22
+registers and get two, a lead of only about 0.15 ns. Every read branch is
+therefore padded to the deepest one's levels, by buffers ahead of its read
+buffer, before the rest of the tree is built and balanced on it. The macro's
+clock pins stay on the branch buffer, so the two paths still meet one level
+above the pin and the pessimism of the tree above is removed. Taking the
+macro's pins from higher up the tree was not chosen, because a leaf net of the
+tree already drives the cells' fanout limit of eight.
+
+Padding delays the read registers, which count in the insertion. The tree is
+balanced on them, so insertion grows by about one buffer. The tree builder is
+also kept to ``sg13g2_buf_4``, ``sg13g2_buf_8``, ``sg13g2_buf_16`` and the
+inverters of the same drives, since the weak cells that it placed near the
+root made the drift revision's tree two levels deeper (run 18 gives the
+trace). The macro then leads the registers that drive its inputs by about the
+same amount, which costs the input paths 0.2 to 0.4 ns of their setup slack
+(about +1.56 ns in the scaled run 15 layout) and gives their hold as much at
+the slow corner and about 0.4 times that at the fast one.
 
 The time-tagger port budgets are referenced to the mean clock arrival at the
 block's registers (``at_mean_arrival`` in the constraints), which the chip's
