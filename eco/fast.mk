@@ -60,7 +60,7 @@ $(FAST_STAMPS)/restart: $(FAST_BASE_STAGE)
 .PHONY: fast-check-floorplan fast-compare-databases fast-clock-report fast-read-registers fast-worst-paths
 .PHONY: fast-gate-scan fast-gate-reset fast-capture-masks fast-capture-masks-update fast-correlation
 .PHONY: fast-picture fast-congestion-picture fast-view-delays fast-cell-classes fast-scripts
-.PHONY: fast-clock-levels fast-path-classes test-path-classes
+.PHONY: fast-clock-levels fast-path-classes test-path-classes fast-clock-report-signoff
 
 fast-check-floorplan: $(FAST_STAMPS)/detailed_place
 	@mkdir -p $(FAST_LOGS)
@@ -113,6 +113,17 @@ fast-correlation: $(FAST_STAMPS)/final
 	@python3 flow/correlation.py $(FAST_FLOW)/reports/final_setup_slow.rpt $(FAST_FLOW)/reports/final_hold_fast.rpt \
 	  $(FAST_SIGNOFF_TIMING)/timing/func $(FAST_CORRELATION)
 
+# the clock report on sign-off's own extraction of each corner, from the timing run above
+fast-clock-report-signoff: fast-correlation
+	@mkdir -p $(FAST_FLOW)/signoff_spef
+	@for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	  [ -f $(FAST_SIGNOFF_TIMING)/timing/func/$$corner.spef ] || { echo "fast clock report: no sign-off parasitics for $$corner"; exit 1; }; \
+	  ln -sf $(abspath $(FAST_SIGNOFF_TIMING))/timing/func/$$corner.spef $(FAST_FLOW)/signoff_spef/$${corner%%_*}.spef; \
+	done
+	@FLOW_SETTINGS=$(FAST_SETTINGS) $(call clock_report,$(FAST_FLOW)/final.odb,$(FAST_FLOW)/signoff_spef/%s.spef,$(FAST_FLOW)/reports/clock_signoff.rpt,) > $(FAST_LOGS)/clock_report_signoff.log 2>&1 \
+	  || { grep -E '^(FAIL|Error)|clock report' $(FAST_LOGS)/clock_report_signoff.log; exit 1; }
+	@cat $(FAST_FLOW)/reports/clock_signoff.rpt
+
 fast-picture: $(FAST_STAMPS)/final
 	@$(PYTHON_EXE) flow/layout_image.py units $(FAST_FLOW)/final.def doc/ppmrx_fast_layout.png 450 > $(FAST_LOGS)/picture.log 2>&1 || { tail -n 10 $(FAST_LOGS)/picture.log; exit 1; }
 	@tail -n 3 $(FAST_LOGS)/picture.log
@@ -131,7 +142,7 @@ fast-cell-classes: $(STAMPS)/final $(FAST_STAMPS)/final
 # every project script on the grade, each run even after another fails
 fast-scripts:
 	@failed=""; \
-	for target in fast-check-floorplan fast-compare-databases fast-clock-report fast-clock-levels fast-path-classes test-path-classes fast-read-registers fast-worst-paths fast-gate-scan fast-gate-reset fast-capture-masks fast-correlation; do \
+	for target in fast-check-floorplan fast-compare-databases fast-clock-report fast-clock-levels fast-path-classes test-path-classes fast-read-registers fast-worst-paths fast-gate-scan fast-gate-reset fast-capture-masks fast-correlation fast-clock-report-signoff; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "fast scripts: failed:$$failed"; exit 1; fi; \
