@@ -19,7 +19,11 @@ answered by a rule of :doc:`plan` or :doc:`interface`. R57 to R62 came from a
 review of the drift revision's ``HOLD_CORRECTION`` against the timing loop,
 made on its specification with model runs, and are answered by rules of
 :doc:`interface` (Held correction in the drift revision) and by corrected
-text. The block itself still does not bound a hold (R58).
+text. The block itself still does not bound a hold (R58). R63 to R66 came
+from a review of the 135 MHz speed grade (:doc:`plan`, Speed grade at
+135 MHz) against the kit's slow and fast Liberty files and the grade's trial
+layout, timed with sign-off's parasitics, and their fixes are corrected plan
+text that has not yet been applied.
 
 The last column names the testbench run, RTL assertion or flow check that
 covers the fault. The testbench runs are ``workload``, ``rate``, ``stalls``,
@@ -767,3 +771,78 @@ results are kept in its run record.
        ``drift_hold``, and the limit from a residual of 19 in
        ``drift_hold_longest``, each release code against the model and the
        frames after it against the loop's bounds.
+   * - R63
+     - high
+     - The grade's plan gives every SRAM input about 3.7 ns of spare setup
+       (+1.56 ns scaled from run 15) and asks for a lead of at least 0.20 ns
+       with no upper bound. That holds for address and data, whose slow setup
+       is -0.58 to -0.88 ns at 0.107 ns slews, but not for the enables
+       (``A_MEN``, ``A_WEN``, ``B_MEN`` and the others), whose setup is +0.31 to
+       +0.45 ns and 0.52 ns at the 0.128 ns slew timed. The count buffers'
+       read enables also come from the inner detector in the middle
+       column. On the trial layout ``u_inner.stage_valid[0]`` reaches
+       ``u_ingest.u_count0`` ``A_MEN`` through 5.08 ns of logic and wire,
+       2.41 ns of it in four wire buffers, with the macro 0.43 ns ahead of
+       the launch register. The slack is +0.73 ns, not +3.7 ns, so the budget
+       is wrong by about 3 ns, and any lead above about 1.15 ns fails the
+       path.
+     - Plan text: "Register to SRAM enables, setup: 7.40 - 0.26 - 0.47 -
+       0.52 = 6.15 ns less the lead, for logic and wire. The count buffers'
+       enables come from the inner detector and carry up to 2.5 ns of wire
+       across the core. The lead is at least 0.20 ns and at most 0.45 ns at
+       the slow corner." Address and data keep the current row. The
+       path-class report gives the enable class the budget "6.15 - lead".
+     - ``make fast-path-classes`` (path-class report on the trial's
+       routed database): "registers to SRAM enables", budget "3.7 spare",
+       slack +0.732 ns at the slow corner, against +1.659 ns for addresses
+       and +1.884 ns for data.
+   * - R64
+     - medium
+     - The SRAM input hold row says that 0.99 ns of macro hold plus 0.05 ns,
+       less 0.43 ns of clock-to-output and a 0.19 ns lead, "leaves up to
+       0.42 ns for wire and delay cells". It is a minimum that the wire and
+       delay cells must add, and the slow corner binds (0.42 ns against
+       0.15 ns fast), yet the path-class report gives SRAM input hold at the
+       fast corner only. The lead seen by the input registers is also
+       smaller than the read lead, because they share only the upper tree
+       with the macro. On the trial layout ``u_inner.u_posterior``
+       ``A_DIN[27]`` (library hold 0.980 ns) has an effective lead of 0.16 ns
+       and gets 0.58 ns from a buffer and a delay cell, for +0.197 ns.
+     - Plan text: "Slow corner: ... the wire and delay cells must add at
+       least 0.42 ns, more where the input register's clock shares only
+       the upper tree with the macro. Fast corner: at least 0.15 ns." The
+       path-class report gives SRAM input hold at the slow corner as well as
+       the fast one.
+     - Hold at the slow corner on the trial's routed database with
+       sign-off's parasitics: worst +0.197 ns at the posterior's
+       ``A_DIN[27]``, no negative endpoint. ``make fast-path-classes``, hold
+       at the fast corner: worst +0.057 ns (``u_ingest.u_count0``
+       ``A_DIN[9]``). Both pass, so the fault is in the budget text.
+   * - R65
+     - low
+     - The clock plan says every read branch is padded to the deepest one's
+       levels, and that the lead of at least 0.20 ns is measured after
+       pessimism removal. On the trial layout the clock report gives four
+       levels below the shared buffer for the count and posterior read
+       registers and three for alpha and the banks. Its "SRAM lead" column
+       is measured against the flip-flops' mean (0.235 to 0.360 ns at slow),
+       not against the read registers. The path-class report fails the
+       read class only below zero slack, so no check holds the 0.20 ns rule.
+     - Plan text: "Every read branch is padded until its lead is at least
+       0.20 ns at the slow corner", with the levels that this takes given
+       as a result. The read class of the path-class report fails below
+       +0.20 ns of slack.
+     - ``fast-clock-report`` on the trial (``reports/clock_final.rpt``):
+       levels 4-4 for count0, count1 and posterior, 3-3 for alpha and the
+       four banks. Read slacks +0.319 to +0.431 ns, so the rule holds on
+       this layout.
+   * - R66
+     - low
+     - The grade's sign-off configuration describes its frozen table as a
+       metal-only change in which every standard cell stays where it is,
+       with its size, but the grade's cells are synthesized, placed and
+       routed again.
+     - The comment is rewritten to say that the outline, pins, pin order
+       and the top-metal grid are kept and the standard cells are laid
+       again.
+     - Not applicable.
