@@ -7,9 +7,6 @@ synth = "build/fast_grade/synth/ppmrx.v"
 def = "build/fast_grade/flow/final.def"
 gds = "build/fast_grade/flow/final.gds"
 
-# A metal-only change of the base: every standard cell stays where it is, with its size, and the
-# base layers are the base's. The netlist and the logic change, because spare cells join the
-# function, and so does the clock tree, which gains the new register as a sink.
 # The grade keeps the base's outline, pins and power grid. TopMetal1 and TopMetal2 and the vias to
 # them carry only the grid, which is drawn once in the base.
 [frozen]
