@@ -22,8 +22,9 @@ made on its specification with model runs, and are answered by rules of
 text. The block itself still does not bound a hold (R58). R63 to R66 came
 from a review of the 135 MHz speed grade (:doc:`plan`, Speed grade at
 135 MHz) against the kit's slow and fast Liberty files and the grade's trial
-layout, timed with sign-off's parasitics, and their fixes are corrected plan
-text that has not yet been applied.
+layout, timed with sign-off's parasitics. The plan's text is corrected for
+each of them, the clock report holds each macro's lead to 0.20 to 0.45 ns
+(R63, R65), and the grade's sign-off configuration is corrected (R66).
 
 The last column names the testbench run, RTL assertion or flow check that
 covers the fault. The testbench runs are ``workload``, ``rate``, ``stalls``,
@@ -795,7 +796,8 @@ results are kept in its run record.
      - ``make fast-path-classes`` (path-class report on the trial's
        routed database): "registers to SRAM enables", budget "3.7 spare",
        slack +0.732 ns at the slow corner, against +1.659 ns for addresses
-       and +1.884 ns for data.
+       and +1.884 ns for data. ``make fast-clock-report`` fails a lead
+       above 0.45 ns, and ``make test-clock-lead`` shows it failing.
    * - R64
      - medium
      - The SRAM input hold row says that 0.99 ns of macro hold plus 0.05 ns,
@@ -835,7 +837,10 @@ results are kept in its run record.
      - ``fast-clock-report`` on the trial (``reports/clock_final.rpt``):
        levels 4-4 for count0, count1 and posterior, 3-3 for alpha and the
        four banks. Read slacks +0.319 to +0.431 ns, so the rule holds on
-       this layout.
+       this layout. The clock report now gives each macro's lead over its
+       read registers (0.252 to 0.338 ns on the trial) and fails outside
+       0.20 to 0.45 ns; ``make test-clock-lead`` moves alpha's clock pin
+       onto its read branch and sees it fail at -0.007 ns.
    * - R66
      - low
      - The grade's sign-off configuration describes its frozen table as a
@@ -845,4 +850,4 @@ results are kept in its run record.
      - The comment is rewritten to say that the outline, pins, pin order
        and the top-metal grid are kept and the standard cells are laid
        again.
-     - Not applicable.
+     - ``signoff/ppmrx_fast.toml`` as corrected.

@@ -1997,18 +1997,28 @@ in the base.
    * - SRAM read to its register
      - 0.00 ns without a lead (above). The lead of at least 0.20 ns gives the
        read path about 0.20 ns for less than 30 um of wire and margin.
-   * - Register to SRAM input, setup
-     - The base planned about 5 ns of slack on address, data and enables
-       after its 0.4 ns lead, which is about 3.7 ns at 7.40 ns. Run 15's
-       worst such path read +2.862 ns at 8.70 ns, so about +1.56 ns at
-       7.40 ns. A lead of 0.2 to 0.4 ns is therefore affordable.
+   * - Register to SRAM address and data, setup
+     - The macros' address and data setup is negative at the slow corner
+       (-0.58 to -0.88 ns at 0.107 ns slews). The base planned about 5 ns of
+       slack after its 0.4 ns lead, which is about 3.7 ns at 7.40 ns. Run
+       15's worst such path read +2.862 ns at 8.70 ns, so about +1.56 ns at
+       7.40 ns.
+   * - Register to SRAM enable, setup
+     - The enables (``MEN``, ``WEN``, ``REN``) need 0.31 to 0.52 ns of setup
+       at the slow corner, so 7.40 - 0.26 - 0.47 - 0.52 = 6.15 ns, less the
+       lead, is left for logic and wire. The count buffers' read enables
+       come from the inner detector across the middle column with up to
+       2.5 ns of wire. The lead is therefore held to at most 0.45 ns.
    * - Register to SRAM input, hold
      - Slow corner: 0.76 to 0.99 ns of macro hold on address and data at
        0.107 ns slews, plus 0.05 ns of hold uncertainty, less 0.43 ns of
        clock-to-output (0.45 x 0.95) and the lead (0.19 ns for 0.20 ns, after
-       the derate), leaves up to 0.42 ns for wire and delay cells. Fast
-       corner: 0.25 to 0.37 ns of hold plus 0.05 ns, less 0.19 ns of
-       clock-to-output and about 0.08 ns of lead, leaves up to 0.15 ns.
+       the derate), means that wire and delay cells must add at least
+       0.42 ns. Fast corner: 0.25 to 0.37 ns of hold plus 0.05 ns, less
+       0.19 ns of clock-to-output and about 0.08 ns of lead, means at least
+       0.15 ns. The slow corner binds. The registers that drive a macro's
+       inputs share less of the tree with it than its read registers do, so
+       they see less lead.
    * - Inner state recursion
      - 6.32 ns for one two-way add-compare-select with its normalization.
        The recursion advances one symbol a cycle, which the architecture
@@ -2051,11 +2061,12 @@ in the base.
    * - Clock insertion and skew
      - At most 2.7 ns of insertion and 0.6 ns of skew at every corner.
 
-The budgets are checked on the placed database and after global routing by
-the path-class report (``flow/path_classes.tcl``). It prints, for each class,
+The budgets are checked on the placed database and on the routed one by the
+path-class report (``flow/path_classes.tcl``). It prints, for each class,
 the worst setup slack at the slow corner, the worst hold slack at the fast
 corner where the class has a hold budget, the endpoint and the budget, and it
-fails when a class matches no path. Insertion and skew are measured by the
+fails when a class matches no path. Hold into the macros at the slow corner
+is read from the sign-off run, which times hold at every corner. Insertion and skew are measured by the
 clock report, as in the base.
 
 Clock plan
@@ -2069,15 +2080,18 @@ tree above. In release 1.6 the macros led their read registers only by the
 levels of the read registers' own tree, 0.07 to 0.27 ns at the slow corner
 (run 17), which is too little at 7.40 ns.
 
-Each macro's clock pin must lead its read registers by at least 0.20 ns at
-the slow corner, after the timer's pessimism removal, which keeps the read
-path at least 0.20 ns of slack. The lead is the delay of the read registers'
+Each macro's clock pin must lead its read registers by 0.20 to 0.45 ns at
+the slow corner. The lower bound keeps the read path at least 0.20 ns of
+slack, and the upper one keeps the enable paths theirs. The clock report
+measures each macro's lead as its earliest read register's arrival less its
+latest clock pin's at the slow corner, and fails outside these bounds. The lead is the delay of the read registers'
 own branch below the point where it leaves the macro's clock pins, so it grows
 with that branch's levels. The count and posterior buffers read into 64
 registers and get four levels, while alpha and the banks read into 12 to 22
 registers and get two, a lead of only about 0.15 ns. Every read branch is
 therefore padded to the deepest one's levels, by buffers ahead of its read
-buffer, before the rest of the tree is built and balanced on it. The macro's
+buffer, before the rest of the tree is built and balanced on it. The levels
+are the means, and the lead bounds are the rule. The macro's
 clock pins stay on the branch buffer, so the two paths still meet one level
 above the pin and the pessimism of the tree above is removed. Taking the
 macro's pins from higher up the tree was not chosen, because a leaf net of the
