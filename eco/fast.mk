@@ -60,7 +60,7 @@ $(FAST_STAMPS)/restart: $(FAST_BASE_STAGE)
 .PHONY: fast-check-floorplan fast-compare-databases fast-clock-report fast-read-registers fast-worst-paths
 .PHONY: fast-gate-scan fast-gate-reset fast-capture-masks fast-capture-masks-update fast-correlation
 .PHONY: fast-picture fast-congestion-picture fast-view-delays fast-cell-classes fast-scripts
-.PHONY: fast-clock-levels fast-path-classes test-path-classes fast-clock-report-signoff
+.PHONY: fast-clock-levels fast-path-classes test-path-classes fast-clock-report-signoff test-clock-lead
 
 fast-check-floorplan: $(FAST_STAMPS)/detailed_place
 	@mkdir -p $(FAST_LOGS)
@@ -142,7 +142,7 @@ fast-cell-classes: $(STAMPS)/final $(FAST_STAMPS)/final
 # every project script on the grade, each run even after another fails
 fast-scripts:
 	@failed=""; \
-	for target in fast-check-floorplan fast-compare-databases fast-clock-report fast-clock-levels fast-path-classes test-path-classes fast-read-registers fast-worst-paths fast-gate-scan fast-gate-reset fast-capture-masks fast-correlation fast-clock-report-signoff; do \
+	for target in fast-check-floorplan fast-compare-databases fast-clock-report fast-clock-levels fast-path-classes test-path-classes test-clock-lead fast-read-registers fast-worst-paths fast-gate-scan fast-gate-reset fast-capture-masks fast-correlation fast-clock-report-signoff; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "fast scripts: failed:$$failed"; exit 1; fi; \
@@ -166,6 +166,11 @@ fast-path-classes: $(FAST_STAMPS)/final
 	@$(call path_classes,$(FAST_FLOW)/6_detailed_place.odb,estimated,$(FAST_FLOW)/reports/path_classes_place,)
 	@$(call path_classes,$(FAST_FLOW)/final.odb,$(FAST_FLOW)/final_%s.spef,$(FAST_FLOW)/reports/path_classes_final,)
 	@cat $(FAST_FLOW)/reports/path_classes_place.rpt $(FAST_FLOW)/reports/path_classes_final.rpt
+
+# an SRAM clock pin moved onto its read registers' branch fails the grade's lead bounds
+test-clock-lead: $(FAST_STAMPS)/cts
+	@mkdir -p $(FAST_FLOW)/cases $(LOGS)
+	$(call expect_failure,late_sram_clock,FLOW_SETTINGS=$(FAST_SETTINGS) $(call clock_report,$(FAST_FLOW)/7_cts.odb,estimated,$(FAST_FLOW)/cases/clock.rpt,$(CASES)/late_sram_clock.tcl),^alpha .*FAIL lead -?[0-9.]+ ns outside 0.20 to 0.45)
 
 # a class that matches nothing stops the report
 test-path-classes: $(FAST_STAMPS)/detailed_place

@@ -17,6 +17,9 @@ set scan_out_buffers_removed 1
 set sram_clock_branches 1
 set sram_read_levels_even 1
 set clock_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+# The read path needs 0.20 ns of lead, and an SRAM enable from the middle column loses its slack at
+# about 1.1 ns of lead (design review R63).
+set sram_lead_bounds {0.20 0.45}
 
 # timing repair
 # The grade's placement leaves the scan enable's first buffers far from its pin, and the port's

@@ -127,7 +127,7 @@ proc tree_path {iterm} {
   }
   return $path
 }
-lappend report "" [format "%-9s %9s %15s %13s %9s %10s" SRAM registers "register levels" "SRAM levels" "CRPR (ns)" "slack (ns)"]
+lappend report "" [format "%-9s %9s %15s %13s %9s %10s %9s  %s" SRAM registers "register levels" "SRAM levels" "CRPR (ns)" "slack (ns)" "lead (ns)" result]
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set clock_paths {}
@@ -166,12 +166,34 @@ foreach inst [[ord::get_db_block] getInsts] {
   with_output_to_variable path_text {report_checks -path_delay max -scenes slow -from [get_pins $clock_pins] -to [get_pins [lmap cell $registers {string cat [$cell getName] /D}]] -format full -digits 4}
   if {![regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $path_text -> crpr]} { set crpr 0.0 }
   if {![regexp {(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $path_text -> slack]} { error "clock report: no path from [$inst getName] to its read registers" }
+
+  # lead: the earliest read register's arrival less the latest clock pin's, at the slow corner
+  set register_arrival inf
+  foreach cell $registers {
+    lassign [latency [get_pins [$cell getName]/CLK] slow] early late
+    set register_arrival [expr {min($register_arrival, ($early + $late) / 2)}]
+  }
+  set pin_arrival -inf
+  foreach clock_pin $clock_pins {
+    lassign [latency [get_pins $clock_pin] slow] early late
+    set pin_arrival [expr {max($pin_arrival, ($early + $late) / 2)}]
+  }
+  set read_lead [expr {$register_arrival - $pin_arrival}]
+  set result pass
+  if {[llength $sram_lead_bounds]} {
+    lassign $sram_lead_bounds least most
+    if {$read_lead < $least || $read_lead > $most} {
+      set result "FAIL lead [format %.3f $read_lead] ns outside $least to $most"
+      incr failures
+    }
+  }
   set name [string range [lindex [split [$inst getName] .] end-1] 2 end]
-  lappend report [format "%-9s %9d %15s %13s %9.4f %10.4f" $name [llength $registers] \
+  lappend report [format "%-9s %9d %15s %13s %9.4f %10.4f %9.3f  %s" $name [llength $registers] \
     "[tcl::mathfunc::min {*}$register_levels]-[tcl::mathfunc::max {*}$register_levels]" \
-    "[tcl::mathfunc::min {*}$sram_levels]-[tcl::mathfunc::max {*}$sram_levels]" $crpr $slack]
+    "[tcl::mathfunc::min {*}$sram_levels]-[tcl::mathfunc::max {*}$sram_levels]" $crpr $slack $read_lead $result]
 }
 lappend report "levels count tree buffers from the sink up to the first one that the SRAM's clock pin and the read register share, 1 being the sink's own driver"
+lappend report "lead is the earliest read register's clock arrival less the latest SRAM clock pin's at the slow corner[expr {[llength $sram_lead_bounds] ? ", from [lindex $sram_lead_bounds 0] to [lindex $sram_lead_bounds 1] ns" : ""}]"
 
 set channel [open $env(CLOCK_REPORT) w]
 puts $channel [join $report \n]

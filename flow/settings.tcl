@@ -96,6 +96,8 @@ set sram_branch_buffer sg13g2_buf_16
 # read branches padded to the deepest one's levels, so that every macro gets the same lead
 set sram_read_levels_even 0
 set sram_lead_buffer sg13g2_buf_4
+# least and most lead of each SRAM's clock pin over its read registers at slow; empty checks none
+set sram_lead_bounds {}
 
 # timing repair
 # ports under case analysis that get a buffer ahead of their loads
