@@ -176,3 +176,12 @@ test-clock-lead: $(FAST_STAMPS)/cts
 test-path-classes: $(FAST_STAMPS)/detailed_place
 	@mkdir -p $(FAST_FLOW)/cases $(LOGS)
 	$(call expect_failure,renamed_recursion,$(call path_classes,$(FAST_FLOW)/6_detailed_place.odb,estimated,$(FAST_FLOW)/cases/classes,$(CASES)/renamed_recursion.tcl),path classes: nothing matches registers u_inner.state_metric)
+
+# standard-cell area of the base and the grade by unit and by the step that added it (a report)
+.PHONY: fast-area-classes
+fast-area-classes: $(STAMPS)/final $(FAST_STAMPS)/final
+	@python3 flow/area_classes.py $(foreach lef,$(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
+	  --revision base synthesis=$(BUILD_DIR)/1_floorplan.def placement=$(BUILD_DIR)/6_detailed_place.def \
+	  routed=$(BUILD_DIR)/final.def \
+	  --revision fast synthesis=$(FAST_FLOW)/1_floorplan.def placement=$(FAST_FLOW)/6_detailed_place.def \
+	  routed=$(FAST_FLOW)/final.def --base base
