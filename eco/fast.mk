@@ -87,7 +87,7 @@ fast-read-registers:
 	  READ_REGISTERS_OUT=$(FAST_FLOW)/reports READ_REGISTERS_LOGS=$(FAST_LOGS)
 
 fast-worst-paths: $(FAST_STAMPS)/final
-	@FLOW_SETTINGS=$(FAST_SETTINGS) $(call worst_paths,$(FAST_FLOW)/final.odb,$(FAST_FLOW)/final_%s.spef,$(FAST_FLOW)/worst_paths,)
+	@export FLOW_SETTINGS=$(FAST_SETTINGS); $(call worst_paths,$(FAST_FLOW)/final.odb,$(FAST_FLOW)/final_%s.spef,$(FAST_FLOW)/worst_paths,)
 	@cat $(FAST_FLOW)/worst_paths.rpt
 
 fast_gate = $(MAKE) --no-print-directory $(1) GATE_NETLIST=$(FAST_FLOW)/final.v GATESIM_DIR=$(FAST_REVISION)/gatesim
@@ -96,8 +96,9 @@ fast-gate-scan: $(FAST_STAMPS)/final
 fast-gate-reset: $(FAST_STAMPS)/final
 	@$(call fast_gate,gate-reset)
 
-# the grade's function is the metal revision's, so it keeps the metal revision's list of masked flops
-fast_masks = $(MAKE) --no-print-directory $(1) CAPTURE_MASKS_DB=$(FAST_FLOW)/final.odb CAPTURE_MASKS_LIST=doc/capture_masks_metal.txt \
+# HOLD_CORRECTION is a synthesized register here, where the metal revision's is a spare flop, so
+# the grade keeps its own list of masked flops
+fast_masks = $(MAKE) --no-print-directory $(1) CAPTURE_MASKS_DB=$(FAST_FLOW)/final.odb CAPTURE_MASKS_LIST=doc/capture_masks_fast.txt \
   CAPTURE_MASKS_OUT=$(FAST_FLOW)/reports CAPTURE_MASKS_LOGS=$(FAST_LOGS)
 fast-capture-masks: $(FAST_STAMPS)/final
 	@$(call fast_masks,capture-masks)
@@ -114,11 +115,12 @@ fast-correlation: $(FAST_STAMPS)/final
 	  $(FAST_SIGNOFF_TIMING)/timing/func $(FAST_CORRELATION)
 
 # the clock report on sign-off's own extraction of each corner, from the timing run above
-fast-clock-report-signoff: fast-correlation
+fast-clock-report-signoff: $(FAST_STAMPS)/final
+	@[ $(FAST_SIGNOFF_TIMING)/parasitics -nt $(FAST_FLOW)/final.def ] || $(MAKE) --no-print-directory fast-correlation
 	@mkdir -p $(FAST_FLOW)/signoff_spef
 	@for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
-	  [ -f $(FAST_SIGNOFF_TIMING)/timing/func/$$corner.spef ] || { echo "fast clock report: no sign-off parasitics for $$corner"; exit 1; }; \
-	  ln -sf $(abspath $(FAST_SIGNOFF_TIMING))/timing/func/$$corner.spef $(FAST_FLOW)/signoff_spef/$${corner%%_*}.spef; \
+	  [ -f $(FAST_SIGNOFF_TIMING)/parasitics/$$corner.spef ] || { echo "fast clock report: no sign-off parasitics for $$corner"; exit 1; }; \
+	  ln -sf $(abspath $(FAST_SIGNOFF_TIMING))/parasitics/$$corner.spef $(FAST_FLOW)/signoff_spef/$${corner%%_*}.spef; \
 	done
 	@FLOW_SETTINGS=$(FAST_SETTINGS) $(call clock_report,$(FAST_FLOW)/final.odb,$(FAST_FLOW)/signoff_spef/%s.spef,$(FAST_FLOW)/reports/clock_signoff.rpt,) > $(FAST_LOGS)/clock_report_signoff.log 2>&1 \
 	  || { grep -E '^(FAIL|Error)|clock report' $(FAST_LOGS)/clock_report_signoff.log; exit 1; }

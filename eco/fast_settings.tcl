@@ -1,8 +1,8 @@
 # the grade's constraints: core_clk at 7.40 ns and the time-tagger port at 65% of it
 set func_sdc constraints/func_fast.sdc
 
-# the grade's own utilization target in the base's core, for the floorplan check
-set target_utilization 0.55
+# the base's utilization target, for the floorplan check
+set target_utilization 0.51
 
 # placement
 set unit_padding {u_branch_metric 1}

@@ -106,7 +106,7 @@ set classes [list \
   [list "SRAM reads to read registers" {"0.00 + lead" ""} -from $srams -to $registers] \
   [list "registers to SRAM addresses" {"3.7 spare" "lead + cells"} -from $registers -to $address_pins] \
   [list "registers to SRAM data" {"3.7 spare" "lead + cells"} -from $registers -to $data_pins] \
-  [list "registers to SRAM enables" {"3.7 spare" "lead + cells"} -from $registers -to $enable_pins] \
+  [list "registers to SRAM enables" {"6.15 - lead" "lead + cells"} -from $registers -to $enable_pins] \
   [list "inner recursion" {"6.32 logic" ""} \
     -from [registers_named u_inner.state_metric* u_inner.transition*] -to [registers_named u_inner.state_metric*]] \
   [list "table to slot lookups" {"6.32 logic" ""} \
