@@ -27,6 +27,20 @@ ppmrx_drift,setup_slack_ns,0.659902
 ppmrx_drift,synth_cells,40755
 ppmrx_drift,timed_endpoints,29064
 ppmrx_drift,wire_length_um,2.58578e+06
+ppmrx_fast,bench_frame_cycles,17172
+ppmrx_fast,cell_area_um2,734375
+ppmrx_fast,core_area_um2,2.26631e+06
+ppmrx_fast,die_area_um2,2.28822e+06
+ppmrx_fast,excepted_endpoints,234
+ppmrx_fast,exceptions,10
+ppmrx_fast,hold_slack_ns,0.049578
+ppmrx_fast,max_delays_ns,7.4
+ppmrx_fast,period_ns,7.4
+ppmrx_fast,power_mw,60.8001
+ppmrx_fast,setup_slack_ns,0.310085
+ppmrx_fast,synth_cells,35534
+ppmrx_fast,timed_endpoints,26992
+ppmrx_fast,wire_length_um,2.32051e+06
 ppmrx_metal,bench_frame_cycles,17172
 ppmrx_metal,cell_area_um2,727896
 ppmrx_metal,core_area_um2,2.26631e+06
