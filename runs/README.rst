@@ -46,4 +46,7 @@ run  record                        stage reached       WNS (ns)    TNS (ns)  hol
 17   :doc:`17_release_1_6`         sign-off and        +0.660      0         +0.049     116 edges  0    47,295  809,518 routed, 56.4% placed
      (drift revision relaid,       release PASS,                             (fast)     over adj.                (drift revision)
      HOLD_CORRECTION)              clean make signoff
+18   :doc:`18_release_1_7`         sign-off and        +0.310 at   0         +0.050     88 edges   0    42,044  734,375 routed, 50.8% placed
+     (135 MHz speed grade)         release PASS,       7.40 ns               (fast)     over adj.                (speed grade)
+                                   clean make signoff
 ===  ============================  ==================  ==========  ========  =========  =========  ===  ======  ===============================
