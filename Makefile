@@ -306,13 +306,15 @@ power-picture: $(STAMPS)/final
 	@tail -n 2 $(LOGS)/power_picture.log
 
 # The four configurations through the GDS and the views, the sign-off command on each, then
-# the project's own checks. The sign-off runs take about 5 GB each and run side by side.
+# the project's own checks. A sign-off run takes about 6 GB and its DRC up to 4 GB more, and four
+# side by side ran out of a 47 GB machine, so they run two at a time.
 # Each part runs even after an earlier one fails, and the target fails if any did.
 signoff:
 	@$(MAKE) --no-print-directory gds views drift-gds drift-views metal-synth metal-gds metal-views fast-gds fast-views
 	@failed=""; \
 	( signoff run signoff/ppmrx.toml > $(BUILD)/signoff_ppmrx.log 2>&1; echo $$? > $(BUILD)/signoff_ppmrx.rc ) & \
 	( signoff run signoff/ppmrx_drift.toml > $(BUILD)/signoff_ppmrx_drift.log 2>&1; echo $$? > $(BUILD)/signoff_ppmrx_drift.rc ) & \
+	wait; \
 	( signoff run signoff/ppmrx_metal.toml > $(BUILD)/signoff_ppmrx_metal.log 2>&1; echo $$? > $(BUILD)/signoff_ppmrx_metal.rc ) & \
 	( signoff run signoff/ppmrx_fast.toml > $(BUILD)/signoff_ppmrx_fast.log 2>&1; echo $$? > $(BUILD)/signoff_ppmrx_fast.rc ) & \
 	wait; \
