@@ -2129,9 +2129,10 @@ pin order, SRAM placement and orientation, keep-outs and power grid are the
 base's, and a comparison of the two routed databases checks them. The core
 leaves 1,382,361 um2 for standard cells, and the base placed 702,331 um2
 (50.8%). The grade is held to the base's target of 51%, within 1.5 points,
-since synthesis at 7.40 ns adds little area (run 18), and the drift
-revision's 55% remains as room for the buffering of the shorter period. The read register bands, the time-tagger port strip and the spare
-cells are placed as in the base. Unit regions, padding and the split of the
+since synthesis at 7.40 ns adds little area (run 18). The drift revision's
+55% shows the room that is left for the buffering of the shorter period.
+The read register bands, the time-tagger port strip and the spare cells are
+placed as in the base. Unit regions, padding and the split of the
 estimator may be planned anew from the grade's own placement, as the drift
 revision's were.
 
