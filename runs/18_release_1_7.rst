@@ -178,7 +178,11 @@ placement), so the grade takes it. The same cause holds in the drift
 revision, which is not rebuilt in this release. The grade's tree has 14 to
 18 levels to its flip-flops, no cell below drive 4, 1,175 buffers and
 inverters (base 1,214) and its first flip-flop at 1.931 ns on sign-off's
-extraction.
+extraction. Every output path is charged its launching flop's clock
+arrival over the mean arrival that the port budgets reference, so a late
+branch of the tree is taken from the output paths that it launches. The
+grade's ``tt_correction`` outputs keep +1.245 ns of setup and +0.130 ns of
+hold.
 
 Correlation
 -----------
@@ -304,6 +308,27 @@ extractions with the lead bounds, clock levels, path classes, read
 registers (262 within 50 um), worst paths, scan shift and reset
 simulations of the routed netlist, capture masks, the correlation and the
 bad-input cases of the lead bounds and the path classes.
+
+``signoff run signoff/ppmrx_fast.toml --release`` on the release commit
+``c06e67d`` gave ``SIGNOFF PASS ppmrx_fast`` with 31 checks, the record
+check (16 items) included, with the lock passing and the frozen check
+against the base.
+
+``make signoff`` from a clean clone of ``c06e67d`` with an empty ``HOME``
+and the shared limits beside the clone, as CI lays them, took 78 minutes.
+It rebuilt the four configurations with the final DEFs named above (base
+``8c5e89ea...``, metal ``000b9e88...``, drift ``ca1c2f6c...``, grade
+``0c44bd1a...``) and gave ``SIGNOFF PASS`` on each, with the lock compared
+in every run (3 of 3 items; 2 of 2 in the metal revision's). Every project
+script passed, the grade's included, but ``make drift-bench-misses``, whose
+two listed two-pass drift runs fail as before, so the command exits with an
+error. The generated records it rewrote (``runs/17_correlation.rst``,
+``runs/18_correlation.rst``) came out equal to the committed ones. A first
+clean build, of ``9284890``, ran the four sign-off runs side by side, ran
+out of memory, and lost the metal revision's run to the kernel. ``make
+signoff`` now runs them two at a time (``ce8750c``), and that is the only
+change of the release commit over ``9284890`` apart from a rewrapped plan
+paragraph; ``--release`` had also passed on ``9284890``.
 
 
 Not checked
