@@ -315,7 +315,7 @@ check (16 items) included, with the lock passing and the frozen check
 against the base.
 
 ``make signoff`` from a clean clone of ``c06e67d`` with an empty ``HOME``
-and the shared limits beside the clone, as CI lays them, took 78 minutes.
+and the locked limits beside the clone, as CI lays them out, took 78 minutes.
 It rebuilt the four configurations with the final DEFs named above (base
 ``8c5e89ea...``, metal ``000b9e88...``, drift ``ca1c2f6c...``, grade
 ``0c44bd1a...``) and gave ``SIGNOFF PASS`` on each, with the lock compared
