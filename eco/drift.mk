@@ -106,7 +106,7 @@ drift-clock-levels: $(DRIFT_STAMPS)/final
 
 drift-clock-report: $(DRIFT_STAMPS)/final
 	@mkdir -p $(DRIFT_FLOW)/reports
-	@$(call clock_report,$(DRIFT_FLOW)/final.odb,$(DRIFT_FLOW)/final_%s.spef,$(DRIFT_FLOW)/reports/clock_final.rpt,) > $(DRIFT_LOGS)/clock_report_final.log 2>&1 \
+	@FLOW_SETTINGS=$(DRIFT_SETTINGS) $(call clock_report,$(DRIFT_FLOW)/final.odb,$(DRIFT_FLOW)/final_%s.spef,$(DRIFT_FLOW)/reports/clock_final.rpt,) > $(DRIFT_LOGS)/clock_report_final.log 2>&1 \
 	  || { grep -E '^(FAIL|Error)|clock report' $(DRIFT_LOGS)/clock_report_final.log; exit 1; }
 	@cat $(DRIFT_FLOW)/reports/clock_final.rpt
 
