@@ -411,33 +411,65 @@ longest hold is therefore keyed on ``rho``, ``N_max = floor(9/(|rho| + 6))``:
    * - 4 to 31
      - 0 (no hold)
 
-Firmware reads ``OFFSET[31:26]`` before it sets the bit, and the code in
-force cannot change while the bit is set. Firmware meets the limit in time,
-because no register counts captured frame starts and a frame start captured
-during either write may or may not be held (Requests that meet). From the start of
-the setup phase of the write that sets the bit to ``apb_pready`` of the write
-that clears it, less than ``N_max`` periods of the time-tagger's frame starts
-may pass. Every held frame start lies in that window, and it holds at most
-``N_max`` of them, so a hold of one start must be released within one frame
-period of being set.
+The block bounds the hold itself (Hold bound in the drift revision).
 
-The block does not bound the hold. The bit stays set until a write or a core
-reset clears it, it takes effect at every ``|rho|``, and it stays set
-through an APB reset, during which no write can clear it. Firmware must
-therefore:
+Hold bound in the drift revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- set the bit with a rate in force only where the table gives ``N_max`` of
-  1 or more, and clear it within the time above;
-- clear the bit before it resets the APB domain, and never let an APB reset
-  fall inside a hold with a rate in force;
-- after an APB reset, read ``CONTROL`` back before it relies on the bit,
-  because a write cut off by the reset may have been lost;
-- after a hold with a rate in force that outlasted the window, for any
-  reason, clear the bit and acquire the link again (a core reset), because
-  the block cannot tell whether a frame has left the slot.
+The drift revision ends a hold once it has held ``N_max`` captured frame
+starts. ``N_max`` is taken from the table above for the rate field of the code
+on ``tt_correction`` and for ``DRIFT_ENABLE``, both as they are in the cycle of
+the decision. With a field of 0 and ``DRIFT_ENABLE`` clear there is no bound,
+and the hold acts exactly as in the metal revision, cycle for cycle.
 
-A hold beyond the limit can take a frame's residual past the slot edge, outside
-the range that the estimator measures and the branch-metric tables describe.
+The block counts the captured frame starts that it holds while the bit is set,
+and the count restarts whenever the bit is 0. A captured frame start that finds
+the bit set in cycle ``t + 2`` after ``N_max`` held frame starts ends the hold:
+
+1. It acts as a frame start that finds the bit clear (step 3 of the list
+   above). It sends the record moved to the frame that it first applies to,
+   ``wrap10(o + L*rate)`` with its rate, in cycle ``t + 3``, pending or not,
+   and clears the pending flag. With a rate of 0 in the record it sends a
+   pending correction only.
+2. ``HOLD_CORRECTION`` reads 0 and ``HOLD_ENDED`` (``STATUS[1]``) reads 1 from
+   cycle ``t + 3`` on.
+
+With ``N_max`` of 1 the first captured frame start of a hold is held and the
+second one sends. Where ``N_max`` is 0, a set of the bit holds no frame start,
+and the first captured frame start sends and ends the hold. The code in force
+cannot change while the bit is set, so only a write to ``DRIFT_ENABLE`` can
+change the limit during a hold (Requests that meet). A newer record with
+another rate replaces the held one as before and does not change the limit.
+
+``HOLD_ENDED`` stays set until a core reset or a write to ``CONTROL`` with bit
+3 set, which is the write that starts the next hold. A write that clears bit 3
+leaves it, so firmware that clears the bit after a hold learns from ``STATUS``
+whether the block ended the hold first. An APB reset changes neither bit nor
+the count, and the block goes on counting held frame starts through it. A hold
+that spans an APB reset therefore ends at the limit.
+
+With a rate in force, or with ``DRIFT_ENABLE`` set, no hold can now last
+beyond the limit, whether the bit is cleared late, an APB reset cuts the
+firmware off, or a write meets a frame start. The block counts the frame
+starts that it holds, so the window in time from the set to the clear that
+firmware had to meet no longer bounds the hold. Firmware still:
+
+- sets the bit with a rate in force only where the table gives ``N_max`` of 1
+  or more, because a set where the limit is 0 holds nothing;
+- clears the bit when it no longer needs the hold, which changes nothing if
+  the block has already ended it;
+- reads ``CONTROL`` and ``STATUS`` back after an APB reset, because a write cut
+  off by the reset may have been lost (a lost set holds nothing, and a lost
+  clear leaves the block to end the hold at the limit);
+- keeps to the metal revision's rule for a hold with ``DRIFT_ENABLE`` clear and
+  a field of 0, which the block does not bound.
+
+Clearing the bit before an APB reset, and acquiring the link again after an
+overlong hold with a rate in force, are no longer needed.
+
+A hold beyond the limit, which the block now prevents while a rate is in
+force, can take a frame's residual past the slot edge, outside the range that
+the estimator measures and the branch-metric tables describe.
 The offset read then stops at 32 while the true one goes on, so the code sent
 at the release misses the drift by the excess. Once more of each pulse falls
 in the neighbouring slot than in its own, the posterior takes that slot for
@@ -610,8 +642,8 @@ the estimate does not recover.
 Drift revision registers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The drift revision adds two registers and the rate fields of ``OFFSET``, and
-has the metal revision's ``HOLD_CORRECTION`` in ``CONTROL[3]`` (Metal revision
+The drift revision adds two registers, the rate fields of ``OFFSET`` and
+``HOLD_ENDED`` in ``STATUS``, and has the metal revision's ``HOLD_CORRECTION`` in ``CONTROL[3]`` (Metal revision
 registers). Every other register is as above, and the last column gives what the base
 revision does at the same address and bits.
 
@@ -636,6 +668,15 @@ revision does at the same address and bits.
        complement and are not sign-extended. ``[9:0]`` and ``[25:16]`` are as
        above.
      - The bits read 0.
+   * - ``0x008``
+     - ``STATUS``
+     - RO
+     - ``[1]``
+     - 0
+     - ``HOLD_ENDED``. Set when the block ends a hold at its limit (Hold
+       bound in the drift revision). Cleared by a write to ``CONTROL`` with
+       bit 3 set, and by a core reset. ``[0]`` is as above.
+     - The bit reads 0.
    * - ``0x034``
      - ``DRIFT``
      - RW
@@ -765,7 +806,13 @@ listed.
        at that frame start or held. In the drift revision the code sent is
        moved to the frame that it first applies to either way, so ``L`` is
        one larger when it leaves at the next frame start. The age counts the
-       frame start with either value.
+       frame start with either value. In the drift revision a frame start
+       that is held counts towards the limit, and one that is not does not.
+   * - In the drift revision, the block ending a hold in the cycle in which
+       a write to ``CONTROL`` reaches the core
+     - The end wins: ``HOLD_CORRECTION`` reads 0 and ``HOLD_ENDED`` 1, and
+       the write's ``PASSES_MINUS_ONE`` takes effect. A write that sets bit 3
+       one cycle later starts a new hold and clears ``HOLD_ENDED``.
    * - In the metal and drift revisions, a write to ``CONTROL`` that
        changes both ``HOLD_CORRECTION`` and ``PASSES_MINUS_ONE``
      - Each field takes its own meaning. The hold applies to frame starts
@@ -776,17 +823,24 @@ listed.
        returns ``tt_correction`` to 0, as any core reset does. In the drift
        revision it also loses the record's rate and age and returns the
        rate field to 0, so the time-tagger's grid stops ramping from its
-       next frame start. An APB reset alone changes neither the bit nor the
-       record, which goes on counting frame starts. The hold then lasts at
-       least until the APB side has left reset and a write clears the bit,
-       and every frame start captured meanwhile is held. In the drift
-       revision with a rate in force this lengthens the hold past the
-       firmware's limit, which the block neither prevents nor reports
-       (Held correction in the drift revision).
+       next frame start. A core reset also clears ``HOLD_ENDED`` and the
+       count of held frame starts. An APB reset alone changes neither the
+       bit nor the record, which goes on counting frame starts. In the metal
+       revision, and in the drift revision without a bound, the hold then
+       lasts at least until the APB side has left reset and a write clears
+       the bit, and every frame start captured meanwhile is held. In the
+       drift revision with a bound, the block ends the hold at the limit
+       during or after the APB reset, and ``HOLD_ENDED`` reads 1 once the APB
+       side has left reset (Hold bound in the drift revision).
    * - In the drift revision, a write to ``DRIFT_ENABLE`` while
        ``HOLD_CORRECTION`` is set
-     - The bit is sampled when a frame is taken, as at any time, and does
-       not change the hold. A frame taken with it clear makes a record with
+     - The bit is sampled when a frame is taken, as at any time. It changes
+       the hold only through its limit, and only while the rate field of the
+       code in force is 0: set, it makes the limit 0, so the next captured
+       frame start ends the hold; clear, it leaves that hold unbounded. The
+       count of held frame starts goes on either way. A write that reaches
+       the core in the cycle of a captured frame start's decision may or may
+       not apply to it (order free). A frame taken with it clear makes a record with
        rate 0, which replaces the held one. The release then sends that
        record once, with rate 0, and later frame starts send nothing until
        a new record becomes pending. A frame taken with it set after that
@@ -812,7 +866,8 @@ listed.
        the core, a write takes effect whole, otherwise not at all (order
        free). A partly applied write cannot occur. A write to ``CONTROL``
        cut off so may leave ``HOLD_CORRECTION`` set or clear, and only a
-       read shows which.
+       read shows which. In the drift revision a hold left so ends at the
+       limit where there is one.
 
 Resets
 ------
@@ -855,8 +910,8 @@ reset ``apb_pready`` and ``apb_pslverr`` are low, and no transfer completes.
      - Nothing changes in the core domain. Decoding, the registers, the
        counters and the correction go on, and a correction held by
        ``HOLD_CORRECTION`` stays pending. The bit stays set, so frame starts
-       captured during the reset are held. The APB port completes no
-       transfer.
+       captured during the reset are held, in the drift revision up to the
+       hold's limit. The APB port completes no transfer.
      - Transfers reach the registers as before.
 
 The ports leave reset on a fixed edge, counted from the rising edge of the

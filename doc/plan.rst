@@ -1555,10 +1555,22 @@ correction in the drift revision). In the cycle after a captured frame start
 
 ::
 
-   send  = start and not HOLD_CORRECTION and (pending or rate != 0)
-   clear = start and not HOLD_CORRECTION                 the pending flag
+   bounded  = code_rate != 0 or DRIFT_ENABLE
+   one      = 1 <= |code_rate| <= 3
+   end      = start and HOLD_CORRECTION and bounded and (not one or held)
+   released = not HOLD_CORRECTION or end
+   send     = start and released and (pending or rate != 0)
+   clear    = start and released                        the pending flag
 
-Both take the bit in the same cycle, as in the metal revision. The age counts
+Both take the bit in the same cycle, as in the metal revision. ``code_rate``
+is the rate field of the code on ``tt_correction`` and ``held`` is a flag set
+by a captured frame start that is held, cleared whenever the bit is 0. It runs
+on the unit's free clock, because the bit can clear between frame starts while
+the unit's gate is closed. ``end`` clears ``HOLD_CORRECTION`` and sets
+``HOLD_ENDED`` in the register unit, whose clock gate it opens, and wins over a
+write to ``CONTROL`` in the same cycle. Without a bound (a field of 0 and
+``DRIFT_ENABLE`` clear) ``end`` is 0 and the record decides exactly as in the
+metal revision. The age counts
 the frame start whatever the bit, so ``L = age + 1`` at the release counts the
 captured frame starts from the measured frame's own to the frame that the code
 first applies to, held ones included, and the code sent is moved to that
@@ -1573,9 +1585,9 @@ one would sample the bit a cycle earlier than the metal revision does.
 The testbench runs the metal revision's ``hold``, ``hold_race`` and
 ``hold_registers`` on the drift revision with ``DRIFT`` clear. Its run
 ``drift_hold`` holds the correction with a rate in force in two cases. In
-``drift_hold`` (one pass a frame, a drift of 2) the bit is held over three
-frame starts, a dark frame among them, which is longer than the firmware
-limit allows at its rate field of -2 and checks the block's function only.
+``drift_hold`` (one pass a frame, a drift of 2) the bit is set over three
+frame starts, a dark frame among them, which is longer than the limit at its
+rate field, so the block ends the hold at the second start.
 After the release the bit is set again with a rate in force, kept through an
 APB reset that spans a frame start, and cleared by a core reset. In
 ``drift_hold_longest`` frames come back to back at a drift of 5, and the bit
@@ -1634,13 +1646,13 @@ against the held code.
 
 The limit counts captured frame starts, which firmware cannot see, and a
 start captured during the write that sets or clears the bit may or may not
-be held. Firmware therefore keeps the time from the setup phase of the set to
-``apb_pready`` of the clear below ``N_max`` frame periods. The block does not
-end a hold by itself, so an APB reset during a hold, or a lost write,
-lengthens it. The interface states the firmware's rules for both. A
-held-start counter that ends the hold at the limit was considered and not
-taken, because it would change the drift revision's RTL while its layout is
-being relaid, and the rules cover the cases.
+be held. The block therefore counts the starts that it holds and ends the hold
+at the limit itself (:doc:`interface`, Hold bound in the drift revision), so
+neither a late clear, a write lost to an APB reset nor an APB reset that spans
+the hold can lengthen it. The limit follows the code in force, which cannot
+change while the bit is set, and ``DRIFT_ENABLE``, which firmware can write
+during a hold. The count and ``HOLD_ENDED`` are core-domain registers read
+through the register handshake, so the bound adds no crossing.
 
 The age at the release is ``N`` more than without the hold only while no
 newer record is made. With every held frame dark it reaches ``N + 3`` at a
