@@ -188,6 +188,62 @@ if {$sram_clock_branches} {
   puts "cts: $rejoined SRAM clock pins back on their branch buffers"
 }
 
+# read branches to their least levels
+# The whole tree's builder rebuilds the read branches that the first one made, so their depth
+# is known only now. A branch whose read registers sit too few levels below the branch buffer
+# gets buffers between the branch net and everything on it but the SRAM's own clock pins.
+if {$sram_clock_branches && $sram_read_levels_least > 0} {
+  set lead_master [[ord::get_db] findMaster $sram_lead_buffer]
+  set added 0
+  set levels {}
+  foreach inst [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }] {
+    set name [string range [lindex [split [$inst getName] .] end-1] 2 end]
+    set branch_net [$block findNet sram_clock_$name]
+    set least {}
+    foreach iterm [$inst getITerms] {
+      if {![string match {[AB]_DOUT*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        set cell [$load getInst]
+        if {![string match sg13g2_sdf* [[$cell getMaster] getName]] || [[$load getMTerm] getName] ne "D"} continue
+        set count 1
+        set net [[$cell findITerm CLK] getNet]
+        while {$net ne $branch_net} {
+          set driver [lindex [lmap pin [$net getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
+          if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+            error "cts: read register [$cell getName] of [$inst getName] is not below its branch buffer"
+          }
+          incr count
+          set net [[[$driver getInst] findITerm A] getNet]
+        }
+        if {$least eq "" || $count < $least} { set least $count }
+      }
+    }
+    if {$least eq ""} { error "cts: [$inst getName] has no read register" }
+    lappend levels [list $name $least]
+    if {$least >= $sram_read_levels_least} continue
+    set loads [lmap load [$branch_net getITerms] { expr {[$load isInputSignal] && [$load getInst] ne $inst ? $load : [continue]} }]
+    set origin [[[lindex $loads 0] getInst] getLocation]
+    set above $branch_net
+    for {set level $least} {$level < $sram_read_levels_least} {incr level} {
+      set buffer [odb::dbInst_create $block $lead_master sram_lead_buffer_${name}_$level]
+      set net [odb::dbNet_create $block sram_lead_clock_${name}_$level]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $above
+      [$buffer findITerm X] connect $net
+      $buffer setLocation [expr {[lindex $origin 0] + ($level - $least + 1) * [$lead_master getWidth]}] [lindex $origin 1]
+      $buffer setPlacementStatus PLACED
+      set above $net
+      incr added
+    }
+    foreach load $loads {
+      $load disconnect
+      $load connect $above
+    }
+  }
+  puts "cts: read register levels below the branch buffers $levels"
+  puts "cts: $added buffers added so that every read branch has $sram_read_levels_least levels or more"
+}
+
 # trunk rule
 # Nets that drive only tree buffers form the trunk. Double width and spacing keep the delay of
 # the long runs to the SRAM corners low.

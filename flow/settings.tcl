@@ -96,6 +96,9 @@ set sram_branch_buffer sg13g2_buf_16
 # read branches padded to the deepest one's levels, so that every macro gets the same lead
 set sram_read_levels_even 0
 set sram_lead_buffer sg13g2_buf_4
+# least levels from each read register up to its SRAM's branch buffer, counted once the whole
+# tree is built; 0 adds none
+set sram_read_levels_least 0
 # least and most lead of each SRAM's clock pin over its read registers at slow; empty checks none
 set sram_lead_bounds {}
 
