@@ -134,12 +134,32 @@ drift-unit-places: $(STAMPS)/final $(DRIFT_STAMPS)/final
 
 # the flow's final timer against sign-off's timing on the same layout (a report, not a check)
 DRIFT_SIGNOFF_TIMING ?= $(DRIFT_REVISION)/signoff-timing
-.PHONY: drift-correlation
+DRIFT_CORRELATION ?= runs/19_correlation.rst
+.PHONY: drift-correlation drift-clock-report-signoff drift-path-classes
 drift-correlation: $(DRIFT_STAMPS)/final
 	@signoff run signoff/ppmrx_drift.toml --only timing --out $(DRIFT_SIGNOFF_TIMING) > $(DRIFT_LOGS)/signoff_timing.log 2>&1 \
 	  || { tail -n 20 $(DRIFT_LOGS)/signoff_timing.log; exit 1; }
 	@python3 flow/correlation.py $(DRIFT_FLOW)/reports/final_setup_slow.rpt $(DRIFT_FLOW)/reports/final_hold_fast.rpt \
-	  $(DRIFT_SIGNOFF_TIMING)/timing/func runs/17_correlation.rst
+	  $(DRIFT_SIGNOFF_TIMING)/timing/func $(DRIFT_CORRELATION)
+
+# the clock report on sign-off's own extraction of each corner, from the timing run above
+drift-clock-report-signoff: $(DRIFT_STAMPS)/final
+	@[ $(DRIFT_SIGNOFF_TIMING)/parasitics -nt $(DRIFT_FLOW)/final.def ] || $(MAKE) --no-print-directory drift-correlation
+	@mkdir -p $(DRIFT_FLOW)/signoff_spef
+	@for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	  [ -f $(DRIFT_SIGNOFF_TIMING)/parasitics/$$corner.spef ] || { echo "drift clock report: no sign-off parasitics for $$corner"; exit 1; }; \
+	  ln -sf $(abspath $(DRIFT_SIGNOFF_TIMING))/parasitics/$$corner.spef $(DRIFT_FLOW)/signoff_spef/$${corner%%_*}.spef; \
+	done
+	@FLOW_SETTINGS=$(DRIFT_SETTINGS) $(call clock_report,$(DRIFT_FLOW)/final.odb,$(DRIFT_FLOW)/signoff_spef/%s.spef,$(DRIFT_FLOW)/reports/clock_signoff.rpt,) > $(DRIFT_LOGS)/clock_report_signoff.log 2>&1 \
+	  || { grep -E '^(FAIL|Error)|clock report' $(DRIFT_LOGS)/clock_report_signoff.log; exit 1; }
+	@cat $(DRIFT_FLOW)/reports/clock_signoff.rpt
+
+# the worst slack of each budget class of the plan on the routed revision (a report, not a check);
+# the budgets are the speed grade's, so at 8.7 ns only the slack is read
+drift-path-classes: $(DRIFT_STAMPS)/final
+	@mkdir -p $(DRIFT_FLOW)/reports
+	@$(call path_classes,$(DRIFT_FLOW)/final.odb,$(DRIFT_FLOW)/final_%s.spef,$(DRIFT_FLOW)/reports/path_classes_final,,$(DRIFT_SETTINGS))
+	@cat $(DRIFT_FLOW)/reports/path_classes_final.rpt
 
 # the clock-to-output delays of both revisions' timing views, one line a view (a report, not a check)
 .PHONY: view-delays
@@ -168,7 +188,7 @@ area-classes: $(STAMPS)/final $(DRIFT_STAMPS)/final
 
 .PHONY: drift-worst-paths
 drift-worst-paths: $(DRIFT_STAMPS)/final
-	@$(call worst_paths,$(DRIFT_FLOW)/final.odb,$(DRIFT_FLOW)/final_%s.spef,$(DRIFT_FLOW)/worst_paths,)
+	@export FLOW_SETTINGS=$(DRIFT_SETTINGS); $(call worst_paths,$(DRIFT_FLOW)/final.odb,$(DRIFT_FLOW)/final_%s.spef,$(DRIFT_FLOW)/worst_paths,)
 	@cat $(DRIFT_FLOW)/worst_paths.rpt
 
 drift_gate = $(MAKE) --no-print-directory $(1) GATE_NETLIST=$(DRIFT_FLOW)/final.v GATESIM_DIR=$(DRIFT_REVISION)/gatesim
@@ -223,7 +243,7 @@ drift-bench-passes8: $(DRIFT_STAMPS)/source
 # every project script on the drift revision, each run even after another fails
 drift-scripts:
 	@failed=""; \
-	for target in drift-check-floorplan compare-databases test-compare drift-clock-report drift-gate-scan drift-gate-reset drift-capture-masks drift-correlation drift-bench-misses drift-bench-passes8; do \
+	for target in drift-check-floorplan drift-check-read-registers compare-databases test-compare drift-clock-report drift-clock-levels drift-path-classes drift-worst-paths drift-gate-scan drift-gate-reset drift-capture-masks drift-correlation drift-clock-report-signoff drift-bench-misses drift-bench-passes8; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "drift scripts: failed:$$failed"; exit 1; fi; \

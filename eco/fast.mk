@@ -157,9 +157,10 @@ fast-clock-levels: $(FAST_STAMPS)/final
 	  || { grep -E '^Error|clock levels' $(FAST_LOGS)/clock_levels.log; exit 1; }
 	@cat $(FAST_FLOW)/reports/clock_levels.rpt
 
-# words: database, 'estimated' or parasitics with %s for the corner, report without .rpt, mutation
+# words: database, 'estimated' or parasitics with %s for the corner, report without .rpt, mutation,
+# settings if not the grade's
 path_classes = rm -f $(3).rpt; for corner in slow fast; do \
-    FLOW_SETTINGS=$(FAST_SETTINGS) CLASSES_DB=$(1) CLASSES_PARASITICS=$(2) CLASSES_CORNER=$$corner \
+    FLOW_SETTINGS=$(or $(5),$(FAST_SETTINGS)) CLASSES_DB=$(1) CLASSES_PARASITICS=$(2) CLASSES_CORNER=$$corner \
       CLASSES_REPORT=$(3)_$$corner.rpt CLASSES_MUTATION=$(4) $(call place_and_route,flow/path_classes.tcl,) > $(3)_$$corner.log 2>&1 \
       || { grep -E '^Error|path classes' $(3)_$$corner.log | tail -n 5; exit 1; }; \
   done; cat $(3)_slow.rpt $(3)_fast.rpt > $(3).rpt
