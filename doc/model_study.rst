@@ -403,36 +403,133 @@ No blend holds the claim at a rate of 31, where frames still leave the slot.
 Hold with a rate in force
 -------------------------
 
+The drift revision's model ends a hold as the block does from release 1.8
+(interface, Held correction in the drift revision). It counts the
+captured frame starts held since the bit was last clear, and a start that
+finds the bit set once the limit of the code in force has been held sends as
+a release would, clears the bit and sets ``HOLD_ENDED``. The limit is one
+start for a rate field ``|rho|`` of 1 to 3 and none for 4 to 31 or for a field
+of 0 with ``DRIFT_ENABLE`` set. A field of 0 with ``DRIFT_ENABLE`` clear has
+no limit. ``Decoder(bound=False)`` gives the block of release 1.7, which holds
+every start that the bit is written for.
+
 The drift revision's copy of the study (``make drift-source``, then
 ``python3 build/drift_revision/src/model/rate_study.py --hold``) holds the
 correction in links at drifts of 1 to 9 with frames back to back, two passes
 a frame and seeds 500 to 531, with the bit set from the start of frame 8. A
-link leaves the slot where the channel meets a residual past 32. The held
+link leaves the slot where the channel meets a residual past 32. The rules
+are run on the block without the bound, except in the last column. The held
 starts come from three rules: the true drift (``floor(9/|R|)``), the rate
 field of the held code by the interface's rule (``floor(9/(|rho| + 6))``,
 none at a field of 0), and the same rule with one start more. The rule
 before the design review's R57, ``floor(9/|rho|)`` with no limit at a field
-of 0 (run as 20 starts), is run for the record. The script first recomputes
-the limits from ``|e| + N*|R| + |R - rho|/2 <= 32`` at ``e = 20`` and checks
-that one start more breaks each of them, and it fails if a link held by the
-interface's rule leaves the slot. It takes about 90 seconds on 8 processes.
+of 0 (run as 20 starts), is run for the record, and run again on the block
+with the bound over the frames of the field's run. The script first
+recomputes the limits from ``|e| + N*|R| + |R - rho|/2 <= 32`` at ``e = 20``,
+checks that one start more breaks each of them and that the block's limit
+equals the rule at every field, and it fails if a link held by the
+interface's rule leaves the slot, or if a link of the bounded block leaves
+or differs from the field's run.
 
-=====  ==========  ==============  ==============  ================  ============
-Drift  Rate field  From the drift  From the field  One start more    Old rule
-=====  ==========  ==============  ==============  ================  ============
-1      -3 to 6     9, 0 left       0 or 1, 0 left  1 or 2, 0 left    0 left
-2      -4 to 7     4, 0 left       0 or 1, 0 left  1 or 2, 0 left    4 left
-3      -3 to 6     3, 0 left       0 or 1, 0 left  1 or 2, 0 left    11 left
-4      -2 to 10    2, 0 left       0 or 1, 0 left  1 or 2, 0 left    6 left
-5      1 to 9      1, 0 left       0 or 1, 0 left  1 or 2, 0 left    4 left
-6      1 to 9      1, 0 left       0 or 1, 0 left  1 or 2, 0 left    3 left
-7      3 to 12     1, 0 left       0 or 1, 0 left  1 or 2, 0 left    4 left
-8      3 to 11     1, 0 left       0 or 1, 0 left  1 or 2, 1 left    1 left
-9      5 to 12     1, 0 left       0, 0 left       1, 0 left         0 left
-=====  ==========  ==============  ==============  ================  ============
+=====  ==========  ==============  ==============  ================  ========  ==============
+Drift  Rate field  From the drift  From the field  One start more    Old rule  Old rule, with
+                                                                               the bound
+=====  ==========  ==============  ==============  ================  ========  ==============
+1      -3 to 6     9, 0 left       0 or 1, 0 left  1 or 2, 0 left    0 left    0 or 1, 0 left
+2      -4 to 7     4, 0 left       0 or 1, 0 left  1 or 2, 0 left    4 left    0 or 1, 0 left
+3      -3 to 6     3, 0 left       0 or 1, 0 left  1 or 2, 0 left    11 left   0 or 1, 0 left
+4      -2 to 10    2, 0 left       0 or 1, 0 left  1 or 2, 0 left    6 left    0 or 1, 0 left
+5      1 to 9      1, 0 left       0 or 1, 0 left  1 or 2, 0 left    4 left    0 or 1, 0 left
+6      1 to 9      1, 0 left       0 or 1, 0 left  1 or 2, 0 left    3 left    0 or 1, 0 left
+7      3 to 12     1, 0 left       0 or 1, 0 left  1 or 2, 0 left    4 left    0 or 1, 0 left
+8      3 to 11     1, 0 left       0 or 1, 0 left  1 or 2, 1 left    1 left    0 or 1, 0 left
+9      5 to 12     1, 0 left       0, 0 left       1, 0 left         0 left    0, 0 left
+=====  ==========  ==============  ==============  ================  ========  ==============
 
 Of the 287 links that are in the slot when the hold starts, none leaves by
 the interface's rule, 1 leaves with one start more and 33 leave by the old
 rule. The largest centre residual of a held frame is 24 by the interface's
 rule and 29 from the drift. One link (drift 6, seed 517) leaves the slot
-before the hold, with no hold, which is the loop's own scatter of R46.
+before the hold, with no hold, which is the loop's own scatter of R46. With
+the bound, the old rule's hold of up to 20 starts is ended at the limit, and
+every one of the 287 links gives the field's run residual for residual, so
+none leaves. The other columns are those of release 1.7, which the same
+command reproduces.
+
+Held beyond the limit
+^^^^^^^^^^^^^^^^^^^^^
+
+The same command then writes holds that the firmware cannot keep within the
+limit (design review, R58), each without the bound and with it, over the
+hold and three more frames. An APB reset of about 9 frame periods while held
+at a drift of 5 keeps the bit set, because no write can clear it, so the
+hold lasts 1 to 9 captured starts, from frame 8. Two sets meet a limit of 0.
+At a drift of 31, reached through the steps of ``drift_rate_31`` without its
+drops, the bit is set from frame 11, where the field reads 25 to 30. After a
+core reset the field is 0 until the first code with a rate leaves at frame
+start 2, and the bit is set from that start with ``DRIFT_ENABLE`` set. A link
+counts as in the slot where it is in the slot when the hold starts with no
+hold. Seeds 500 to 531, from the same command:
+
+========================  =====  ==========  =======  =======  ===========  ===========
+Set                       Drift  Rate field  Starts   Links    Left         Left with
+                                             written  in the   without the  the bound
+                                                      slot     bound
+========================  =====  ==========  =======  =======  ===========  ===========
+APB reset while held      5      1 to 9      1        32       0            0
+APB reset while held      5      1 to 9      2        32       0            0
+APB reset while held      5      1 to 9      3        32       0            0
+APB reset while held      5      1 to 9      4        32       4            0
+APB reset while held      5      1 to 9      5        32       7            0
+APB reset while held      5      1 to 9      6        32       10           0
+APB reset while held      5      1 to 9      7        32       25           0
+APB reset while held      5      1 to 9      8        32       30           0
+APB reset while held      5      1 to 9      9        32       32           0
+Limit 0, drift 31         31     25 to 30    1 or 2   14       14           0
+Limit 0, field 0          10     0           1        32       0            0
+Limit 0, field 0          10     0           2        32       32           0
+Limit 0, field 0          20     0           1 or 2   32       32           0
+========================  =====  ==========  =======  =======  ===========  ===========
+
+Without the bound, the held frames at a drift of 5 reach a centre residual of
+28 at 4 starts and 32 at 6, and every link leaves at 9 starts. A single held
+start leaves the slot at a drift of 31, and after a core reset at a drift of
+20. With the bound the block holds one start where the field is 1 to 3 and
+none elsewhere, so the held frames at a drift of 5 stay within 19 and those
+at a drift of 31 within 20. Wherever the written hold passes the limit, the
+block ends it, the bit reads 0 and ``HOLD_ENDED`` 1, and the link matches the
+firmware's hold of the limit residual for residual. Only 14 of 32 links at a
+drift of 31 are in the slot at frame 11, because the loop's own scatter at
+that rate takes the rest out before it (design review, R46). The command
+takes about 7 minutes on 4 processes (``--jobs 4``). With the bound switched
+off in the model, the check failed on every row (run on two seeds).
+
+Hold cases
+^^^^^^^^^^
+
+The cases in ``tests/cases/hold`` are written by the drift revision's
+generator (``make drift-source``, then ``python3
+build/drift_revision/src/model/generate_cases.py --plan doc/plan.rst --out
+tests/cases/hold --drift drift_hold drift_hold_longest``), and
+``NAME_schedule.hex`` gives the bit as the firmware writes it ahead of each
+frame start. Two configuration words follow the drift: the number of frame
+starts held, and ``HOLD_ENDED`` after the last frame.
+
+``drift_hold`` writes the bit ahead of frames 5 to 7 at a rate field of -2,
+three starts where the limit is one. Without the bound every one was held and
+the firmware's clear released the hold at frame start 8. With it, the block
+holds start 5 and ends the hold at start 6, which sends frame 5's record
+(6, rate 2) moved by ``L = 2``, so code 10 with rate 2. Start 7 then sends
+frame 6's record and the later clear changes nothing. The codes on the port
+and their frame starts, the codes in force of frames 7 to 12, the counts of
+frames 8, 10 and 12 (frames 9 and 11 are binned with the same code as
+before), the estimates and rates of frames 7 to 12 and the corrections seen
+(11, was 9) change. The decoded words do not change. Only frames 5 and 6 are
+binned with the held code, with centre residuals of 10 and 12, and the dark
+frame 7 now follows the release, so the case no longer holds across a dark
+frame. The residual after the release stays within 11 (mean 6.7) and the rate
+read within -1 to 1 against a drift of 2.
+
+``drift_hold_longest`` holds the one start that its field of -1 allows, and
+the firmware's clear releases it at start 6 before the limit is reached, so
+its expected values do not change.
