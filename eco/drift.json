@@ -74,7 +74,7 @@
       "+test=drift_reset",
       "+test=drift_toggle",
       "+test=drift_extremes",
-      "+test=drift_uneven",
+      "+test=drift_bound",
       "+test=hold",
       "+test=hold_race",
       "+test=drift_hold"

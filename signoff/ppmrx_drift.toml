@@ -97,11 +97,12 @@ files = ["build/drift_revision/src/tb/ppmrx_protocol.sv", "build/drift_revision/
 plusargs = ["+test=rate", "+test=first_frame", "+test=buffers_full", "+test=dark", "+test=short", "+test=threshold", "+test=stalls", "+test=registers", "+test=wrap"]
 
 # The main list holds twelve runs, so the base runs with DRIFT clear that the drift runs cover most
-# nearly, and the register run of HOLD_CORRECTION, run here.
+# nearly, the register run of HOLD_CORRECTION, and drift_uneven, whose frames and checks drift_bound
+# repeats before its hold bound checks, run here.
 [[extra_bench]]
 top = "ppmrx_tb"
 files = ["build/drift_revision/src/tb/ppmrx_protocol.sv", "build/drift_revision/src/tb/ppmrx_tb.sv"]
-plusargs = ["+test=workload", "+test=core_reset", "+test=apb_reset", "+test=hold_registers"]
+plusargs = ["+test=workload", "+test=core_reset", "+test=apb_reset", "+test=hold_registers", "+test=drift_uneven"]
 
 # activity and the frame figure from the workload with drift estimation on
 [power]
