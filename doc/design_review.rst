@@ -19,12 +19,15 @@ answered by a rule of :doc:`plan` or :doc:`interface`. R57 to R62 came from a
 review of the drift revision's ``HOLD_CORRECTION`` against the timing loop,
 made on its specification with model runs, and are answered by rules of
 :doc:`interface` (Held correction in the drift revision) and by corrected
-text. The block itself still does not bound a hold (R58). R63 to R66 came
+text. R63 to R66 came
 from a review of the 135 MHz speed grade (:doc:`plan`, Speed grade at
 135 MHz) against the kit's slow and fast Liberty files and the grade's trial
 layout, timed with sign-off's parasitics. The plan's text is corrected for
 each of them, the clock report holds each macro's lead to 0.20 to 0.45 ns
 (R63, R65), and the grade's sign-off configuration is corrected (R66).
+R67 to R70 came from a review of the drift revision's hold bound (release
+1.8), which now ends a hold at its limit in the block (R58), read against the
+timing loop, the resets and the register map, with directed unit runs.
 
 The last column names the testbench run, RTL assertion or flow check that
 covers the fault. The testbench runs are ``workload``, ``rate``, ``stalls``,
@@ -693,19 +696,19 @@ results are kept in its run record.
        the limit is 0: one held start at a drift of 31 puts 32 of 32 links
        out of the slot. A write cut off by an APB reset may be lost. The
        block does not detect any of this.
-     - None in the block. A held-start counter that ends the hold at the
-       limit, or a clear of the bit by an APB reset while a rate is in
-       force, would change the drift revision's RTL and its crossings while
-       its layout is relaid, and the second needs the APB reset carried
-       into the core domain. The interface states what the block does (the
-       bit and the hold last through an APB reset, and every frame start
-       meanwhile is held) and the firmware's rules: no hold where the limit
-       is 0, the bit cleared before an APB reset, ``CONTROL`` read back
-       after one, and the link acquired again after an overlong hold.
-     - Run ``drift_hold``, whose APB reset while held with a rate in force
-       spans a frame start, at which nothing may be sent, and leaves the bit
-       set. No run ends a hold in the block, because the block does not.
-       Open as a weakness of the block.
+     - The block counts the captured frame starts that it holds and ends the
+       hold at the limit keyed on the code in force: the frame start sends
+       the moved record as a release does, ``HOLD_CORRECTION`` clears and
+       ``HOLD_ENDED`` (``STATUS[1]``) sets. Neither an APB reset nor a lost
+       write lengthens a hold, and a set where the limit is 0 holds nothing
+       (:doc:`interface`, Hold bound in the drift revision). Release 1.8.
+     - Run ``drift_hold``: its APB reset of about 9 frame periods while held
+       at a limit of 1 ends at the second start with the model's code and
+       every held frame in the slot; run ``drift_bound``: a set where the
+       limit is 0 holds nothing. ``rate_study.py --hold``: 32 of 32 links
+       leave the slot at 9 held starts without the bound, none with it.
+       Closed at RTL; the runs on the netlists wait for the relaid layout's
+       sign-off.
    * - R59
      - medium
      - The limit was counted in captured frame starts, which no register
@@ -722,7 +725,10 @@ results are kept in its run record.
      - ``rate_study.py --hold``, whose column of one start over the rule
        shows 1 of 287 links leaving the slot (drift 8). Run ``hold_race``
        for the order-free race itself, on the drift revision with ``DRIFT``
-       clear. No run races the bit with a rate in force.
+       clear. Run ``drift_bound`` sweeps the set and the clear across a
+       captured frame start with a rate in force and accepts each listed
+       outcome; with the bound the block counts the held starts, so the
+       window in time no longer bounds the hold.
    * - R60
      - medium
      - ``drift_hold_longest`` did not exercise the limit that it was said to
@@ -851,3 +857,44 @@ results are kept in its run record.
        and the top-metal grid are kept and the standard cells are laid
        again.
      - ``signoff/ppmrx_fast.toml`` as corrected.
+   * - R67
+     - high
+     - The first bound restarted its count of held starts whenever the bit
+       was 0. At a field of 2 (limit 1), a clear and a set written between
+       each pair of frame starts held starts 2 to 6 in a row, five against a
+       limit of 1, with ``HOLD_ENDED`` 0.
+     - The count restarts only at a captured frame start that finds the bit
+       clear or ends the hold, and at a core reset, so a clear and a set
+       between two starts continue the counted hold. Interface and plan text
+       corrected.
+     - Run ``drift_bound``, clear and set between two starts; mutant
+       ``tools/bound_mutants.py``.
+   * - R68
+     - medium
+     - With ``DRIFT_ENABLE`` cleared while a frame taken with it set is
+       decoded, a record with a rate (20 in the case) is pending behind a
+       field of 0, and the hold was unbounded: six starts held.
+     - A field of 0 with a record rate other than 0 counts as a limit of 0.
+       The metal case, where every record has rate 0, is unchanged.
+     - Run ``drift_bound``, records of rate -1 and -3 behind a field of 0.
+   * - R69
+     - medium
+     - The interface said the hold acts as in the metal revision while the
+       record's rate is 0, but with ``DRIFT_ENABLE`` set and a field of 0 the
+       block ends the hold at the first start. Several sentences still said
+       a start that finds the bit set sends nothing, and that a read after a
+       write returns the new value.
+     - Held correction, Timing correction and the register map preamble
+       corrected; the order-free ``HOLD_ENDED`` of a write that spans the
+       ending start and a set written during a hold are stated.
+     - Run ``drift_bound``: ``DRIFT_ENABLE`` set while held at a field of 0,
+       ``HOLD_ENDED`` cleared by a set and kept by a clear.
+   * - R70
+     - medium
+     - With the bound, ``drift_hold`` ends its hold at the second start, so
+       its dark frame comes after the release. No run now holds across a
+       dark frame, so R62's ``L`` over a dark frame and R61's ``L = N + 4``
+       are no longer exercised.
+     - None yet. A case whose held frame is dark within a limit of 1 is to
+       be drawn.
+     - Open: no run.

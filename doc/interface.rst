@@ -306,7 +306,8 @@ frame start records it.
 
 In the metal and drift revisions step 2 takes place only if
 ``HOLD_CORRECTION`` is 0 in cycle ``t + 2``. While the bit is 1, a captured
-frame start sends nothing. ``tt_correction`` and ``tt_correction_valid`` do
+frame start sends nothing, except one with which the drift revision ends a
+hold at its limit (Hold bound in the drift revision). ``tt_correction`` and ``tt_correction_valid`` do
 not change, and the pending correction stays pending. A newer correction still replaces it, and step 1
 is unchanged, so the buffers go on recording the code on ``tt_correction``.
 The first captured frame start that finds the bit clear sends the pending
@@ -319,7 +320,9 @@ time-tagger goes on applying it, so the held grid moves by ``rho/2`` either
 side of the held offset in every frame and steps back by ``rho`` at every
 frame start (3/64 slot at the largest rate that allows a hold, 31/64 slot at
 a rate of 31). Calibration that needs a grid that does not move must
-therefore hold a code with rate 0. The estimator goes on
+therefore hold a code with rate 0, and in the drift revision with
+``DRIFT_ENABLE`` clear, which firmware reaches by clearing ``DRIFT_ENABLE``
+and waiting until a code made from a frame taken with it clear has been sent. The estimator goes on
 measuring the offset against the held code, within the range of a frame's
 residual (:doc:`plan`, Revisions, Metal revision).
 
@@ -338,14 +341,15 @@ sends only a pending correction, with the pending offset, as the base does.
 Held correction in the drift revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While the correction record's rate is 0, ``HOLD_CORRECTION`` acts in the drift
-revision exactly as in the metal revision, cycle for cycle. The rate is 0
-from a core reset until a frame taken with ``DRIFT_ENABLE`` set makes a
+While the correction record's rate and the rate field of the code in force
+are 0 and ``DRIFT_ENABLE`` is clear, ``HOLD_CORRECTION`` acts in the drift
+revision exactly as in the metal revision, cycle for cycle. The record's rate
+is 0 from a core reset until a frame taken with ``DRIFT_ENABLE`` set makes a
 record, and again once a frame taken with the bit clear has replaced that
 record. With a nonzero rate in the record the hold works as follows:
 
 1. A captured frame start that finds the bit set in cycle ``t + 2`` sends
-   nothing, whether or not the record is pending. ``tt_correction`` keeps
+   nothing, unless it ends the hold at its limit, whether or not the record is pending. ``tt_correction`` keeps
    the held code, so the centre of the time-tagger's grid stays where it
    is. The time-tagger still applies the held code's rate as a ramp within
    each frame, restarted at every frame start.
@@ -419,11 +423,15 @@ Hold bound in the drift revision
 The drift revision ends a hold once it has held ``N_max`` captured frame
 starts. ``N_max`` is taken from the table above for the rate field of the code
 on ``tt_correction`` and for ``DRIFT_ENABLE``, both as they are in the cycle of
-the decision. With a field of 0 and ``DRIFT_ENABLE`` clear there is no bound,
-and the hold acts exactly as in the metal revision, cycle for cycle.
+the decision. A field of 0 with a record whose rate is not 0 (a frame taken
+with ``DRIFT_ENABLE`` set, whose code has not yet been sent) counts as a limit
+of 0. With a field of 0, a record rate of 0 and ``DRIFT_ENABLE`` clear there is
+no bound, and the hold acts exactly as in the metal revision, cycle for cycle.
 
-The block counts the captured frame starts that it holds while the bit is set,
-and the count restarts whenever the bit is 0. A captured frame start that finds
+The block counts the captured frame starts that it holds. The count restarts
+at every captured frame start that finds the bit clear or ends the hold, and
+at a core reset, and at no other time. A clear and a set written between two
+frame starts therefore continue the hold that was counted before them. A captured frame start that finds
 the bit set in cycle ``t + 2`` after ``N_max`` held frame starts ends the hold:
 
 1. It acts as a frame start that finds the bit clear (step 3 of the list
@@ -442,7 +450,10 @@ change the limit during a hold (Requests that meet). A newer record with
 another rate replaces the held one as before and does not change the limit.
 
 ``HOLD_ENDED`` stays set until a core reset or a write to ``CONTROL`` with bit
-3 set, which is the write that starts the next hold. A write that clears bit 3
+3 set, which is the write that starts the next hold. Such a write clears it
+even while the bit is already set (for example to change the pass count
+during a hold), and does not restart the count, so firmware reads ``STATUS``
+before it writes ``CONTROL`` during a hold. A write that clears bit 3
 leaves it, so firmware that clears the bit after a hold learns from ``STATUS``
 whether the block ended the hold first. An APB reset changes neither bit nor
 the count, and the block goes on counting held frame starts through it. A hold
@@ -552,7 +563,9 @@ Register map
 
 Offsets are byte offsets of 32-bit registers. Bits not listed read 0 and
 ignore writes. RW registers take a write in the core domain before
-``apb_pready`` rises, so a read that follows returns the new value.
+``apb_pready`` rises, so a read that follows returns the new value. The one
+exception is ``HOLD_CORRECTION`` of the drift revision, which the block can
+clear between the write and the read (Hold bound in the drift revision).
 
 .. list-table::
    :header-rows: 1
@@ -812,7 +825,9 @@ listed.
        a write to ``CONTROL`` reaches the core
      - The end wins: ``HOLD_CORRECTION`` reads 0 and ``HOLD_ENDED`` 1, and
        the write's ``PASSES_MINUS_ONE`` takes effect. A write that sets bit 3
-       one cycle later starts a new hold and clears ``HOLD_ENDED``.
+       one cycle later starts a new hold and clears ``HOLD_ENDED``. A write
+       whose access spans the frame start that ends the hold leaves the bit
+       0 either way, and ``HOLD_ENDED`` reads 0 or 1 (order free).
    * - In the metal and drift revisions, a write to ``CONTROL`` that
        changes both ``HOLD_CORRECTION`` and ``PASSES_MINUS_ONE``
      - Each field takes its own meaning. The hold applies to frame starts

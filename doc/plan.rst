@@ -1555,7 +1555,7 @@ correction in the drift revision). In the cycle after a captured frame start
 
 ::
 
-   bounded  = code_rate != 0 or DRIFT_ENABLE
+   bounded  = code_rate != 0 or rate != 0 or DRIFT_ENABLE
    one      = 1 <= |code_rate| <= 3
    end      = start and HOLD_CORRECTION and bounded and (not one or held)
    released = not HOLD_CORRECTION or end
@@ -1563,10 +1563,10 @@ correction in the drift revision). In the cycle after a captured frame start
    clear    = start and released                        the pending flag
 
 Both take the bit in the same cycle, as in the metal revision. ``code_rate``
-is the rate field of the code on ``tt_correction`` and ``held`` is a flag set
-by a captured frame start that is held, cleared whenever the bit is 0. It runs
-on the unit's free clock, because the bit can clear between frame starts while
-the unit's gate is closed. ``end`` clears ``HOLD_CORRECTION`` and sets
+is the rate field of the code on ``tt_correction``, ``rate`` the record's, and
+``held`` a flag that each captured frame start sets if it is held and clears if
+it is released. A clear and a set between two frame starts therefore leave the
+count as it was (design review R67). ``end`` clears ``HOLD_CORRECTION`` and sets
 ``HOLD_ENDED`` in the register unit, whose clock gate it opens, and wins over a
 write to ``CONTROL`` in the same cycle. Without a bound (a field of 0 and
 ``DRIFT_ENABLE`` clear) ``end`` is 0 and the record decides exactly as in the
