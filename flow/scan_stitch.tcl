@@ -78,6 +78,11 @@ if {[llength $apb_order]} {
   set best_distance inf
   set index 0
   foreach inst $core_order {
+    # a synchronizer's first stage would feed the lockup latch ahead of the group
+    if {[string match *.u_stage1 [$inst getName]]} {
+      incr index
+      continue
+    }
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
     if {$distance < $best_distance} {
