@@ -114,25 +114,57 @@ Trial                                          insertion  skew   SRAM lead     s
   gave the same tree depth. Trial 5 also stopped at first on the
   ``scan_en`` port, which is now buffered as in the speed grade.
 
-Trial 7 is rebuilt by ``make drift-final`` from the committed files with the
-same final DEF (MD5 ``593e269d97e73fe09b51e955b85922f3``). Its clock report
-(``make drift-clock-report``) on the flow's parasitics:
+The first sign-off run of trial 7 failed one check, and was stopped:
+
+::
+
+   FAIL  crossings    6 of 7 items passed, 162 s
+           fail synchroniser/u_registers.request: u_registers.request to u_registers.u_request_sync.u_stage1:
+           stage 1 of 2 (u_registers.u_request_sync.u_stage1) must feed one flip-flop of its own clock and
+           nothing else, and feeds scan_lockup_7_0, u_registers.u_request_sync.u_stage2
+
+The scan stitch puts the ``apb_clk`` flops into the order as one group after
+the ``core_clk`` flop nearest their centre, behind a lockup latch. On this
+placement that flop was the request synchronizer's first stage. The stitch
+now passes over first stages when it picks that flop, and the layout was
+rebuilt from the scan stitch on. Every other check of that run passed, the
+bench on the netlists, gates and mutants among them.
+
+Trial 7 before that fix had the final DEF MD5
+``593e269d97e73fe09b51e955b85922f3``. Rebuilt with the fix by ``make
+drift-final`` from the committed files, the final DEF has MD5
+``d0df0938c28235cd492e18d33404f1e7``, and the base, metal and speed-grade
+DEFs keep theirs. The rebuilt layout's clock report on the flow's parasitics
+(``make drift-clock-report``):
 
 ::
 
    corner   sinks     first    latest      mean      skew     SRAM lead  result
-   slow      6708     1.874     2.214     1.969     0.235  0.128- 0.332  pass
-   typ       6708     1.173     1.384     1.242     0.145  0.096- 0.218  pass
-   fast      6708     0.792     0.928     0.834     0.092  0.067- 0.147  pass
+   slow      6708     1.899     2.272     2.013     0.265  0.138- 0.311  pass
+   typ       6708     1.184     1.417     1.272     0.165  0.106- 0.209  pass
+   fast      6708     0.797     0.950     0.858     0.108  0.076- 0.140  pass
 
    SRAM      registers register levels   SRAM levels CRPR (ns) slack (ns) lead (ns)  result
-   count0           64             4-4           1-1    0.1719     1.6194     0.285  pass
-   alpha            22             3-3           1-1    0.1820     1.6419     0.274  pass
-   posterior        64             4-4           1-1    0.1636     1.6363     0.303  pass
-   bank3            12             3-3           1-1    0.1828     1.6422     0.246  pass
+   count0           64             4-4           1-1    0.1699     1.6212     0.288  pass
+   alpha            22             3-3           1-1    0.1873     1.6384     0.271  pass
+   posterior        64             4-4           1-1    0.1745     1.6313     0.293  pass
+   bank0            12             3-3           1-1    0.1816     1.6421     0.246  pass
 
-Against release 1.6 (run 17) insertion falls from 2.689 to 2.214 ns, and the
-SRAM leads rise from 0.07 to 0.27 ns to 0.246 to 0.303 ns.
+Against release 1.6 (run 17), from the flow's reports and ``make
+cell-classes``:
+
+==================================  ==============  ==============
+Figure                              Run 17          Run 19
+==================================  ==============  ==============
+Insertion, slow, flow parasitics    2.689 ns        2.272 ns
+Skew, slow                          0.218 ns        0.265 ns
+SRAM leads, slow                    0.07-0.27 ns    0.246-0.293 ns
+Flow's final setup, slow            +0.727 ns       +0.635 ns
+Flow's final hold, fast             +0.039 ns       +0.057 ns
+Edges over, global route            117 / 116       13 / 13
+Hold buffers                        273             233
+Standard cells                      47,295          47,442
+==================================  ==============  ==============
 
 Not yet run or checked
 ----------------------
