@@ -166,16 +166,58 @@ Hold buffers                        273             233
 Standard cells                      47,295          47,442
 ==================================  ==============  ==============
 
+Sign-off
+--------
+
+``signoff run signoff/ppmrx_drift.toml --record`` on the rebuilt layout ended
+``SIGNOFF PASS ppmrx_drift: 30 passed``, with the lock passing, frozen
+against the base, the bench of twelve runs on the synthesized and routed
+netlists (gates and mutants) and DRC in 1,468 s. Against run 17
+(``runs/signoff.csv``):
+
+=======================================  ==========  ==========
+Figure                                   Run 17      Run 19
+=======================================  ==========  ==========
+Setup, slow (worst of setup, recovery)   +0.660 ns   +0.736 ns
+Setup alone, slow                        +0.892 ns   +0.736 ns
+Hold, fast                               +0.049 ns   +0.062 ns
+Power, drift workload                    53.66 mW    54.04 mW
+Cell area                                809,518     811,028 um2
+Wire length                              2.586 m     2.634 m
+=======================================  ==========  ==========
+
+Setup alone is 0.156 ns worse than in run 17. Its worst path runs from the
+posterior SRAM's read register ``u_inner.u_posterior.read_data[17]`` through
+31 cells to ``u_estimator.symbol_square[10]``, which sign-off timed at
++1.057 ns in run 17. The cause is not traced: the read register now sits
+four levels below its branch buffer, and whether its later launch or the
+placement of the estimator's squares takes the 0.32 ns was not read.
+
+The correlation (``runs/19_correlation.rst``) has hold within 5 ps and three
+setup rows beyond 0.10 ns, all with the flow on the safe side: the
+estimator's squares (-0.101 and -0.102 ns) and ``tt_correction[6]``
+(-0.149 ns), the port cause of run 17. The clock report on sign-off's
+extraction (``make drift-clock-report-signoff``) gives insertion 2.197 ns,
+skew 0.246 ns and SRAM leads of 0.138 to 0.295 ns on the corner's mean, the
+per-macro leads within the bounds. The path classes (``make
+drift-path-classes``) have no class below zero; the tightest are the
+estimator's weighted sums (+0.691 ns) at slow and the SRAM data inputs
+(+0.057 ns) at fast. ``make drift-scripts`` passed every script but
+``drift-bench-misses``, the two listed two-pass runs. The hand-off views
+were written one corner a session (``make view-delays``):
+
+::
+
+   build/drift_revision/flow/views/ppmrx_slow.lib: 186 clock-to-output arcs, first cell_rise entry 1.222 .. 4.052 ns
+   build/drift_revision/flow/views/ppmrx_typ.lib: 186 clock-to-output arcs, first cell_rise entry 0.770 .. 2.463 ns
+   build/drift_revision/flow/views/ppmrx_fast.lib: 186 clock-to-output arcs, first cell_rise entry 0.514 .. 1.570 ns
+
 Not yet run or checked
 ----------------------
 
-- The relaid revision's ``signoff run signoff/ppmrx_drift.toml --record``
-  and ``--release``, so the bound's runs on the synthesized and routed
-  netlists, and sign-off's timing, power and IR drop.
-- The correlation against sign-off's timing, the clock report on sign-off's
-  extraction, the path classes, worst paths, cells and area by class, hold
-  buffers, utilization and wire length against run 17.
-- The project's scripts on the new layout (``make drift-scripts``), the
-  renewed picture, congestion map and hand-off views.
-- ``make signoff`` from a clean clone.
+- ``signoff run signoff/ppmrx_drift.toml --release`` on a release commit, and
+  ``make signoff`` from a clean clone.
+- The cause of the 0.156 ns of setup lost on the estimator's squares.
+- Where the 233 hold buffers sit, SRAM inputs or registers.
+- The README's hand-off view lines for the drift revision.
 - R70: no run holds across a dark frame.

@@ -49,4 +49,7 @@ run  record                        stage reached       WNS (ns)    TNS (ns)  hol
 18   :doc:`18_release_1_7`         sign-off and        +0.310 at   0         +0.050     88 edges   0    42,044  734,375 routed, 50.8% placed
      (135 MHz speed grade)         release PASS,       7.40 ns               (fast)     over adj.                (speed grade)
                                    clean make signoff
+19   :doc:`19_release_1_8`         sign-off PASS       +0.736      0         +0.062     13 edges   0    47,442  811,028 routed (drift revision,
+     (drift revision's hold        (--record); not                           (fast)     over adj.               hold bound)
+     bound, in progress)           yet released
 ===  ============================  ==================  ==========  ========  =========  =========  ===  ======  ===============================

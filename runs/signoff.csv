@@ -14,19 +14,19 @@ ppmrx,synth_cells,35371
 ppmrx,timed_endpoints,26986
 ppmrx,wire_length_um,2.22827e+06
 ppmrx_drift,bench_frame_cycles,17172
-ppmrx_drift,cell_area_um2,809518
+ppmrx_drift,cell_area_um2,811028
 ppmrx_drift,core_area_um2,2.26631e+06
 ppmrx_drift,die_area_um2,2.28822e+06
-ppmrx_drift,excepted_endpoints,288
+ppmrx_drift,excepted_endpoints,290
 ppmrx_drift,exceptions,10
-ppmrx_drift,hold_slack_ns,0.049178
+ppmrx_drift,hold_slack_ns,0.061639
 ppmrx_drift,max_delays_ns,8.7
 ppmrx_drift,period_ns,8.7
-ppmrx_drift,power_mw,53.6629
-ppmrx_drift,setup_slack_ns,0.659902
-ppmrx_drift,synth_cells,40755
-ppmrx_drift,timed_endpoints,29064
-ppmrx_drift,wire_length_um,2.58578e+06
+ppmrx_drift,power_mw,54.037
+ppmrx_drift,setup_slack_ns,0.73643
+ppmrx_drift,synth_cells,40728
+ppmrx_drift,timed_endpoints,29076
+ppmrx_drift,wire_length_um,2.63418e+06
 ppmrx_fast,bench_frame_cycles,17172
 ppmrx_fast,cell_area_um2,734375
 ppmrx_fast,core_area_um2,2.26631e+06
