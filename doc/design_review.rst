@@ -707,8 +707,8 @@ results are kept in its run record.
        every held frame in the slot; run ``drift_bound``: a set where the
        limit is 0 holds nothing. ``rate_study.py --hold``: 32 of 32 links
        leave the slot at 9 held starts without the bound, none with it.
-       Closed at RTL; the runs on the netlists wait for the relaid layout's
-       sign-off.
+       Closed: both runs pass at RTL and on the relaid revision's netlists
+       (sign-off of run 19).
    * - R59
      - medium
      - The limit was counted in captured frame starts, which no register
