@@ -43,12 +43,11 @@ routing.
        shares the base's placement and base layers. With the bit clear it
        behaves at its ports exactly as the base.
 
-In the drift revision a hold with a rate in force moves the time-tagger's
-grid away from the drift, and the block neither bounds nor reports it.
-Firmware keys the hold on the rate field that it reads, releases it within
-the time that the interface gives, clears the bit before an APB reset and
-reads ``CONTROL`` back after one (:doc:`interface`, Held correction in the
-drift revision).
+In the drift revision the block ends a hold with a rate in force, or with
+``DRIFT_ENABLE`` set, at the limit that the interface gives and reports it in
+``HOLD_ENDED``; a hold with a rate field of 0, a record rate of 0 and
+``DRIFT_ENABLE`` clear keeps the metal revision's rule (:doc:`interface`, Hold
+bound in the drift revision).
 
 The clocks, resets, frame period, scan modes and power below hold for all
 three. The base's and the drift revision's timing views differ, since the
@@ -172,8 +171,9 @@ commit ``24d7da9``. The limit is 17,600 cycles (153.1 us). The time-tagger
 must deliver frames no faster than this on average. Ingest writes the idle
 count buffer while the other is decoded, so a frame that starts while both
 buffers are full is dropped whole and counted in ``DROP_COUNT``
-(:doc:`interface`). Fewer passes shorten the period by about 2,150 cycles a
-pass. The decoded-stream sink must take the 32 words of a frame within the
+(:doc:`interface`). With ``P`` passes the limit is
+``17,600 - 2,150 x (8 - P)`` cycles (:doc:`interface`, Frames and count
+buffers). The decoded-stream sink must take the 32 words of a frame within the
 same period. A sink that holds ``dec_ready`` low stalls the outer SISO and
 with it the next pass, so the decoder falls behind and drops input frames.
 
@@ -205,7 +205,14 @@ following:
   other code, from the next frame it starts binning. The first frame after a
   core reset may be binned with the earlier code while the block records
   zero, so the first correction after a core reset can be off by that code.
-  The loop removes the error over the following frames.
+
+The block reads the residual within half a slot (32 codes) of the grid that a
+frame was binned with and does not search for the pulses. The terminal brings
+them within that range of the grid at code 0 before the first frame after
+power-up or a core reset. A core reset returns the code to 0, so the loop
+keeps its lock only while the code in force lies within about 32 of 0;
+otherwise it can settle one or more whole slots away, decoding every frame
+wrongly, and the terminal must acquire the link again.
 
 In the base revision ``tt_correction[15:10]`` is zero. The drift revision
 carries the drift rate there, in units of 1/64 slot per frame, and the
@@ -235,6 +242,9 @@ review R33 to R35, R38 and R46; none is fixed in release 1.2):
 - A signal level that changes within the frame, the same in every frame,
   reads as a rate in proportion to the residual offset and can make the loop
   diverge.
+- The code keeps pace with the drift through dropped and dark frames only
+  to the precision of the rate in force (:doc:`interface`, Timing
+  correction).
 
 Power
 -----

@@ -262,10 +262,19 @@ and full buffers are decoded oldest first. Valid symbols outside a frame
 
 Drops are counted in ``DROP_COUNT``. A frame start counts at most one drop.
 
-A frame takes at most 17,600 cycles of ``core_clk`` to decode with eight passes
-(17,172 measured by the testbench's workload run) and about 2,150 cycles less
-for each pass fewer, with ``dec_ready`` held high. Frames that start no more
-often than that are never dropped, which the rate run checks at the limit.
+With the frame's 512th symbol valid at the pins in cycle ``t``, an idle decoder
+takes the full buffer in cycle ``t + 2``. A busy one takes a waiting buffer in
+the cycle in which it releases the previous frame's buffer. ``PASSES_MINUS_ONE``
+is sampled in the cycle of the take, and ``START_SIGNAL``, ``START_DARK`` and,
+in the drift revision, ``DRIFT_ENABLE`` in the cycle after it.
+
+A frame takes at most ``17,600 - 2,150 x (8 - P)`` cycles of ``core_clk`` to
+decode with ``P`` passes, with ``dec_ready`` held high (17,172 measured by the
+testbench's workload run at eight passes). This holds for ``OUTER_STEPS = 1``,
+the delivered design; with ``OUTER_STEPS = 2`` the limit at eight passes is
+13,500 cycles, as the requirements give (12,828 measured). Frames that start
+no more often than that are never dropped, which the rate run checks at the
+limit of eight passes.
 
 Timing correction
 ~~~~~~~~~~~~~~~~~
@@ -335,8 +344,12 @@ where ``L`` counts the captured frame starts from the measured frame's own to
 that frame (:doc:`plan`, Revisions, Timing loop). While the record holds a
 nonzero rate, step 2 above sends the record so moved at every captured frame
 start, whether or not it is pending, so that a rate in force keeps moving the
-code through dropped and dark frames. With a rate of 0 the drift revision
-sends only a pending correction, with the pending offset, as the base does.
+code through dropped and dark frames. The code keeps pace only to the
+precision of the rate in force, up to 6 codes a frame start, so a few frame
+starts without a new record, or a loop delay ``L`` above 3 from dropped
+frames, can take the residual to the slot edge. The loop's figures hold for
+frames back to back. With a rate of 0 the drift revision sends only a pending
+correction, with the pending offset, as the base does.
 
 Held correction in the drift revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -445,9 +458,12 @@ the bit set in cycle ``t + 2`` after ``N_max`` held frame starts ends the hold:
 With ``N_max`` of 1 the first captured frame start of a hold is held and the
 second one sends. Where ``N_max`` is 0, a set of the bit holds no frame start,
 and the first captured frame start sends and ends the hold. The code in force
-cannot change while the bit is set, so only a write to ``DRIFT_ENABLE`` can
-change the limit during a hold (Requests that meet). A newer record with
-another rate replaces the held one as before and does not change the limit.
+cannot change while the bit is set, so with a rate field that is not 0 the
+limit does not change during a hold, and a newer record with another rate
+replaces the held one as before. With a rate field of 0, a newer record
+changes the limit: one with a rate makes it 0, and one with rate 0 removes it
+while ``DRIFT_ENABLE`` is clear. A write to ``DRIFT_ENABLE`` changes it in the
+same way (Requests that meet).
 
 ``HOLD_ENDED`` stays set until a core reset or a write to ``CONTROL`` with bit
 3 set, which is the write that starts the next hold. Such a write clears it
@@ -486,9 +502,9 @@ at the release misses the drift by the excess. Once more of each pulse falls
 in the neighbouring slot than in its own, the posterior takes that slot for
 the pulse, the frame decodes wrongly, and the loop can settle on a grid a
 whole slot (64 codes) away. The block does not detect this, and its frames
-then decode wrongly until the terminal acquires the link again, for example
-after a core reset. This is reasoned from the count model and not simulated,
-because the model's channel stops at the slot edge.
+then decode wrongly until the terminal acquires the link again
+(:doc:`integration`, Correction loop). This is reasoned from the count model
+and not simulated, because the model's channel stops at the slot edge.
 
 A frame that starts only a few cycles after the previous frame start (a
 partial frame shorter than the time-tagger's binning delay) can be recorded
@@ -608,7 +624,8 @@ clear between the write and the read (Hold bound in the drift revision).
      - RO
      - ``[15:0]``
      - 0
-     - Decoded frames, wrapping at 65,536
+     - Frames decoded, dark frames included, counted when the frame's
+       buffer is released; wrapping at 65,536
    * - ``0x014``
      - ``START_SIGNAL``
      - RW
@@ -626,7 +643,12 @@ clear between the write and the read (Hold bound in the drift revision).
      - RW
      - ``[15:0]``
      - ``0x0200`` (0.125)
-     - A frame whose final ``S`` is below this is taken as dark, Q12
+     - A frame whose final ``S`` is below this is taken as dark, Q12. A
+       frame without signal reads ``S`` of about 0.15 to 0.65 photons with
+       eight passes and 0.35 to 0.9 with two, at dark rates of 0.05 to 0.2
+       (model, run 20), so at the reset value only a frame with almost no
+       counts is taken as dark. To take a fade as dark, set it above that
+       read at the link's dark rate (about 1.0 photon at ``D`` = 0.1).
    * - ``0x020``
      - ``SIGNAL_EST``
      - RO
@@ -651,6 +673,14 @@ clear between the write and the read (Hold bound in the drift revision).
 ``MIN_SIGNAL`` must be above zero. At zero no frame is taken as dark, and a
 frame that ends with ``S = 0`` seeds the next one with ``S = 0``, from which
 the estimate does not recover.
+
+``START_SIGNAL`` must be at least ``0x0120`` (0.07 photons). From a lower value
+the first frame decoded from the start values can end with ``S`` below
+``MIN_SIGNAL`` and be taken as dark, so the next frame starts from the same
+values again, and the estimate does not recover until the register is
+rewritten. In the model (run 20), with ``MIN_SIGNAL`` at its reset value,
+signal levels of 1.1 to 3.5 photons and dark rates of 0.05 to 0.2, values of
+``0x0100`` and below left some first frames dark and ``0x0120`` none of 144.
 
 Drift revision registers
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -705,7 +735,13 @@ revision does at the same address and bits.
      - ``[15:0]``
      - ``0x0600`` (0.375)
      - A pass whose ``S`` is below this does not measure the rate and uses
-       the frame's seed rate, Q12
+       the frame's seed rate, Q12. The reset value, three times
+       ``MIN_SIGNAL``'s, lies below the ``S`` that a frame without signal
+       reads at two passes and dark rates of 0.1 and up (see
+       ``MIN_SIGNAL``), so at the reset values such a frame records a rate
+       measured on noise. Where ``MIN_SIGNAL`` is raised to take fades as
+       dark, set this above it too, so that a faint frame still keeps the
+       rate known before it.
      - Unmapped, as for ``0x034``.
 
 In the drift revision the offsets ``0x02C``, ``0x030`` and ``0x03C`` to
@@ -826,8 +862,12 @@ listed.
      - The end wins: ``HOLD_CORRECTION`` reads 0 and ``HOLD_ENDED`` 1, and
        the write's ``PASSES_MINUS_ONE`` takes effect. A write that sets bit 3
        one cycle later starts a new hold and clears ``HOLD_ENDED``. A write
-       whose access spans the frame start that ends the hold leaves the bit
-       0 either way, and ``HOLD_ENDED`` reads 0 or 1 (order free).
+       whose access spans the frame start that ends the hold, and that
+       clears bit 3, leaves the bit 0 either way, and ``HOLD_ENDED`` reads 0
+       or 1 (order free). One that sets bit 3 (for example to change the
+       pass count during the hold) leaves ``HOLD_CORRECTION`` 1 and
+       ``HOLD_ENDED`` 0 if it reaches the core after the end, and 0 and 1 if
+       it reaches the core before it (order free).
    * - In the metal and drift revisions, a write to ``CONTROL`` that
        changes both ``HOLD_CORRECTION`` and ``PASSES_MINUS_ONE``
      - Each field takes its own meaning. The hold applies to frame starts
@@ -852,7 +892,9 @@ listed.
      - The bit is sampled when a frame is taken, as at any time. It changes
        the hold only through its limit, and only while the rate field of the
        code in force is 0: set, it makes the limit 0, so the next captured
-       frame start ends the hold; clear, it leaves that hold unbounded. The
+       frame start ends the hold; clear, it removes the limit while the
+       record's rate is 0, and a newer record with a rate makes it 0 again
+       (Hold bound in the drift revision). The
        count of held frame starts goes on either way. A write that reaches
        the core in the cycle of a captured frame start's decision may or may
        not apply to it (order free). A frame taken with it clear makes a record with
@@ -915,11 +957,15 @@ reset ``apb_pready`` and ``apb_pslverr`` are low, and no transfer completes.
        and estimates to 0. Both count buffers, the frame being
        decoded and its remaining words, the seed and any pending correction
        are lost. A frame cut off in its output ends without ``dec_last``.
-       ``tt_correction`` is 0. APB accesses fail, and a transfer waiting
-       for its acknowledge fails, from the third ``apb_clk`` edge after
-       ``core_rst_n`` falls at the latest.
+       ``tt_correction`` is 0. APB accesses fail. For a transfer waiting
+       for its acknowledge, ``apb_pready`` and ``apb_pslverr`` are high in
+       the cycle that begins with the third ``apb_clk`` edge after
+       ``core_rst_n`` falls, at the latest, so the master samples the
+       failure at the fourth.
      - The next frame start begins a frame, which is decoded from the start
-       values with ``r = 0`` and records correction 0. APB accesses fail
+       values with ``r = 0`` and records correction 0, so the loop keeps its
+       lock only if the pulses lie within about half a slot of the grid at
+       code 0 (:doc:`integration`, Correction loop). APB accesses fail
        until the core-in-reset flag clears.
    * - ``apb_rst_n`` alone
      - Nothing changes in the core domain. Decoding, the registers, the
@@ -943,11 +989,14 @@ counts below allow for it.
      - The cycle that begins with the third rising ``core_clk`` edge. The
        cycle before it may or may not be captured.
    * - APB, after ``core_rst_n``
-     - A transfer whose setup phase begins with the fourth rising
-       ``apb_clk`` edge or later reaches the registers. One that begins with
-       the third may instead fail. Earlier ones fail.
+     - With the APB side settled, a transfer whose setup phase begins with
+       the fourth rising ``apb_clk`` edge or later reaches the registers.
+       One that begins with the third may instead fail. Earlier ones fail.
    * - APB, after ``apb_rst_n``
-     - A transfer whose setup phase begins with the third rising ``apb_clk``
-       edge or later completes normally.
+     - After ``apb_rst_n`` rises, a transfer begun while the APB side
+       settles waits until it has settled, and then fails only if the core
+       is in reset as the APB side sees it then; otherwise it reaches the
+       registers. This holds also where ``core_rst_n`` rises while the APB
+       side settles.
    * - Decoded stream
      - ``dec_valid`` rises only for a frame received after the reset.

@@ -249,6 +249,12 @@ forms the absolute offset ``o = wrap10(c_buf + r)``:
   frame starts from the configured ``START_SIGNAL`` and ``START_DARK`` with
   ``r = 0``.
 
+A frame without signal does not read ``S = 0``: the posterior takes each
+symbol's brightest slot for the pulse, so dark counts alone read an ``S``
+well above the reset value of ``MIN_SIGNAL``, and a fade is taken as dark
+only with ``MIN_SIGNAL`` set above that read at the link's dark rate
+(:doc:`interface`, Register map, where the figures are).
+
 When a frame is taken for decoding, its first table is built from the seed,
 with ``r = sat(wrap10(o - c_buf), -32, 32)`` for that frame's ``c_buf``, or
 from the start values after a reset or a dark frame.
@@ -1488,14 +1494,21 @@ moved forward to the frame it will first apply to:
    L    = age + 1                              1 .. 64, age counting this frame start
    code = wrap10(o + L*rate)
 
+``L`` counts the captured frame starts from the measured frame's own up to and
+including the one that sends the code, so of two frame starts captured in
+consecutive cycles each sends with its own count, the second one more.
+
 Normally the frame measured is ``F``, its record is made during frame
 ``F + 1``, it is sent at the frame start of ``F + 2`` with an age of 2, and it
 applies from ``F + 3``, so ``L = 3``. A frame delayed by backpressure or by a
 drop gets a larger ``L``. With the rate 0 the code is ``o``, as in the base.
 Because every frame start sends the record moved forward while a rate is in
-force, the code keeps pace with a constant drift through dropped frames and
-through up to 63 frame starts without a new record, such as dark frames. After
-that the age saturates and the code stops moving.
+force, the code goes on moving through dropped frames and through up to 63
+frame starts without a new record, such as dark frames. After that the age
+saturates and the code stops moving. It keeps pace with the drift only to the
+precision of the rate in force, so frame starts without a new record and
+dropped frames can take the residual to the slot edge (:doc:`interface`,
+Timing correction); the loop's figures below hold for frames back to back.
 
 The first tables of a frame ``G`` taken with a seed are built from:
 
@@ -1700,9 +1713,15 @@ faint frame can use its measured rate in some passes only. With the weight
 spread evenly, the standard deviation of ``rho`` is ``sqrt(1024**2/87,381)``,
 about 3.5 times that of ``r0``. The offset error it leaves at the ends of a
 frame (half of ``rho``) is then about 1.7 times that of ``r0``, and the same
-precision needs about three times the signal. The reset value of
-``MIN_RATE_SIGNAL`` is therefore three times that of ``MIN_SIGNAL``, an
-estimate that the model study can refine.
+precision needs about three times the signal, so the reset value of
+``MIN_RATE_SIGNAL`` is three times that of ``MIN_SIGNAL``. The ratio keeps a
+faint frame's rate out only where ``MIN_SIGNAL`` keeps noise out. A frame
+without signal reads more than ``MIN_SIGNAL``'s reset value and, at two passes
+and dark rates of 0.1 and up, more than ``MIN_RATE_SIGNAL``'s (Frames and the
+timing loop), so at the reset values such a fade is not taken as dark and
+records a rate measured on noise. Taking fades as dark needs ``MIN_SIGNAL``
+above that read at the link's dark rate, and ``MIN_RATE_SIGNAL`` above
+``MIN_SIGNAL``.
 
 Configuration and status
 ^^^^^^^^^^^^^^^^^^^^^^^^

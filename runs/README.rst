@@ -52,4 +52,6 @@ run  record                        stage reached       WNS (ns)    TNS (ns)  hol
 19   :doc:`19_release_1_8`         sign-off PASS       +0.736      0         +0.062     13 edges   0    47,442  811,028 routed (drift revision,
      (drift revision's hold        (--record); not                           (fast)     over adj.               hold bound)
      bound, in progress)           yet released
+20   :doc:`20_documents`           model and RTL       n/a         n/a       n/a        n/a        n/a  n/a     n/a (no layout; documents only)
+     (document corrections)        probes only
 ===  ============================  ==================  ==========  ========  =========  =========  ===  ======  ===============================
