@@ -191,6 +191,7 @@ test-checks: $(STAMPS)/detailed_place
 	$(call expect_failure,removed_blockages,$(call mutated_check,removed_blockages),^FAIL  no blockage along the pin edge)
 	$(call expect_failure,bypassed_latch,$(call mutated_check,bypassed_latch),^FAIL  .*without a lockup latch)
 	$(call expect_failure,late_clock_leaf,$(call clock_report,$(BUILD_DIR)/7_cts.odb,estimated,$(BUILD_DIR)/cases/clock.rpt,$(CASES)/late_clock_leaf.tcl),FAIL skew [0-9.]+ ns over 0.6)
+	$(call expect_failure,late_apb_leaf,$(call clock_report,$(BUILD_DIR)/7_cts.odb,estimated,$(BUILD_DIR)/cases/clock.rpt,$(CASES)/late_apb_leaf.tcl),^apb_clk +slow .*FAIL insertion [0-9.]+ ns over 2.7)
 	@$(MAKE) --no-print-directory test-capture-masks
 
 # clock tree, routing and hand-off

@@ -47,18 +47,25 @@ proc latency {pin corner {source ""}} {
   list $early $late
 }
 
-# The APB registers behind the test clock multiplexer take apb_clk in this mode.
+# core_clk: its flip-flops and the SRAM clock pins. apb_clk: the APB registers, which take it
+# through the test clock multiplexer in this mode. Each flip-flop is on one of the two.
 set registers {}
 set srams {}
-set elsewhere 0
+set apb_registers {}
 foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
   if {![llength [latency $pin slow]]} {
-    if {[llength [latency $pin slow apb_clk]]} { incr elsewhere; continue }
-    error "clock report: no arrival of $clock at [get_full_name $pin]"
+    if {[llength [latency $pin slow apb_clk]]} { lappend apb_registers $pin; continue }
+    error "clock report: no arrival of $clock or apb_clk at [get_full_name $pin]"
   }
   # the timer's is_macro is 0 on the SRAMs, whose Liberty cells carry no macro flag
   set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
   if {![[$inst getMaster] isBlock]} { lappend registers $pin }
+}
+foreach pin [all_registers -clock apb_clk -rise_clock apb_clk -edge_triggered -clock_pins] {
+  if {[lsearch -exact $apb_registers $pin] < 0} {
+    if {![llength [latency $pin slow apb_clk]]} { error "clock report: no arrival of apb_clk at [get_full_name $pin]" }
+    lappend apb_registers $pin
+  }
 }
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -71,18 +78,21 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 if {![llength $registers]} { error "clock report: no registers on $clock" }
-puts "clock report: [llength $registers] flip-flops and [llength $srams] SRAM clock pins on $clock, $elsewhere registers on apb_clk left out"
+if {![llength $apb_registers]} { error "clock report: no registers on apb_clk" }
+puts "clock report: [llength $registers] flip-flops and [llength $srams] SRAM clock pins on $clock, [llength $apb_registers] flip-flops on apb_clk"
 
-set report {}
-set failures 0
-lappend report [format "%-6s %7s %9s %9s %9s %9s %13s  %s" corner sinks first latest mean skew "SRAM lead" result]
-foreach corner {slow typ fast} {
+# one row a corner: insertion is the latest late arrival at any sink, skew the span of the
+# flip-flops' middles, and the SRAMs' lead on the flip-flops' mean
+proc clock_row {source corner registers srams} {
+  global insertion_limit skew_limit failures
   set first inf
   set last -inf
   set latest -inf
   set sum 0.0
   foreach pin $registers {
-    lassign [latency $pin $corner] early late
+    set arrival [latency $pin $corner $source]
+    if {![llength $arrival]} { error "clock report: no arrival of $source at [get_full_name $pin] at $corner" }
+    lassign $arrival early late
     set middle [expr {($early + $late) / 2}]
     set first [expr {min($first, $middle)}]
     set last [expr {max($last, $middle)}]
@@ -93,7 +103,7 @@ foreach corner {slow typ fast} {
   set lead inf
   set most_lead -inf
   foreach pin $srams {
-    lassign [latency $pin $corner] early late
+    lassign [latency $pin $corner $source] early late
     set lead [expr {min($lead, $mean - ($early + $late) / 2)}]
     set most_lead [expr {max($most_lead, $mean - ($early + $late) / 2)}]
     set latest [expr {max($latest, $late)}]
@@ -104,9 +114,16 @@ foreach corner {slow typ fast} {
   if {$latest > $insertion_limit} { lappend missed "FAIL insertion [format %.3f $latest] ns over $insertion_limit" }
   set result [expr {[llength $missed] ? [join $missed ", "] : "pass"}]
   incr failures [llength $missed]
-  lappend report [format "%-6s %7d %9.3f %9.3f %9.3f %9.3f %6.3f-%6.3f  %s" $corner [expr {[llength $registers] + [llength $srams]}] $first $latest $mean $skew $lead $most_lead $result]
+  set leads [expr {[llength $srams] ? [format "%6.3f-%6.3f" $lead $most_lead] : "-"}]
+  format "%-8s %-6s %7d %9.3f %9.3f %9.3f %9.3f %13s  %s" $source $corner [expr {[llength $registers] + [llength $srams]}] $first $latest $mean $skew $leads $result
 }
-lappend report "insertion is the latest late arrival at any sink, at most $insertion_limit ns; skew spans the flip-flops, at most $skew_limit ns"
+
+set report {}
+set failures 0
+lappend report [format "%-8s %-6s %7s %9s %9s %9s %9s %13s  %s" clock corner sinks first latest mean skew "SRAM lead" result]
+foreach corner {slow typ fast} { lappend report [clock_row $clock $corner $registers $srams] }
+foreach corner {slow typ fast} { lappend report [clock_row apb_clk $corner $apb_registers {}] }
+lappend report "insertion is the latest late arrival at any sink of the clock, at most $insertion_limit ns; skew spans its flip-flops, at most $skew_limit ns"
 
 # SRAM branches
 # For each SRAM, the clock tree levels from its clock pins and from its read registers up to the
@@ -199,4 +216,4 @@ set channel [open $env(CLOCK_REPORT) w]
 puts $channel [join $report \n]
 close $channel
 puts [join $report \n]
-if {$failures > 0} { error "clock report: $failures limits missed on $clock" }
+if {$failures > 0} { error "clock report: $failures limits missed" }
