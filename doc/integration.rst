@@ -81,12 +81,54 @@ Both clocks must run while either reset is low, and the two resets need no
 order between them. A reset of one domain alone is allowed at any time, and
 its effect is given in :doc:`interface` (Resets).
 
-The block's clock insertion delay is at most 2.7 ns, and the measured figure
-is recorded in ``runs/`` and carried in the Liberty views. The time-tagger
-port leaves only 2.79 ns inside the block, so the chip's clock tree must
-balance the block's mean insertion against the time-tagger's registers, and
-likewise for the decoded-stream sink. Only the port registers' deviation from
-the block's mean arrival is then charged to the block.
+Each of the block's two functional clocks has an insertion delay of at most
+2.7 ns and a skew of at most 0.6 ns at every corner, measured over that
+clock's flip-flops (and, for ``core_clk``, the SRAM clock pins) by the clock
+report on each routed database and carried in the Liberty views. At the slow
+corner on the flow's parasitics (run 21):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Configuration
+     - ``core_clk`` insertion
+     - ``core_clk`` mean
+     - ``core_clk`` skew
+     - ``apb_clk`` insertion
+     - ``apb_clk`` mean
+     - ``apb_clk`` skew
+   * - Base and metal revision
+     - 1.966 ns
+     - 1.773 ns
+     - 0.142 ns
+     - 0.971 ns
+     - 0.915 ns
+     - 0.012 ns
+   * - Drift revision (run 19's layout)
+     - 2.272 ns
+     - 2.013 ns
+     - 0.265 ns
+     - 0.912 ns
+     - 0.852 ns
+     - 0.091 ns
+   * - Speed grade
+     - 2.272 ns
+     - 2.087 ns
+     - 0.173 ns
+     - 0.913 ns
+     - 0.849 ns
+     - 0.073 ns
+
+The mean is the average arrival at the clock's flip-flops. On sign-off's
+extraction the drift revision reads 2.197 and 0.246 ns for ``core_clk`` and
+0.902 and 0.086 ns for ``apb_clk``, and the speed grade 2.185 and 0.151 ns and
+0.902 and 0.073 ns (insertion and skew). The time-tagger port leaves only
+2.79 ns inside the block, so the chip's clock tree must balance the block's
+mean ``core_clk`` insertion against the time-tagger's registers, and likewise
+for the decoded-stream sink. Only the port registers' deviation from the
+block's mean arrival is then charged to the block. The APB port is balanced
+in the same way against the mean ``apb_clk`` insertion.
 
 Scan
 ----

@@ -866,7 +866,8 @@ All budgets are at the slow corner (1.08 V, 125 C) with 5% OCV derate and
    * - Extrinsic maxima over 32 candidates
      - Two pipeline stages.
    * - Clock insertion and skew
-     - At most 2.7 ns of insertion and 0.6 ns of skew.
+     - At most 2.7 ns of insertion and 0.6 ns of skew, on ``core_clk`` and
+       on ``apb_clk`` alike.
 
 The SRAM clock pins are planned to arrive about 0.4 ns ahead of the registers
 around them. The port budgets are referenced to the mean clock arrival at the
@@ -883,10 +884,12 @@ Metal4 and Metal5 at double width and spacing. The plan first called for a
 hand-placed trunk of ``sg13g2_buf_16``, which was not needed: the routed tree
 has 2.37 ns of insertion and 0.14 ns of skew at the slow corner, 1.50 and
 0.08 ns at the typical and 1.02 and 0.05 ns at the fast corner (run 6,
-measured again in run 9), so both margins stay over 0.1 ns. Insertion and
-skew are measured after clock tree synthesis and after routing by the
-project's own script (``make clock-report``), and the figures are recorded in
-``runs/``.
+measured again in run 9), so both margins stay over 0.1 ns. ``apb_clk``
+reaches its 60 flip-flops through the test clock multiplexer, with no tree
+of its own above it: routed, it has 0.97 ns of insertion and 0.012 ns of
+skew at the slow corner (run 21). Insertion and skew of both clocks are
+measured after clock tree synthesis and after routing by the project's own
+script (``make clock-report``), and the figures are recorded in ``runs/``.
 
 Revisions
 ---------

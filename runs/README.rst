@@ -54,4 +54,7 @@ run  record                        stage reached       WNS (ns)    TNS (ns)  hol
      bound, in progress)           yet released
 20   :doc:`20_documents`           model and RTL       n/a         n/a       n/a        n/a        n/a  n/a     n/a (no layout; documents only)
      (document corrections)        probes only
+21   :doc:`21_apb_clock`           clock report on     n/a         n/a       n/a        n/a        n/a  n/a     n/a (no layout change; the four
+     (apb_clk insertion and        the four routed                                                              final DEFs rebuilt unchanged)
+     skew)                         databases
 ===  ============================  ==================  ==========  ========  =========  =========  ===  ======  ===============================
