@@ -567,9 +567,9 @@ fails in these cases:
    * - A write to a read-only register
      - With zero or more wait states
    * - Any access while the core domain is in reset, as the APB side sees it
-     - At once, with no wait state. In the first three ``apb_clk`` cycles
-       after ``apb_rst_n`` is released the APB side is still settling, and
-       an access then waits until it has settled.
+     - At once, with no wait state. An access whose setup phase begins
+       before the APB side has settled after ``apb_rst_n`` (Resets) waits
+       until it has settled.
    * - A transfer waiting for its acknowledge when the core domain enters
        reset
      - When the APB side sees the reset
@@ -644,11 +644,13 @@ clear between the write and the read (Hold bound in the drift revision).
      - ``[15:0]``
      - ``0x0200`` (0.125)
      - A frame whose final ``S`` is below this is taken as dark, Q12. A
-       frame without signal reads ``S`` of about 0.15 to 0.65 photons with
-       eight passes and 0.35 to 0.9 with two, at dark rates of 0.05 to 0.2
-       (model, run 20), so at the reset value only a frame with almost no
-       counts is taken as dark. To take a fade as dark, set it above that
-       read at the link's dark rate (about 1.0 photon at ``D`` = 0.1).
+       frame without signal reads ``S`` of about 0.5 to 1.3 photons with
+       one pass, 0.3 to 1.0 with two and 0.1 to 0.85 with three to eight,
+       at dark rates of 0.05 to 0.2 (model, run 22), so at the reset value
+       a fade is seldom taken as dark. To take a fade as dark, set it above
+       that read at the link's dark rate: at ``D`` = 0.1, about 1.1 photons
+       with one pass and 1.0 with two to eight.
+       ``START_SIGNAL`` must then be raised with it (below).
    * - ``0x020``
      - ``SIGNAL_EST``
      - RO
@@ -674,13 +676,16 @@ clear between the write and the read (Hold bound in the drift revision).
 frame that ends with ``S = 0`` seeds the next one with ``S = 0``, from which
 the estimate does not recover.
 
-``START_SIGNAL`` must be at least ``0x0120`` (0.07 photons). From a lower value
-the first frame decoded from the start values can end with ``S`` below
-``MIN_SIGNAL`` and be taken as dark, so the next frame starts from the same
-values again, and the estimate does not recover until the register is
-rewritten. In the model (run 20), with ``MIN_SIGNAL`` at its reset value,
-signal levels of 1.1 to 3.5 photons and dark rates of 0.05 to 0.2, values of
-``0x0100`` and below left some first frames dark and ``0x0120`` none of 144.
+``START_SIGNAL`` must be at least ``0x0200`` (0.125 photons) and at least
+``MIN_SIGNAL``. From a lower value the first frame decoded from the start
+values can end with ``S`` below ``MIN_SIGNAL`` and be taken as dark, so the
+next frame starts from the same values again, and the estimate does not
+recover until the register is rewritten. One pass sets the floor, since the
+first frame then has a single pass to move ``S`` from the start value. The
+floor holds in the model (run 22) at every pass count, with the pulses within
+10 codes of the grid and dark rates of 0.05 to 0.2, for signal levels of 1.1
+to 3.5 photons at ``MIN_SIGNAL``'s reset value and of 1.6 to 3.5 photons with
+``MIN_SIGNAL`` raised up to 1.1 photons.
 
 Drift revision registers
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -737,11 +742,13 @@ revision does at the same address and bits.
      - A pass whose ``S`` is below this does not measure the rate and uses
        the frame's seed rate, Q12. The reset value, three times
        ``MIN_SIGNAL``'s, lies below the ``S`` that a frame without signal
-       reads at two passes and dark rates of 0.1 and up (see
-       ``MIN_SIGNAL``), so at the reset values such a frame records a rate
-       measured on noise. Where ``MIN_SIGNAL`` is raised to take fades as
-       dark, set this above it too, so that a faint frame still keeps the
-       rate known before it.
+       reads with one pass at every dark rate and with two or three passes
+       at dark rates of 0.1 and up; with more passes, part of such reads lie
+       above it (see ``MIN_SIGNAL``). At the reset values such a frame is
+       seldom taken as dark, and where its read lies above this value it
+       records a rate measured on noise. Where ``MIN_SIGNAL`` is raised to
+       take fades as dark, set this above it too, so that a faint frame
+       still keeps the rate known before it.
      - Unmapped, as for ``0x034``.
 
 In the drift revision the offsets ``0x02C``, ``0x030`` and ``0x03C`` to
@@ -913,7 +920,7 @@ listed.
        second starts the buffer again.
    * - An APB access while the core domain is in reset
      - It completes with ``apb_pslverr`` and no effect, with no wait state
-       once the APB side has settled after its own reset (see APB port).
+       once the APB side has settled after its own reset (Resets).
    * - The acknowledge and the core-in-reset flag reaching the APB side in
        the same ``apb_clk`` cycle
      - The transfer ends with ``apb_pslverr``. Any write it made is undone
@@ -934,8 +941,12 @@ two-stage synchronizer. Both clocks must run while either reset is low.
 ``core_rst_n`` must stay low for at least four ``apb_clk`` periods (80 ns), so
 that the APB side sees the core reset and cancels a pending request before
 the core leaves reset. ``apb_rst_n`` needs a low pulse of one ``apb_clk``
-period. After it the APB side waits three ``apb_clk`` cycles for its
-synchronizers to show the core side before it takes a transfer.
+period. The APB side has settled with the fifth rising ``apb_clk`` edge after
+``apb_rst_n`` rises, or the sixth where the reset synchronizer takes the
+release one edge late: the synchronizer releases the APB logic with the
+second edge, and the APB side then counts three cycles for its synchronizers
+to show the core side. A transfer whose setup phase begins earlier waits
+(the row APB, after ``apb_rst_n``, below).
 
 No port accepts a transfer while the logic behind it is in reset. While the
 core domain is in reset the time-tagger port captures nothing,
@@ -993,10 +1004,11 @@ counts below allow for it.
        the fourth rising ``apb_clk`` edge or later reaches the registers.
        One that begins with the third may instead fail. Earlier ones fail.
    * - APB, after ``apb_rst_n``
-     - After ``apb_rst_n`` rises, a transfer begun while the APB side
-       settles waits until it has settled, and then fails only if the core
-       is in reset as the APB side sees it then; otherwise it reaches the
-       registers. This holds also where ``core_rst_n`` rises while the APB
-       side settles.
+     - The APB side has settled with the fifth rising ``apb_clk`` edge (the
+       sixth where the synchronizer takes the release one edge late). A
+       transfer whose setup phase begins earlier waits, and is decided as
+       one that begins with that edge: by the row APB, after
+       ``core_rst_n``, where the core leaves reset meanwhile; otherwise it
+       fails if the core is in reset and reaches the registers if not.
    * - Decoded stream
      - ``dec_valid`` rises only for a frame received after the reset.

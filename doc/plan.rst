@@ -251,9 +251,10 @@ forms the absolute offset ``o = wrap10(c_buf + r)``:
 
 A frame without signal does not read ``S = 0``: the posterior takes each
 symbol's brightest slot for the pulse, so dark counts alone read an ``S``
-well above the reset value of ``MIN_SIGNAL``, and a fade is taken as dark
-only with ``MIN_SIGNAL`` set above that read at the link's dark rate
-(:doc:`interface`, Register map, where the figures are).
+that is nearly always above the reset value of ``MIN_SIGNAL``. A fade is
+therefore taken as dark reliably only with ``MIN_SIGNAL`` set above that read
+at the link's dark rate (:doc:`interface`, Register map, where the figures
+are).
 
 When a frame is taken for decoding, its first table is built from the seed,
 with ``r = sat(wrap10(o - c_buf), -32, 32)`` for that frame's ``c_buf``, or
@@ -1719,11 +1720,14 @@ frame (half of ``rho``) is then about 1.7 times that of ``r0``, and the same
 precision needs about three times the signal, so the reset value of
 ``MIN_RATE_SIGNAL`` is three times that of ``MIN_SIGNAL``. The ratio keeps a
 faint frame's rate out only where ``MIN_SIGNAL`` keeps noise out. A frame
-without signal reads more than ``MIN_SIGNAL``'s reset value and, at two passes
-and dark rates of 0.1 and up, more than ``MIN_RATE_SIGNAL``'s (Frames and the
-timing loop), so at the reset values such a fade is not taken as dark and
-records a rate measured on noise. Taking fades as dark needs ``MIN_SIGNAL``
-above that read at the link's dark rate, and ``MIN_RATE_SIGNAL`` above
+without signal nearly always reads more than ``MIN_SIGNAL``'s reset value. It
+reads more than ``MIN_RATE_SIGNAL``'s with one pass at every dark rate and
+with two or three passes at dark rates of 0.1 and up, and with more passes
+part of such reads lie above it (Frames and the timing loop). At the reset
+values such a fade is therefore seldom taken as dark, and where its read lies
+above ``MIN_RATE_SIGNAL`` it records a rate measured on noise. Taking fades as
+dark needs ``MIN_SIGNAL`` above that read at the link's dark rate,
+``START_SIGNAL`` at least ``MIN_SIGNAL``, and ``MIN_RATE_SIGNAL`` above
 ``MIN_SIGNAL``.
 
 Configuration and status

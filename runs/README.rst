@@ -57,4 +57,7 @@ run  record                        stage reached       WNS (ns)    TNS (ns)  hol
 21   :doc:`21_apb_clock`           clock report on     n/a         n/a       n/a        n/a        n/a  n/a     n/a (no layout change; the four
      (apb_clk insertion and        the four routed                                                              final DEFs rebuilt unchanged)
      skew)                         databases
+22   :doc:`22_documents`           model and RTL       n/a         n/a       n/a        n/a        n/a  n/a     n/a (no layout; documents only)
+     (least START_SIGNAL, fade     probes only
+     read, APB settle edge)
 ===  ============================  ==================  ==========  ========  =========  =========  ===  ======  ===============================
