@@ -140,7 +140,9 @@ early: $(STAMPS)/detailed_place
 
 # The test command: the sign-off command's source checks with coverage and mutants, the drift and
 # metal revisions' and the speed grade's source checks on their patched copies, the flow through
-# placement with its own checks, equivalence, and the early checks on the placed design.
+# placement with its own checks, equivalence, the early checks on the placed design, the kit's
+# DRC decks beside the SRAMs as the floorplan places them, and the bench and its mutants with
+# OUTER_STEPS = 2.
 .PHONY: ci
 ci:
 	signoff run signoff/ppmrx.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
@@ -155,6 +157,10 @@ ci:
 	@$(MAKE) --no-print-directory early
 	@$(MAKE) --no-print-directory check-floorplan
 	@$(MAKE) --no-print-directory test-checks
+	@$(MAKE) --no-print-directory floorplan-macro-drc
+	@$(MAKE) --no-print-directory test-macro-drc
+	@$(MAKE) --no-print-directory steps-mutants
+	@$(MAKE) --no-print-directory test-steps-mutants
 
 # The project's own checks, each on a bad input that it must refuse with its own message.
 CASES := tests/cases/layout
@@ -336,6 +342,9 @@ signoff:
 	$(MAKE) --no-print-directory drift-scripts || failed="$$failed drift-scripts"; \
 	$(MAKE) --no-print-directory metal-scripts || failed="$$failed metal-scripts"; \
 	$(MAKE) --no-print-directory fast-scripts || failed="$$failed fast-scripts"; \
+	for target in macro-drc drift-macro-drc metal-macro-drc fast-macro-drc floorplan-macro-drc test-macro-drc steps-mutants test-steps-mutants; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 
@@ -353,3 +362,47 @@ include flow/relaid.mk
 
 # masks that differ between the base and the metal revision, and its picture
 include flow/changed_masks.mk
+
+# The kit's DRC decks beside the SRAMs, with the SRAMs' own layout, since sign-off's drc takes
+# them as black boxes (flow/macro_drc.py): beside every SRAM edge of each configuration's GDS
+# (about 20 minutes each), and between the SRAMs that stand less than 20 um apart as the
+# floorplan places them; and on two bad inputs that it must refuse, two SRAMs stacked with no gap
+# and the floorplan made with no gap (2 to 4 minutes each).
+MACRO_DRC_THREADS ?= 8
+STACKED_SRAM := RM_IHPSG13_2P_512x16_c2_bm_bist
+# words: name, layout argument, work folder
+define macro_drc
+@mkdir -p $(LOGS)
+@$(PYTHON_EXE) flow/macro_drc.py $(2) $(3) --threads $(MACRO_DRC_THREADS) > $(LOGS)/$(1).log 2>&1 \
+  || { grep -E '^(macro drc|  )' $(LOGS)/$(1).log || tail -n 10 $(LOGS)/$(1).log; echo "$(1): failed, log in $(LOGS)/$(1).log"; exit 1; }
+@grep -E '^(macro drc|  )' $(LOGS)/$(1).log
+endef
+.PHONY: macro-drc drift-macro-drc metal-macro-drc fast-macro-drc floorplan-macro-drc test-macro-drc
+macro-drc: $(STAMPS)/gds
+	$(call macro_drc,macro_drc,$(BUILD_DIR)/final.gds,$(BUILD)/macro_drc/base)
+drift-macro-drc: $(DRIFT_STAMPS)/gds
+	$(call macro_drc,drift_macro_drc,$(DRIFT_FLOW)/final.gds,$(BUILD)/macro_drc/drift)
+metal-macro-drc: $(METAL_STAMPS)/gds
+	$(call macro_drc,metal_macro_drc,$(METAL_FLOW)/final.gds,$(BUILD)/macro_drc/metal)
+fast-macro-drc: $(FAST_STAMPS)/gds
+	$(call macro_drc,fast_macro_drc,$(FAST_FLOW)/final.gds,$(BUILD)/macro_drc/fast)
+floorplan-macro-drc: $(STAMPS)/floorplan
+	$(call macro_drc,floorplan_macro_drc,--def $(BUILD_DIR)/1_floorplan.def --pairs,$(BUILD)/macro_drc/floorplan)
+test-macro-drc: $(STAMPS)/synth
+	@mkdir -p $(BUILD)/macro_drc/touching_floorplan $(LOGS)
+	$(call expect_failure,touching_srams,$(PYTHON_EXE) flow/macro_drc.py $(BUILD)/macro_drc/touching --stack $(STACKED_SRAM) --gap 0 --threads $(MACRO_DRC_THREADS),^  NW.b: [0-9]+ at)
+	@BUILD_DIR=$(BUILD)/macro_drc/touching_floorplan FLOW_SETTINGS=$(CASES)/touching_srams.tcl $(call place_and_route,flow/floorplan.tcl,) \
+	  > $(LOGS)/touching_floorplan.log 2>&1 || { tail -n 10 $(LOGS)/touching_floorplan.log; echo "test-macro-drc: the floorplan with touching SRAMs was not made"; exit 1; }
+	$(call expect_failure,touching_floorplan,$(PYTHON_EXE) flow/macro_drc.py $(BUILD)/macro_drc/touching_floorplan/drc --def $(BUILD)/macro_drc/touching_floorplan/1_floorplan.def --pairs --threads $(MACRO_DRC_THREADS),^  NW.b: [0-9]+ at)
+
+# The bench on ppmrx built with OUTER_STEPS = 2, and mutants of the code that only that value
+# builds (tools/steps_mutants.py); the copy without a mutant, run as the one mutant, must survive
+# and so fail the script.
+.PHONY: steps-mutants test-steps-mutants
+steps-mutants:
+	@mkdir -p $(LOGS)
+	@python3 tools/steps_mutants.py --work $(BUILD)/outer_steps_2 > $(LOGS)/steps_mutants.log 2>&1 \
+	  || { cat $(LOGS)/steps_mutants.log; exit 1; }
+	@cat $(LOGS)/steps_mutants.log
+test-steps-mutants:
+	$(call expect_failure,unchanged_steps_copy,python3 tools/steps_mutants.py --work $(BUILD)/outer_steps_2_unchanged --unchanged,^steps mutants: FAIL. survived: unchanged)

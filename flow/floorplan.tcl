@@ -80,7 +80,7 @@ set banks {}
 foreach b {0 1 2 3} { lappend banks [find_macro RM_IHPSG13_2P_512x16_* u_messages.*u_bank$b.u_sram] }
 
 # Every SRAM has its pins on the bottom edge in R0, so MX turns them to face up.
-# west column, south to north
+# west column, south to north; count1 and posterior stand macro_gap apart, which channel B gives up
 set west_free [expr {$height - [macro_height $count0] - [macro_height $count1] \
   - [macro_height $posterior] - [macro_height $alpha]}]
 set channel_a [expr {round($west_free * $channel_a_share / $row_height) * $row_height}]
@@ -90,14 +90,14 @@ set channel_a_bottom [expr {$y + [macro_height $count0]}]
 set y [expr {$channel_a_bottom + $channel_a}]
 set channel_a_top $y
 place_macro -macro_name [$count1 getName] -location [list $x0 $y] -orientation R0 -exact
-set y [expr {$y + [macro_height $count1]}]
+set y [expr {$y + [macro_height $count1] + $macro_gap}]
 place_macro -macro_name [$posterior getName] -location [list $x0 $y] -orientation MX -exact
 set y [expr {$y1 - [macro_height $alpha]}]
 place_macro -macro_name [$alpha getName] -location [list $x0 $y] -orientation R0 -exact
 set strip_left [expr {$x0 + [macro_width $alpha]}]
 set strip_right [expr {$x0 + $west_column_width}]
 
-# east column, south to north
+# east column, south to north; bank1 and bank2 stand macro_gap apart, which channel C2 gives up
 # snapped west onto the site grid, so the east column may stand a fraction of a site off the edge
 set east_x [expr {$x0 + floor(($width - $east_column_width) / $site_width) * $site_width}]
 set bank_height [macro_height [lindex $banks 0]]
@@ -109,7 +109,7 @@ set channel_c1_bottom [expr {$y + $bank_height}]
 set y [expr {$channel_c1_bottom + $channel_c1}]
 set channel_c1_top $y
 place_macro -macro_name [[lindex $banks 1] getName] -location [list $east_x $y] -orientation R0 -exact
-set y [expr {$y + $bank_height}]
+set y [expr {$y + $bank_height + $macro_gap}]
 place_macro -macro_name [[lindex $banks 2] getName] -location [list $east_x $y] -orientation MX -exact
 set y [expr {$y1 - $bank_height}]
 place_macro -macro_name [[lindex $banks 3] getName] -location [list $east_x $y] -orientation R0 -exact

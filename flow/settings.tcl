@@ -20,6 +20,11 @@ set channel_c1_share 0.5
 set macro_halo_pins 10.0
 set macro_halo_sides 2.0
 set narrow_channel 20.0
+# Two SRAMs that stand one above the other, top edge to top edge (count1 and posterior, bank1 and
+# bank2), stand this far apart. Their n-wells reach their top edges and their Metal2 comes within
+# 0.03 um of them, so two top edges that touch break the kit's NW.b and M2.b. Ten rows keep each
+# SRAM's 2 um halo clear of the other's.
+set macro_gap 4.2
 
 # pins
 set pin_layer_horizontal Metal3
@@ -103,8 +108,9 @@ set sram_read_levels_least 0
 set sram_lead_bounds {}
 
 # timing repair
-# ports under case analysis that get a buffer ahead of their loads
-set case_port_buffers {scan_mode}
+# ports under case analysis that get a buffer ahead of their loads; scan_en's first tree level
+# stood 420 um of wire from its pin once the SRAM pairs stood apart
+set case_port_buffers {scan_mode scan_en}
 set setup_margin 0.05
 # setup slack that the repair on global routes aims for
 set route_setup_margin 0.05
