@@ -134,7 +134,7 @@ drift-unit-places: $(STAMPS)/final $(DRIFT_STAMPS)/final
 
 # the flow's final timer against sign-off's timing on the same layout (a report, not a check)
 DRIFT_SIGNOFF_TIMING ?= $(DRIFT_REVISION)/signoff-timing
-DRIFT_CORRELATION ?= runs/19_correlation.rst
+DRIFT_CORRELATION ?= runs/23_drift_correlation.rst
 .PHONY: drift-correlation drift-clock-report-signoff drift-path-classes
 drift-correlation: $(DRIFT_STAMPS)/final
 	@signoff run signoff/ppmrx_drift.toml --only timing --out $(DRIFT_SIGNOFF_TIMING) > $(DRIFT_LOGS)/signoff_timing.log 2>&1 \

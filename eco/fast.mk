@@ -107,7 +107,7 @@ fast-capture-masks-update: $(FAST_STAMPS)/final
 
 # the flow's final timer against sign-off's timing on the same layout (a report, not a check)
 FAST_SIGNOFF_TIMING ?= $(FAST_REVISION)/signoff-timing
-FAST_CORRELATION ?= runs/18_correlation.rst
+FAST_CORRELATION ?= runs/23_fast_correlation.rst
 fast-correlation: $(FAST_STAMPS)/final
 	@signoff run signoff/ppmrx_fast.toml --only timing --out $(FAST_SIGNOFF_TIMING) > $(FAST_LOGS)/signoff_timing.log 2>&1 \
 	  || { tail -n 20 $(FAST_LOGS)/signoff_timing.log; exit 1; }

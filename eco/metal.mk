@@ -133,9 +133,10 @@ metal-view-delays: $(METAL_STAMPS)/views
 	@python3 flow/view_delays.py $(foreach c,slow typ fast,$(METAL_VIEWS)/ppmrx_$(c).lib)
 
 # the connection table of the run record, from the connection list and both routed layouts
+METAL_TABLE ?= runs/23_metal_connections.rst
 .PHONY: metal-table
 metal-table: $(METAL_STAMPS)/final
-	@python3 flow/metal_table.py $(METAL_CONNECTIONS) $(BASE_FLOW)/final.def $(METAL_FLOW)/final.def runs/16_metal_connections.rst
+	@python3 flow/metal_table.py $(METAL_CONNECTIONS) $(BASE_FLOW)/final.def $(METAL_FLOW)/final.def $(METAL_TABLE)
 
 # the base's worst paths on sign-off's parasitics, to set beside the metal revision's
 base-signoff-paths: $(STAMPS)/final

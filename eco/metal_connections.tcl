@@ -6,7 +6,7 @@
 # keeps A1 on its tie, so it gives 0 while the hold is set.
 set metal_connections {
   spare_13_168 CLK     clknet_leaf_0__00374_                   "register: clock, a leaf of the register unit's gated core clock"
-  spare_13_168 RESET_B net47541                                "register: core reset, as the configuration registers'"
+  spare_13_168 RESET_B net47542                                "register: core reset, a branch of the configuration registers'"
   spare_13_168 Q       u_registers.hold_correction_register    "register: HOLD_CORRECTION"
 
   spare_13_175 A       _02224_                                 "write: CONTROL write enable, inverted"
@@ -23,10 +23,10 @@ set metal_connections {
 
   spare_13_171 A0      metal_hold_next                         "scan: functional data"
   spare_13_171 A1      u_registers.start_dark_register[2]      "scan: chain 7 after start_dark_register[2]"
-  spare_13_171 S       net44632                                "scan: scan enable"
+  spare_13_171 S       net44749                                "scan: scan enable"
   spare_13_171 X       metal_hold_d                            "scan: register data"
   spare_13_168 D       metal_hold_d                            "scan: register data"
-  {u_registers.core_read_data[9]$_DFFE_PP_} SCD u_registers.hold_correction_register "scan: chain 7 goes on to core_read_data[9]"
+  {u_registers.start_dark_register[0]$_DFFE_PN0P_} SCD u_registers.hold_correction_register "scan: chain 7 goes on to start_dark_register[0]"
 
   spare_13_179 A1      _01721_                                 "read: CONTROL selected"
   spare_13_179 A2      u_registers.hold_correction_register    "read: bit 3 of CONTROL"
@@ -40,5 +40,5 @@ set metal_connections {
   spare_7_87   S       u_registers.hold_correction_register    "hold: captured frame start, zero while held"
   spare_7_87   X       metal_start_send                        "hold: captured frame start, zero while held"
   _58367_      A1      metal_start_send                        "hold: pending cleared only when sent"
-  remap50596   A       metal_start_send                        "hold: correction sent only when not held"
+  _31247_      B       metal_start_send                        "hold: correction sent only when not held"
 }
