@@ -28,6 +28,9 @@ each of them, the clock report holds each macro's lead to 0.20 to 0.45 ns
 R67 to R70 came from a review of the drift revision's hold bound (release
 1.8), which now ends a hold at its limit in the block (R58), read against the
 timing loop, the resets and the register map, with directed unit runs.
+R71 came from the kit's DRC decks run beside the SRAMs of the four streamed
+layouts with the SRAMs' own layouts, and R72 from mutants of the code that
+``OUTER_STEPS = 2`` builds, both after run 22.
 
 The last column names the testbench run, RTL assertion or flow check that
 covers the fault. The testbench runs are ``workload``, ``rate``, ``stalls``,
@@ -898,3 +901,38 @@ results are kept in its run record.
      - None yet. A case whose held frame is dark within a limit of 1 is to
        be drawn.
      - Open: no run.
+   * - R71
+     - high
+     - The floorplan stood count1 and posterior, and bank1 and bank2, top
+       edge to top edge with no space between them. Each SRAM's n-well
+       reaches its top edge and its Metal2 comes within 0.03 um of it, so
+       the stream broke the kit's NW.b (n-well space or notch, 0.62 um) and
+       M2.b (Metal2 space, 0.21 um) along both joints: 1,810 M2.b and 4
+       NW.b markers in the base's stream (run 23); the other three
+       configurations shared its floorplan. Sign-off's DRC takes the kit's
+       SRAMs as black boxes and checks only the design's shapes against
+       their metal, so it did not report them.
+     - The SRAMs of each pair stand 4.2 um (ten rows) apart, which channels
+       B and C2 give up (``macro_gap`` in the flow settings). The plan's
+       floorplan table is corrected.
+     - ``make macro-drc`` and its ``drift-``, ``metal-`` and ``fast-`` forms
+       run the kit's main deck and its extra rules beside every SRAM of each
+       GDS, with the SRAMs' own layouts; ``make floorplan-macro-drc`` does
+       so between the SRAM pairs as the floorplan places them, in the test
+       command;
+       ``make test-macro-drc`` sees two touching SRAMs refused with NW.b and
+       M2.b, and the same two 4.2 um apart pass.
+   * - R72
+     - medium
+     - ``OUTER_STEPS = 2`` is a legal value of ``ppmrx``'s parameter, but no
+       test built it: the sign-off bench runs the design as it stands, and
+       the sign-off mutant draw reads the RTL with its defaults. A removed
+       bank write in the radix-4 output and a wrong sign bit of state 1's
+       forward metric both passed every test.
+     - None in the RTL, which is right at both values. The bench runs on a
+       copy built with ``OUTER_STEPS = 2``.
+     - ``make steps-mutants``: all twelve bench runs pass on the
+       ``OUTER_STEPS = 2`` build, and 19 mutants of the code that only
+       that value builds, the two above among them, are each caught; ``make
+       test-steps-mutants`` sees the script fail on a copy with no mutant.
+

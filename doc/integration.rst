@@ -85,7 +85,7 @@ Each of the block's two functional clocks has an insertion delay of at most
 2.7 ns and a skew of at most 0.6 ns at every corner, measured over that
 clock's flip-flops (and, for ``core_clk``, the SRAM clock pins) by the clock
 report on each routed database and carried in the Liberty views. At the slow
-corner on the flow's parasitics (run 21):
+corner on the flow's parasitics (run 23):
 
 .. list-table::
    :header-rows: 1
@@ -99,31 +99,31 @@ corner on the flow's parasitics (run 21):
      - ``apb_clk`` mean
      - ``apb_clk`` skew
    * - Base and metal revision
-     - 1.966 ns
-     - 1.773 ns
-     - 0.142 ns
-     - 0.971 ns
+     - 2.392 ns
+     - 2.152 ns
+     - 0.182 ns
+     - 0.974 ns
+     - 0.923 ns
+     - 0.015 ns
+   * - Drift revision
+     - 2.114 ns
+     - 1.893 ns
+     - 0.209 ns
      - 0.915 ns
-     - 0.012 ns
-   * - Drift revision (run 19's layout)
-     - 2.272 ns
-     - 2.013 ns
-     - 0.265 ns
-     - 0.912 ns
-     - 0.852 ns
-     - 0.091 ns
+     - 0.858 ns
+     - 0.101 ns
    * - Speed grade
-     - 2.272 ns
-     - 2.087 ns
-     - 0.173 ns
-     - 0.913 ns
-     - 0.849 ns
-     - 0.073 ns
+     - 2.295 ns
+     - 2.091 ns
+     - 0.193 ns
+     - 0.919 ns
+     - 0.850 ns
+     - 0.085 ns
 
 The mean is the average arrival at the clock's flip-flops. On sign-off's
-extraction the drift revision reads 2.197 and 0.246 ns for ``core_clk`` and
-0.902 and 0.086 ns for ``apb_clk``, and the speed grade 2.185 and 0.151 ns and
-0.902 and 0.073 ns (insertion and skew). The time-tagger port leaves only
+extraction the drift revision reads 2.073 and 0.206 ns for ``core_clk`` and
+0.906 and 0.097 ns for ``apb_clk``, and the speed grade 2.189 and 0.171 ns and
+0.912 and 0.086 ns (insertion and skew). The time-tagger port leaves only
 2.79 ns inside the block, so the chip's clock tree must balance the block's
 mean ``core_clk`` insertion against the time-tagger's registers, and likewise
 for the decoded-stream sink. Only the port registers' deviation from the
@@ -335,7 +335,7 @@ joins a scan chain through a spare ``sg13g2_mux2_1`` on ``scan_en`` where
 that can be routed with metal only. The netlist delivered with each revision
 contains the spare cells, and those that no change uses have unconnected
 outputs. The metal revision uses nine cells of clusters 13 and 7, and its
-flip-flop lengthens scan chain 7 from 785 to 786 flip-flops (run 16).
+flip-flop lengthens scan chain 7 from 785 to 786 flip-flops (runs 16 and 23).
 
 Views delivered
 ---------------

@@ -590,15 +590,15 @@ vertical under the Metal5 straps, and the pins face the logic that uses them.
      - Macros, south to north (pins facing)
      - Logic
    * - West column, flush with the west edge
-     - count0 (up), channel A, count1 (down), posterior (up) back to back
-       with count1, channel B, alpha (down) in the north-west corner
+     - count0 (up), channel A, count1 (down), posterior (up) 4.2 um above
+       count1, channel B, alpha (down) in the north-west corner
      - Channel A: time-tagger port registers, ingest, count read registers,
        branch metric toward its east mouth. Channel B and the strip east of
        alpha: estimator, posterior and alpha read registers, APB slave. In
        the drift revision the estimator's front end lies in channel A
        (Drift revision, Layout of release 1.6).
    * - East column, flush with the east edge
-     - bank0 (up), channel C1, bank1 (down), bank2 (up) back to back with
+     - bank0 (up), channel C1, bank1 (down), bank2 (up) 4.2 um above
        bank1, channel C2, bank3 (down)
      - Bank interfaces and read registers. Decoded stream registers at the
        east end of C1.
@@ -606,6 +606,13 @@ vertical under the Metal5 straps, and the pins face the logic that uses them.
      - None
      - Inner detector on its west side, outer SISO on its east side,
        sequencer and the core side of the registers
+
+Two SRAMs that face away from each other stand 4.2 um (ten rows) apart, not
+edge to edge: an SRAM's n-well reaches its top edge and its Metal2 comes
+within 0.03 um of it, so two top edges that touch break the kit's NW.b and
+M2.b. The space is taken from channels B and C2 (3,295 and 1,691 um2 of the
+free areas above, which are those of run 6, when the pairs touched), and no
+cell stands in it.
 
 The column widths (784.48 um and 402.61 um) do not depend on the cell area.
 The core can shrink to about 1,450 um wide, which leaves about 260 um for the
@@ -887,8 +894,8 @@ has 2.37 ns of insertion and 0.14 ns of skew at the slow corner, 1.50 and
 0.08 ns at the typical and 1.02 and 0.05 ns at the fast corner (run 6,
 measured again in run 9), so both margins stay over 0.1 ns. ``apb_clk``
 reaches its 60 flip-flops through the test clock multiplexer, with no tree
-of its own above it: routed, it has 0.97 ns of insertion and 0.012 ns of
-skew at the slow corner (run 21). Insertion and skew of both clocks are
+of its own above it: routed, it has 0.97 ns of insertion and 0.015 ns of
+skew at the slow corner (run 23; 0.012 ns in run 21). Insertion and skew of both clocks are
 measured after clock tree synthesis and after routing by the project's own
 script (``make clock-report``), and the figures are recorded in ``runs/``.
 

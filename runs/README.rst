@@ -60,4 +60,9 @@ run  record                        stage reached       WNS (ns)    TNS (ns)  hol
 22   :doc:`22_documents`           model and RTL       n/a         n/a       n/a        n/a        n/a  n/a     n/a (no layout; documents only)
      (least START_SIGNAL, fade     probes only
      read, APB settle edge)
+23   :doc:`23_sram_spacing`        sign-off PASS       +1.087      0         +0.052     208 edges  0    41,447  730,281 routed, 50.8% placed (base)
+     (SRAM pairs 4.2 um apart,     (--record) on all   +0.952      0         +0.055     115 edges  0    47,445  813,684 routed, 56.4% placed (drift)
+     all four relaid)              four; no release    +1.087      0         +0.052     n/a (ECO)  0    41,447  730,281 routed (metal revision)
+                                                       +0.302 at   0         +0.048     32 edges   0    41,755  730,806 routed, 50.9% placed (grade)
+                                                       7.40 ns               (fast)     over adj.
 ===  ============================  ==================  ==========  ========  =========  =========  ===  ======  ===============================
